@@ -1,0 +1,366 @@
+Brunig-LCM specification
+========================
+
+Brunig-LCM is the 16 KB layout-conversion vector memory that sits beside each tensor core. It holds BF16 tensors in eight
+single-port 256x64 SRAM banks and moves one 32-element vector (512 bits) per cycle in or out. A tensor is stored in NHWC,
+NCHW or channel-blocked layout and can be read and written in its own order or in the blocked order, which is the tile
+through which the tensor core and the DMA fabric convert between layouts. FP8 data is stored as element pairs, so the block
+moves 16-bit elements in every format. The block is one flat hardened level, ``brunig_lcm``, in ASAP7 at 1.0 GHz, with an
+L-shaped outline. The die carries 32 instances, one beside each tensor core, joined by a byte-wide register ring.
+
+Data model
+----------
+
+Memory holds 2048 quads. A quad is one 64-bit bank word of four 16-bit elements. Lane ``j`` of a quad is bits
+``[16j+15:16j]`` of the bank word. A quad address ``q`` has eleven bits and is stored at
+
+* row ``q[10:3]``,
+* bank ``q[2:0] ^ {p2, p1, p0}``, where ``pi`` is the parity of ``mask_i & q[10:3]``.
+
+The three masks form the tensor's XOR matrix ``M``. The map from quad address to (bank, row) is a bijection for every
+``M``. Quads of two tensors with different matrices can land in one (bank, row), so a row must belong to one tensor. Bases
+are therefore given as rows.
+
+Descriptors
+~~~~~~~~~~~
+
+Eight descriptors, one per tensor number, are held in flops and written over the ring. A descriptor holds:
+
+=============  =====  ==========================================================================
+field          bits   meaning
+=============  =====  ==========================================================================
+``base_row``   8      first row of the tensor, so the base quad address is ``8 * base_row``
+``layout``     2      0 NHWC, 1 NCHW, 2 channel-blocked by four, 3 reserved
+``format``     1      0 BF16, 1 FP8 pairs; stored and read back only
+``stride_n``   11     quad distance between consecutive n
+``stride_c``   11     quad distance between consecutive c (see the quad dimension below)
+``stride_h``   11     quad distance between consecutive h
+``stride_w``   11     quad distance between consecutive w
+``mask0..2``   8 x 3  rows of ``M``
+``entry_c``    4      switch-table entry used for view C
+``entry_w``    4      switch-table entry used for view W
+``entry_b``    4      switch-table entry used for view B
+``valid``      1      the descriptor is programmed
+=============  =====  ==========================================================================
+
+A quad always holds four consecutive elements of the innermost stored dimension, which is ``c`` for NHWC and the blocked
+layout and ``w`` for NCHW. The quad address of element (n, c, h, w) is, modulo 2048,
+
+``q = 8 * base_row + n * stride_n + h * stride_h + w' * stride_w + c' * stride_c``
+
+with ``c' = c / 4`` and ``w' = w`` for NHWC and blocked, and ``c' = c`` and ``w' = w / 4`` for NCHW. The coordinate of the
+quad dimension must be a multiple of four. All products and sums wrap at eleven bits, and coordinates are not range
+checked.
+
+Views and legal pairs
+~~~~~~~~~~~~~~~~~~~~~
+
+A request names a tensor, a view and the coordinates of the vector's first element. The view gives the order of the 32
+elements ``e = 0..31`` of the vector:
+
+====  ======  ==================================================================
+code  view    element ``e``
+====  ======  ==================================================================
+0     C       channel ``c + e`` of pixel (n, h, w)
+1     W       pixel ``w + e`` of channel c, at (n, h)
+2     B       channel ``c + (e % 4)`` of pixel ``w + e / 4``, at (n, h)
+3     none    undefined, always an error
+====  ======  ==================================================================
+
+Element ``e`` is bits ``[16e+15:16e]`` of ``wr_data`` and ``rd_data``. Six pairs of view and layout fall in exactly eight
+quads. They are listed with the quad of each slot ``k = 0..7`` and the element that lane ``j`` of slot ``k`` holds:
+
+==========  ==============  =================================================  ==========================
+view        layout          quad of slot k                                     element in lane j
+==========  ==============  =================================================  ==========================
+C           NHWC, blocked   ``q + k * stride_c``                               ``4k + j``
+W           NCHW            ``q + k * stride_w``                               ``4k + j``
+B           NHWC, blocked   ``q + k * stride_w``                               ``4k + j``
+B           NCHW            ``q + (k / 2) * stride_c + (k % 2) * stride_w``    ``4 * (4 * (k % 2) + j) + k / 2``
+==========  ==============  =================================================  ==========================
+
+C on NCHW and W on NHWC or blocked would need 32 quads and are errors, as are view 3 and layout 3.
+
+Switch table and bank pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank of slot k is ``b0 ^ (A * k)`` for a legal descriptor, where ``b0`` is the bank of slot 0 and ``A`` is fixed by the
+strides, ``M`` and the view. For NHWC with 16 channels in view B, for example, slot 1 differs from slot 0 only in ``q[2]``.
+A switch-table entry therefore holds, for b0 = 0, the expected bank ``pattern[k]`` of every slot and the switch settings
+that route the vector's elements to those banks. Sixteen entries are held in flops. Each has
+
+=============  =====  =========================================================================
+field          bits   meaning
+=============  =====  =========================================================================
+``switch``     144    settings of the nine stages of sixteen switches, bit ``16s + i`` for stage s, switch i
+``pattern``    24     expected bank of slot k at b0 = 0 in bits ``[3k+2:3k]``
+``valid``      1      the entry is programmed
+=============  =====  =========================================================================
+
+The address unit computes the eight slot quads, their banks and rows, and ``b0``. A request has a bank conflict when the
+eight ``pattern`` values are not all different, or when the bank of some slot k differs from ``b0 ^ pattern[k]``.
+Otherwise the eight quads lie in eight different banks, and the row of slot k is read or written in bank
+``b0 ^ pattern[k]``.
+
+Benes network
+~~~~~~~~~~~~~
+
+A 32-input Benes network of 16-bit elements moves the elements between vector order and bank order. Position ``p`` at the
+bank side is lane ``p % 4`` of bank ``p / 4``. The network has nine stages of sixteen 2x2 switches. Stage ``s`` exchanges
+positions that differ in bit ``d(s)``, with ``d = 4, 3, 2, 1, 0, 1, 2, 3, 4`` for ``s = 0..8``. Switch ``i`` of stage s
+joins position ``lo``, which is ``i`` with a zero inserted at bit ``d(s)``, and ``hi = lo + 2^d(s)``. A setting of 1 crosses
+the two (out[lo] = in[hi] and out[hi] = in[lo]), and 0 passes them straight.
+
+The write (scatter) network applies stages 0 to 8 in order, from element index to bank position. The read (gather) network
+applies the same stages in reverse order, so one table entry serves both directions. The settings route slot k to bank
+``pattern[k]``. To route it to bank ``b0 ^ pattern[k]``, the three stages that act on the bank bits are folded with b0 (bits
+2 to 4 of the position):
+
+* stage 6 uses ``switch6[i] ^ b0[0]``,
+* stage 7 uses ``switch7[i ^ (b0[0] << 2)] ^ b0[1]``,
+* stage 8 uses ``switch8[i ^ (b0[1] << 3) ^ (b0[0] << 2)]``  ``^ b0[2]``.
+
+The fold XORs every final position with ``b0 << 2`` and keeps the table independent of the address.
+
+Reset contents
+~~~~~~~~~~~~~~
+
+Descriptors reset to zero, with ``valid`` low. Table entries 0 to 5 reset to the six legal pairs for ``A`` equal to the
+identity (``pattern[k] = k``) and entries 6 to 15 to zero, with ``valid`` low.
+
+======  ===================  ====================================================================
+entry   pair                 switch settings
+======  ===================  ====================================================================
+0       C on NHWC            all straight
+1       C on blocked         all straight
+2       W on NCHW            all straight
+3       B on NHWC            all straight
+4       B on blocked         all straight
+5       B on NCHW            the routing of element ``4 * (4 * (k % 2) + j) + k / 2`` to position ``4k + j``
+======  ===================  ====================================================================
+
+The settings of entry 5 are generated by ``scripts/benes_route.py`` and typed into ``rtl/lcm_switch_table.v``.
+
+Pipeline
+--------
+
+The banks serve one vector per cycle, read or write. The cycle in which a request's handshake completes is cycle 0.
+
+=======  ==========================================================================================
+cycle    read                                                write
+=======  ==========================================================================================
+0        handshake on ``rq_``, entry allocated               handshake on ``wr_``
+1        input register                                      input register (two-entry skid)
+2-4      address unit, three stages; written into the entry  address unit, three stages, and scatter stages 0 to 5
+5        bank stage: issue register loaded                   bank stage: scatter stages 6 to 8, issue register loaded
+6        SRAM access                                         SRAM write
+7-9      gather network, three stages                        --
+10       output register, ``rd_valid`` high                  --
+=======  ==========================================================================================
+
+A read therefore offers its data in cycle 10 when nothing contends. A write that is not issued in its bank stage waits
+there, and the address stages behind it stall. Each stage of the write pipeline (the head of the skid, the two address
+registers and the bank stage) takes the write behind it when it is empty or its own write moves on in the same cycle, so
+bubbles close up. Reads never stall before their entry, and a read waits in its entry for the bank stage. The output
+register takes the oldest read whose data has arrived when it is empty or its data leaves in the same cycle, directly from
+the gather network or from the read's entry.
+
+Ordering
+--------
+
+Every request carries its acceptance order across both ports. A read accepted in the same cycle as a write counts as the
+older. Reads issue to the banks in acceptance order, and so do writes. Each cycle the bank stage looks at the oldest
+unissued read whose address is computed (the head read) and the oldest unissued write, if it has reached its bank stage
+(the head write).
+
+* The head read may issue only if every older write has issued.
+* The head write is held while it overlaps a read that is older, unissued and has its address computed. Two requests
+  overlap when, in some bank, they use the same row. A request with an error overlaps nothing.
+* If both may issue, the write goes first, unless the head read has already given way once, in which case the read goes.
+  A read thus gives way at most once in a row.
+
+Neither port can be starved and no deadlock can occur, because the oldest pending request can always go. If it is a read,
+no older write exists. If it is a write, no older unissued read exists, so nothing holds it. The scoreboard compares the
+head write with all ``8 * READ_ENTRIES`` rows of the entries every cycle. A held write stalls the write pipeline, and
+``wr_ready`` falls in the next cycle when the skid fills.
+
+A read entry is allocated at acceptance, leaves the hazard compare when it issues, and is freed when its data leaves the
+port. Read data leaves in acceptance order. ``rq_ready`` is a register that is high in cycle t+1 when at least two entries
+are free in cycle t (counted before the allocations and releases of cycle t). ``wr_ready`` is a register that is high in
+cycle t+1 when the skid holds at most one write at the end of cycle t. Both are also low while the logic behind them is in
+reset, during configuration and during memory BIST.
+
+Errors
+------
+
+A request keeps its slot in the pipeline whatever its error. A read with an error returns zeros with ``rd_error`` high at
+the usual latency and reads no bank. A write with an error is dropped and writes no bank. Each request gets at most one
+kind, the first that applies in this order:
+
+========  ===============  ============================================================
+bit       kind             cause
+========  ===============  ============================================================
+0         unprogrammed     the descriptor, or the table entry that it names for the view, is not valid
+1         undefined pair   view 3, layout 3, C on NCHW, W on NHWC or blocked
+2         misaligned       the quad dimension's coordinate is not a multiple of four
+3         bank conflict    the pattern repeats a bank, or a slot lies outside its expected bank
+========  ===============  ============================================================
+
+The kind is ORed into the sticky error register together with the port, and the tensor number of the first error since the
+register was cleared is kept. Software reads and clears them over the ring.
+
+Register ring
+-------------
+
+The 32 instances form a daisy chain of byte-wide stages on ``ring_clk``. Bytes are sampled at the rising edge when
+``ring_in_valid`` is high, and a packet is a run of consecutive valid bytes. Packets are separated by at least one cycle with
+valid low. Every node forwards what is not addressed to it one ``ring_clk`` cycle later on ``ring_out_*``.
+
+============  ======  ================================================================================
+byte          bits    request
+============  ======  ================================================================================
+0             7       0, a request
+0             6:0     hop count: 0 addresses this node, otherwise the node forwards the packet with the hop count less one
+1             7       1 write, 0 read
+1             6:0     address bits 14:8
+2             7:0     address bits 7:0
+3             7:0     write data (writes only)
+============  ======  ================================================================================
+
+A node consumes a request with hop count 0 and answers with a two-byte response packet on ``ring_out``:
+
+============  ======  =============================================
+byte          bits    response
+============  ======  =============================================
+0             7       1, a response, forwarded unchanged by every node
+0             1:0     0 done, 1 refused
+1             7:0     read data, 0 for a write or a refusal
+============  ======  =============================================
+
+The ring master keeps at most one request outstanding on the whole ring and waits for its response. A request addressed
+to a node whose previous request has not been answered is dropped. A request of the wrong length (three bytes for a read,
+four for a write) is refused. A request is also refused when the core is in reset, when it writes a descriptor, a table
+entry or the BIST start outside the configuration state, or when its address is not mapped. After ``ring_rst_n`` ends, a
+node ignores bytes until ``ring_in_valid`` has been low for one cycle, so a packet cut by the reset is never decoded.
+
+The node passes a request to the core through a four-phase handshake with two-flop synchronizers in each direction. The
+address, data and direction are held stable while the request is raised. The core side acts on a request only after it has
+seen the request low once since its own reset. The ring side drops a request and answers it as refused when it sees the
+core in reset.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are eight bits wide. Unused bits read 0.
+
+============================  ======  ======================================================================
+address                       access  contents
+============================  ======  ======================================================================
+0x0000 CONTROL                rw      bit 0 ``configure``: 1 enters the configuration state. bit 1 ``bist_start``: writing 1
+                                      starts memory BIST (refused outside the configuration state), reads 0
+0x0001 STATUS                 r       bit 0 ``idle`` (configuration state reached, BIST not running), bit 1 ``bist_busy``,
+                                      bit 2 ``bist_done``,
+                                      bit 3 ``bist_fail``, bit 4 ``error`` (the error register is not clear)
+0x0002 ERROR_KIND             rc      bits 3:0 kinds seen, bit 6 on a write, bit 7 on a read. Any write clears both error
+                                      registers
+0x0003 ERROR_TENSOR           rc      bit 7 valid, bits 2:0 tensor of the first error since the clear
+0x0004 BIST_FAIL              r       bit b: bank b failed the last BIST
+0x0100 + 16t + i              rw      descriptor t (0..7), byte i, below. Writes only in the configuration state
+0x1000 + 32e + i              rw      table entry e (0..15), byte i, below. Writes only in the configuration state
+============================  ======  ======================================================================
+
+Descriptor bytes: 0 ``base_row``; 1 bits 1:0 ``layout``, bit 2 ``format``, bit 7 ``valid``; 2 and 3 ``stride_n`` (bits 7:0,
+then 10:8); 4 and 5 ``stride_c``; 6 and 7 ``stride_h``; 8 and 9 ``stride_w``; 10, 11, 12 ``mask0``, ``mask1``, ``mask2``;
+13 bits 3:0 ``entry_c`` and 7:4 ``entry_w``; 14 bits 3:0 ``entry_b``; 15 reads 0.
+
+Table entry bytes: 0 to 17 the switch settings, byte i holding bits ``[8i+7:8i]``; 18 to 20 the pattern (bits 7:0, 15:8,
+23:16); 21 bit 0 ``valid``; 22 to 31 read 0.
+
+A byte written takes effect at once. Addresses inside the descriptor and table blocks are mapped, as are 0x0000 to 0x0004.
+Every other address is refused.
+
+Configuration state
+~~~~~~~~~~~~~~~~~~~
+
+A table entry or descriptor that changes while requests are in flight would give them half-old settings, so software
+changes them only in the configuration state. Writing ``configure`` = 1 lowers ``wr_ready`` and ``rq_ready`` from the next
+cycle. Requests already accepted complete, and reads deliver their data. ``idle`` rises when no write is in the pipeline,
+no read entry is allocated and BIST is not running. Descriptor and table writes and the BIST start are accepted only while ``idle`` is 1. Writing
+``configure`` = 0 raises the readies in the next cycle, unless BIST is running.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all eight banks at once, with two data backgrounds (all zeros, then 0x5555555555555555). For
+each background D the elements are: any order write D; ascending read D and write ~D; ascending read ~D and write D;
+descending read D and write ~D; descending read ~D and write D; any order read D. Each operation takes one cycle, so a run
+takes 5,120 cycles and ends within 6,000. ``bist_busy`` is high throughout and both readies stay low. At the end
+``bist_done`` is set, ``bist_fail`` is set when any read differed, and BIST_FAIL gives the failing banks. BIST overwrites
+every bank. A new start clears ``bist_done``, ``bist_fail`` and BIST_FAIL.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock at 1.0 ns. ``ring_clk`` is the ring clock at 4.0 ns, asynchronous to ``clk``. Every crossing is a
+two-flop synchronizer (``lcm_sync``) or data held stable and qualified by one, and each is bounded by a maximum delay of
+1.0 ns. In the scan shift mode (``scan_mode`` = 1, ``scan_en`` = 1) ``clk`` runs at 10 ns and ``lcm_clock_mux`` clocks the
+ring domain from ``clk``.
+
+ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. ``rst_n`` and ``ring_rst_n`` are
+asynchronous and active low, and each enters a three-flop synchronizer (``lcm_reset_sync``) on its own clock. The logic
+uses the third stage as its reset. The readies are cleared from the second stage, so they fall one clock edge before the
+logic enters reset and rise one edge after it leaves. Every change of a ready falls on a clock edge.
+
+======================  ==========================================================================================
+reset                   effect
+======================  ==========================================================================================
+``rst_n`` alone         Core logic returns to its reset state. Pipelines and scoreboard empty, descriptors invalid,
+                        the switch table at its reset contents, registers cleared, BIST stopped, configuration state
+                        left. Accepted requests are lost and no read data is returned for them. ``wr_ready``,
+                        ``rq_ready``, ``rd_valid`` and ``rd_error`` are low. A ring access in progress is refused.
+``ring_rst_n`` alone    The ring node and the ring side of the bridge return to their reset state. A request in
+                        progress gets no response. ``ring_out_valid`` is low. Core state and traffic are untouched.
+======================  ==========================================================================================
+
+The minimum low time of ``rst_n`` is 16 ns and at least 8 ``clk`` cycles, so the ring side sees the core in reset. The
+minimum low time of ``ring_rst_n`` is 4 ``ring_clk`` cycles. The first access after either reset ends may come in the first
+cycle in which the corresponding ready is high.
+
+Ports
+-----
+
+=====================  =====  ====  =====================================================================
+port                   dir    bits  meaning
+=====================  =====  ====  =====================================================================
+``clk``                in     1     core clock
+``rst_n``              in     1     core reset, asynchronous, active low
+``wr_valid``           in     1     write request valid
+``wr_ready``           out    1     write request ready, registered
+``wr_tensor``          in     3     tensor number
+``wr_view``            in     2     view
+``wr_n, wr_c``         in     11    coordinates of element 0
+``wr_h, wr_w``         in     11    coordinates of element 0
+``wr_data``            in     512   elements 0 to 31
+``rq_valid``           in     1     read request valid
+``rq_ready``           out    1     read request ready, registered
+``rq_tensor``          in     3     tensor number
+``rq_view``            in     2     view
+``rq_n, rq_c``         in     11    coordinates of element 0
+``rq_h, rq_w``         in     11    coordinates of element 0
+``rd_valid``           out    1     read data valid, held until ``rd_ready``
+``rd_ready``           in     1     read data ready
+``rd_error``           out    1     the read had an error and its data is zero; low while ``rd_valid`` is low
+``rd_data``            out    512   elements 0 to 31; meaningful only while ``rd_valid`` is high
+``ring_clk``           in     1     ring clock
+``ring_rst_n``         in     1     ring reset, asynchronous, active low
+``ring_in_valid``      in     1     ring byte valid
+``ring_in_data``       in     8     ring byte
+``ring_out_valid``     out    1     ring byte valid
+``ring_out_data``      out    8     ring byte
+``scan_mode``          in     1     test mode: ring domain on ``clk``
+``scan_en``            in     1     scan shift enable
+``scan_in``            in     16    chain inputs
+``scan_out``           out    16    chain outputs
+=====================  =====  ====  =====================================================================
+
+``READ_ENTRIES`` sets the number of read entries (12 to 32).
