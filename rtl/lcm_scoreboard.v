@@ -1,0 +1,271 @@
+// Brunig-LCM scoreboard
+
+module lcm_scoreboard #(
+    parameter READ_ENTRIES = 16
+) (
+    input          clk,
+    input          reset,
+    input          test_enable,
+
+    input          allocate,
+    output [4:0]   alloc_index,
+    output         entries_free_ge2,
+    output         empty,
+    input          write_accept,
+
+    input          entry_valid,
+    input  [4:0]   entry_index,
+    input  [63:0]  entry_rows,
+    input  [2:0]   entry_b0,
+    input  [3:0]   entry_table,
+    input  [3:0]   entry_error,
+
+    input  [63:0]  hold_rows,
+    input  [3:0]   hold_error,
+    output         write_blocked,
+
+    output         head_ok,
+    output [4:0]   head_index,
+    output [63:0]  head_rows,
+    output [2:0]   head_b0,
+    output [3:0]   head_table,
+    output         head_error,
+    input          issue_read,
+    input          issue_write,
+
+    input          return_valid,
+    input  [4:0]   return_index,
+    input          return_error,
+    input  [511:0] return_data,
+    input          bypass,
+
+    output [4:0]   load_index,
+    output         load_valid,
+    output         load_error,
+    output [511:0] load_data,
+    input          load,
+    input          release_entry
+);
+
+    localparam [31:0] ENTRY_COUNT = READ_ENTRIES;
+    localparam [31:0] LAST_ENTRY = READ_ENTRIES - 1;
+    localparam [4:0] LAST = LAST_ENTRY[4:0];
+    localparam [5:0] ALL_FREE = ENTRY_COUNT[5:0];
+    localparam TREE = (READ_ENTRIES > 16) ? 32 : 16;
+    localparam HEAD_WIDTH = 72;
+    localparam LOAD_WIDTH = 514;
+
+    // Pointers and counts
+    reg [4:0] alloc_pointer;
+    reg [4:0] issue_pointer;
+    reg [READ_ENTRIES-1:0] issue_select;
+    reg [4:0] load_pointer;
+    reg [READ_ENTRIES-1:0] load_select;
+    reg [5:0] free_count;
+    reg [7:0] writes_accepted;
+    reg [7:0] writes_issued;
+    reg head_ready;
+
+    // Entry state
+    reg [READ_ENTRIES-1:0] waiting;
+    reg [READ_ENTRIES-1:0] qualified;
+    reg [READ_ENTRIES-1:0] error_flag;
+    reg [READ_ENTRIES-1:0] slot_valid;
+    reg [8*READ_ENTRIES-1:0] write_count;
+    reg [64*READ_ENTRIES-1:0] rows;
+    reg [3*READ_ENTRIES-1:0] b0;
+    reg [4*READ_ENTRIES-1:0] table_entry;
+
+    // Per-entry terms
+    wire [READ_ENTRIES-1:0] alloc_write;
+    wire [READ_ENTRIES-1:0] entry_write;
+    wire [READ_ENTRIES-1:0] waiting_hold;
+    wire [READ_ENTRIES-1:0] waiting_next;
+    wire [READ_ENTRIES-1:0] older_now;
+    wire [READ_ENTRIES-1:0] older_after_write;
+    wire [READ_ENTRIES-1:0] qualified_next;
+    wire [READ_ENTRIES-1:0] slot_fill;
+    wire [READ_ENTRIES-1:0] entry_hit;
+    wire [READ_ENTRIES-1:0] issue_select_after;
+
+    // Balanced OR trees, node n at slice n - 1 and leaves from node TREE
+    wire [2*TREE-2:0] hit_tree;
+    wire [HEAD_WIDTH*(2*TREE-1)-1:0] head_tree;
+    wire [LOAD_WIDTH*(2*TREE-1)-1:0] load_tree;
+
+    // Rotate the issue select to the entry after the head
+    assign issue_select_after = {issue_select[READ_ENTRIES-2:0], issue_select[READ_ENTRIES-1]};
+
+    genvar entry;
+    genvar node;
+    generate
+        for (entry = 0; entry < READ_ENTRIES; entry = entry + 1) begin : g_entry
+            localparam [4:0] INDEX = entry;
+
+            wire [7:0] distance;
+            wire [7:0] row_equal;
+            wire slot_enable;
+            wire slot_clock;
+            reg [511:0] slot;
+
+            // Decode the allocation and the address unit's write
+            assign alloc_write[entry] = allocate & (alloc_pointer == INDEX);
+            assign entry_write[entry] = entry_valid & (entry_index == INDEX);
+
+            // Compare its write count with the head write's order
+            assign distance = writes_issued - write_count[8*entry+7:8*entry];
+            assign older_now[entry] = ~distance[7];
+            assign older_after_write[entry] = ~distance[7] | (&distance);
+
+            // Track unissued entries whose address is done
+            assign waiting_hold[entry] = waiting[entry] | entry_write[entry];
+            assign waiting_next[entry] = waiting_hold[entry] & ~(issue_read & issue_select[entry]);
+
+            // Precompute the hazard qualifier for the next cycle
+            assign qualified_next[entry] = waiting_next[entry] & (issue_write ? older_after_write[entry] : older_now[entry]);
+
+            // Compare rows bank by bank with the head write
+            assign row_equal[0] = rows[64*entry+7:64*entry] == hold_rows[7:0];
+            assign row_equal[1] = rows[64*entry+15:64*entry+8] == hold_rows[15:8];
+            assign row_equal[2] = rows[64*entry+23:64*entry+16] == hold_rows[23:16];
+            assign row_equal[3] = rows[64*entry+31:64*entry+24] == hold_rows[31:24];
+            assign row_equal[4] = rows[64*entry+39:64*entry+32] == hold_rows[39:32];
+            assign row_equal[5] = rows[64*entry+47:64*entry+40] == hold_rows[47:40];
+            assign row_equal[6] = rows[64*entry+55:64*entry+48] == hold_rows[55:48];
+            assign row_equal[7] = rows[64*entry+63:64*entry+56] == hold_rows[63:56];
+            assign entry_hit[entry] = qualified[entry] & ~error_flag[entry] & (|row_equal);
+
+            // Capture returned data unless it goes straight out
+            assign slot_fill[entry] = return_valid & ~bypass & (return_index == INDEX);
+            assign slot_enable = slot_fill[entry] & ~return_error;
+
+            lcm_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (slot_enable),
+                .test_enable (test_enable),
+                .gated_clk   (slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                slot <= return_data;
+            end
+
+            // Offer the entry to the head and load selections
+            assign hit_tree[TREE-1+entry] = entry_hit[entry];
+            assign head_tree[HEAD_WIDTH*(TREE-1+entry) +: HEAD_WIDTH] = {HEAD_WIDTH{issue_select[entry]}} & {rows[64*entry+63:64*entry], b0[3*entry+2:3*entry], table_entry[4*entry+3:4*entry], error_flag[entry]};
+            assign load_tree[LOAD_WIDTH*(TREE-1+entry) +: LOAD_WIDTH] = {LOAD_WIDTH{load_select[entry]}} & {slot_valid[entry], error_flag[entry], slot};
+        end
+
+        // Pad the unused leaves
+        for (entry = READ_ENTRIES; entry < TREE; entry = entry + 1) begin : g_pad
+            assign hit_tree[TREE-1+entry] = 1'b0;
+            assign head_tree[HEAD_WIDTH*(TREE-1+entry) +: HEAD_WIDTH] = {HEAD_WIDTH{1'b0}};
+            assign load_tree[LOAD_WIDTH*(TREE-1+entry) +: LOAD_WIDTH] = {LOAD_WIDTH{1'b0}};
+        end
+
+        // Join pairs of nodes up to the root
+        for (node = 1; node < TREE; node = node + 1) begin : g_node
+            assign hit_tree[node-1] = hit_tree[2*node-1] | hit_tree[2*node];
+            assign head_tree[HEAD_WIDTH*(node-1) +: HEAD_WIDTH] = head_tree[HEAD_WIDTH*(2*node-1) +: HEAD_WIDTH] | head_tree[HEAD_WIDTH*(2*node) +: HEAD_WIDTH];
+            assign load_tree[LOAD_WIDTH*(node-1) +: LOAD_WIDTH] = load_tree[LOAD_WIDTH*(2*node-1) +: LOAD_WIDTH] | load_tree[LOAD_WIDTH*(2*node) +: LOAD_WIDTH];
+        end
+    endgenerate
+
+    // Hold the head write on any overlap, unless it has an error
+    assign write_blocked = hit_tree[0] & ~(|hold_error);
+
+    // Present the head read
+    assign head_ok = head_ready;
+    assign head_index = issue_pointer;
+    assign head_rows = head_tree[71:8];
+    assign head_b0 = head_tree[7:5];
+    assign head_table = head_tree[4:1];
+    assign head_error = head_tree[0];
+
+    // Present the next entry to load
+    assign load_index = load_pointer;
+    assign load_valid = load_tree[513];
+    assign load_error = load_tree[512];
+    assign load_data = load_tree[511:0];
+
+    // Present allocation and fill level
+    assign alloc_index = alloc_pointer;
+    assign entries_free_ge2 = free_count >= 6'd2;
+    assign empty = free_count == ALL_FREE;
+
+    // Precompute whether the next head read may issue
+    wire head_stays_ok = |(issue_select & waiting_hold & older_now);
+    wire head_stays_ok_after_write = |(issue_select & waiting_hold & older_after_write);
+    wire next_head_ok = |(issue_select_after & waiting_hold & older_now);
+    wire head_ready_next = issue_read ? next_head_ok : (issue_write ? head_stays_ok_after_write : head_stays_ok);
+
+    // Update the control state
+    always @(posedge clk) begin
+        if (reset) begin
+            alloc_pointer <= 5'd0;
+            issue_pointer <= 5'd0;
+            issue_select <= {{(READ_ENTRIES-1){1'b0}}, 1'b1};
+            load_pointer <= 5'd0;
+            load_select <= {{(READ_ENTRIES-1){1'b0}}, 1'b1};
+            free_count <= ALL_FREE;
+            writes_accepted <= 8'd0;
+            writes_issued <= 8'd0;
+            head_ready <= 1'b0;
+            waiting <= {READ_ENTRIES{1'b0}};
+            qualified <= {READ_ENTRIES{1'b0}};
+            slot_valid <= {READ_ENTRIES{1'b0}};
+        end else begin
+            if (allocate) begin
+                alloc_pointer <= (alloc_pointer == LAST) ? 5'd0 : alloc_pointer + 5'd1;
+            end
+
+            if (issue_read) begin
+                issue_pointer <= (issue_pointer == LAST) ? 5'd0 : issue_pointer + 5'd1;
+                issue_select <= issue_select_after;
+            end
+
+            if (load) begin
+                load_pointer <= (load_pointer == LAST) ? 5'd0 : load_pointer + 5'd1;
+                load_select <= {load_select[READ_ENTRIES-2:0], load_select[READ_ENTRIES-1]};
+            end
+
+            free_count <= free_count - {5'd0, allocate} + {5'd0, release_entry};
+
+            if (write_accept) begin
+                writes_accepted <= writes_accepted + 8'd1;
+            end
+
+            if (issue_write) begin
+                writes_issued <= writes_issued + 8'd1;
+            end
+
+            head_ready <= head_ready_next;
+            waiting <= waiting_next;
+            qualified <= qualified_next;
+            slot_valid <= (slot_valid & ~({READ_ENTRIES{load}} & load_select)) | slot_fill;
+        end
+    end
+
+    // Record the writes accepted before each read
+    integer index;
+    always @(posedge clk) begin
+        for (index = 0; index < READ_ENTRIES; index = index + 1) begin
+            if (alloc_write[index]) begin
+                write_count[8*index +: 8] <= writes_accepted;
+            end
+        end
+    end
+
+    // Store the address unit's result
+    always @(posedge clk) begin
+        for (index = 0; index < READ_ENTRIES; index = index + 1) begin
+            if (entry_write[index]) begin
+                rows[64*index +: 64] <= entry_rows;
+                b0[3*index +: 3] <= entry_b0;
+                table_entry[4*index +: 4] <= entry_table;
+                error_flag[index] <= |entry_error;
+            end
+        end
+    end
+
+endmodule
