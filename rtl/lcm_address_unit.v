@@ -1,0 +1,267 @@
+// Brunig-LCM address unit
+module lcm_address_unit #(
+    parameter TAG_WIDTH = 5
+) (
+    input                  clk,
+    input                  reset,
+    input                  in_valid,
+    output                 in_ready,
+    input  [TAG_WIDTH-1:0] in_tag,
+    input  [2:0]           in_tensor,
+    input  [1:0]           in_view,
+    input  [10:0]          in_n,
+    input  [10:0]          in_c,
+    input  [10:0]          in_h,
+    input  [10:0]          in_w,
+    input  [8*92-1:0]      descriptors,
+    input  [16*25-1:0]     patterns,
+    output                 out_valid,
+    input                  out_ready,
+    output [TAG_WIDTH-1:0] out_tag,
+    output [2:0]           out_tensor,
+    output [63:0]          out_rows,
+    output [2:0]           out_b0,
+    output [3:0]           out_entry,
+    output [3:0]           out_error,
+    output [1:0]           stage_load,
+    output [3:0]           entry_stage0,
+    output [3:0]           entry_stage1,
+    output [3:0]           entry_stage2,
+    output                 busy
+);
+
+    // Stage handshake
+    reg  s1_valid;
+    reg  s2_valid;
+    wire s2_can_load = !s2_valid | out_ready;
+    wire s1_load = in_valid & in_ready;
+    wire s2_load = s1_valid & s2_can_load;
+
+    assign in_ready = !s1_valid | s2_can_load;
+    assign stage_load = {s2_load, s1_load};
+    assign busy = s1_valid | s2_valid;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            s1_valid <= 1'b0;
+        end else if (in_ready) begin
+            s1_valid <= in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            s2_valid <= 1'b0;
+        end else if (s2_can_load) begin
+            s2_valid <= s1_valid;
+        end
+    end
+
+    // Stage 1: select the descriptor
+    wire [7:0]  base_row = descriptors[92 * in_tensor +: 8];
+    wire [1:0]  layout = descriptors[92 * in_tensor + 8 +: 2];
+    wire [10:0] stride_n = descriptors[92 * in_tensor + 11 +: 11];
+    wire [10:0] stride_c = descriptors[92 * in_tensor + 22 +: 11];
+    wire [10:0] stride_h = descriptors[92 * in_tensor + 33 +: 11];
+    wire [10:0] stride_w = descriptors[92 * in_tensor + 44 +: 11];
+    wire [23:0] masks = descriptors[92 * in_tensor + 55 +: 24];
+    wire [3:0]  entry_c = descriptors[92 * in_tensor + 79 +: 4];
+    wire [3:0]  entry_w = descriptors[92 * in_tensor + 83 +: 4];
+    wire [3:0]  entry_b = descriptors[92 * in_tensor + 87 +: 4];
+    wire        descriptor_valid = descriptors[92 * in_tensor + 91];
+
+    // Stage 1: decode the pair
+    wire view_c = in_view == 2'd0;
+    wire view_w = in_view == 2'd1;
+    wire view_b = in_view == 2'd2;
+    wire view_none = in_view == 2'd3;
+    wire layout_nchw = layout == 2'd1;
+    wire channel_inner = (layout == 2'd0) | (layout == 2'd2);
+    wire pair_legal = (view_c & channel_inner) | (view_w & layout_nchw) | (view_b & (channel_inner | layout_nchw));
+    wire misaligned = layout_nchw ? (in_w[1:0] != 2'd0) : (in_c[1:0] != 2'd0);
+
+    // View 3 names no entry, so it selects entry_b and skips the entry check
+    assign entry_stage0 = view_c ? entry_c : (view_w ? entry_w : entry_b);
+
+    // Stage 1: stride products
+    wire [10:0] coordinate_c = layout_nchw ? in_c : {2'b00, in_c[10:2]};
+    wire [10:0] coordinate_w = layout_nchw ? {2'b00, in_w[10:2]} : in_w;
+    wire [10:0] product_n = in_n * stride_n;
+    wire [10:0] product_c = coordinate_c * stride_c;
+    wire [10:0] product_h = in_h * stride_h;
+    wire [10:0] product_w = coordinate_w * stride_w;
+
+    // Stage 1: slot offsets from bits 0, 1 and 2 of the slot number
+    wire        interleaved = view_b & layout_nchw;
+    wire [10:0] step_x = view_c ? stride_c : stride_w;
+    wire [10:0] step_y = interleaved ? stride_c : {step_x[9:0], 1'b0};
+    wire [10:0] step_z = interleaved ? {stride_c[9:0], 1'b0} : {step_x[8:0], 2'b00};
+
+    wire [76:0] offsets;
+    assign offsets[10:0] = step_x;
+    assign offsets[21:11] = step_y;
+    assign offsets[32:22] = step_x + step_y;
+    assign offsets[43:33] = step_z;
+    assign offsets[54:44] = step_x + step_z;
+    assign offsets[65:55] = step_y + step_z;
+    assign offsets[76:66] = step_x + step_y + step_z;
+
+    // Stage 1 register
+    reg [TAG_WIDTH-1:0] s1_tag;
+    reg [2:0]           s1_tensor;
+    reg [3:0]           s1_entry;
+    reg [7:0]           s1_base_row;
+    reg [23:0]          s1_masks;
+    reg [10:0]          s1_product_n;
+    reg [10:0]          s1_product_c;
+    reg [10:0]          s1_product_h;
+    reg [10:0]          s1_product_w;
+    reg [76:0]          s1_offsets;
+    reg                 s1_descriptor_missing;
+    reg                 s1_entry_named;
+    reg                 s1_undefined;
+    reg                 s1_misaligned;
+
+    always @(posedge clk) begin
+        if (s1_load) begin
+            s1_tag <= in_tag;
+            s1_tensor <= in_tensor;
+            s1_entry <= entry_stage0;
+            s1_base_row <= base_row;
+            s1_masks <= masks;
+            s1_product_n <= product_n;
+            s1_product_c <= product_c;
+            s1_product_h <= product_h;
+            s1_product_w <= product_w;
+            s1_offsets <= offsets;
+            s1_descriptor_missing <= !descriptor_valid;
+            s1_entry_named <= !view_none;
+            s1_undefined <= !pair_legal;
+            s1_misaligned <= misaligned;
+        end
+    end
+
+    assign entry_stage1 = s1_entry;
+
+    // Stage 2: reduce the base and the products to carry-save form
+    wire [10:0] base_quad = {s1_base_row, 3'b000};
+    wire [10:0] partial_sum = s1_product_n ^ s1_product_c ^ s1_product_h;
+    wire [9:0]  partial_majority = (s1_product_n[9:0] & s1_product_c[9:0]) | (s1_product_n[9:0] & s1_product_h[9:0]) | (s1_product_c[9:0] & s1_product_h[9:0]);
+    wire [10:0] partial_carry = {partial_majority, 1'b0};
+    wire [10:0] middle_sum = partial_sum ^ partial_carry ^ s1_product_w;
+    wire [9:0]  middle_majority = (partial_sum[9:0] & partial_carry[9:0]) | (partial_sum[9:0] & s1_product_w[9:0]) | (partial_carry[9:0] & s1_product_w[9:0]);
+    wire [10:0] middle_carry = {middle_majority, 1'b0};
+    wire [10:0] q_sum = middle_sum ^ middle_carry ^ base_quad;
+    wire [9:0]  q_majority = (middle_sum[9:0] & middle_carry[9:0]) | (middle_sum[9:0] & base_quad[9:0]) | (middle_carry[9:0] & base_quad[9:0]);
+    wire [10:0] q_carry = {q_majority, 1'b0};
+
+    // Stage 2: slot quads, rows and banks
+    wire [63:0] slot_rows;
+    wire [23:0] slot_banks;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+            wire [10:0] quad;
+            if (slot == 0) begin : g_first
+                assign quad = q_sum + q_carry;
+            end else begin : g_other
+                wire [10:0] offset = s1_offsets[11 * slot - 11 +: 11];
+                wire [10:0] slot_sum = q_sum ^ q_carry ^ offset;
+                wire [9:0]  slot_majority = (q_sum[9:0] & q_carry[9:0]) | (q_sum[9:0] & offset[9:0]) | (q_carry[9:0] & offset[9:0]);
+                assign quad = slot_sum + {slot_majority, 1'b0};
+            end
+            wire [7:0] row = quad[10:3];
+            wire [2:0] parity;
+            assign parity[0] = ^(s1_masks[7:0] & row);
+            assign parity[1] = ^(s1_masks[15:8] & row);
+            assign parity[2] = ^(s1_masks[23:16] & row);
+            assign slot_rows[8 * slot +: 8] = row;
+            assign slot_banks[3 * slot +: 3] = quad[2:0] ^ parity;
+        end
+    endgenerate
+
+    // Stage 2: table entry and pattern repeats
+    wire [24:0] pattern_word = patterns[25 * s1_entry +: 25];
+    wire [23:0] pattern = pattern_word[23:0];
+    wire        entry_valid = pattern_word[24];
+
+    wire [63:0] bank_decode;
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_decode
+            assign bank_decode[8 * slot +: 8] = 8'd1 << pattern[3 * slot +: 3];
+        end
+    endgenerate
+
+    wire [7:0] banks_covered = bank_decode[7:0] | bank_decode[15:8] | bank_decode[23:16] | bank_decode[31:24] | bank_decode[39:32] | bank_decode[47:40] | bank_decode[55:48] | bank_decode[63:56];
+    wire       pattern_repeats = banks_covered != 8'hff;
+
+    // Stage 2: first of the early errors
+    wire       unprogrammed = s1_descriptor_missing | (s1_entry_named & !entry_valid);
+    wire [2:0] early_error;
+    assign early_error[0] = unprogrammed;
+    assign early_error[1] = !unprogrammed & s1_undefined;
+    assign early_error[2] = !unprogrammed & !s1_undefined & s1_misaligned;
+
+    // Stage 2 register
+    reg [TAG_WIDTH-1:0] s2_tag;
+    reg [2:0]           s2_tensor;
+    reg [3:0]           s2_entry;
+    reg [63:0]          s2_rows;
+    reg [23:0]          s2_banks;
+    reg [23:0]          s2_pattern;
+    reg                 s2_pattern_repeats;
+    reg [2:0]           s2_early_error;
+    reg                 s2_early_clear;
+
+    always @(posedge clk) begin
+        if (s2_load) begin
+            s2_tag <= s1_tag;
+            s2_tensor <= s1_tensor;
+            s2_entry <= s1_entry;
+            s2_rows <= slot_rows;
+            s2_banks <= slot_banks;
+            s2_pattern <= pattern;
+            s2_pattern_repeats <= pattern_repeats;
+            s2_early_error <= early_error;
+            s2_early_clear <= !unprogrammed & !s1_undefined & !s1_misaligned;
+        end
+    end
+
+    assign entry_stage2 = s2_entry;
+
+    // Stage 3: check every slot against its expected bank
+    wire [2:0] b0 = s2_banks[2:0];
+    wire [7:0] slot_displaced;
+    wire [63:0] rows_by_bank;
+
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_check
+            assign slot_displaced[slot] = (s2_banks[3 * slot +: 3] ^ b0) != s2_pattern[3 * slot +: 3];
+        end
+    endgenerate
+
+    wire bank_conflict = s2_pattern_repeats | (slot_displaced != 8'd0);
+
+    // Stage 3: rows by bank
+    genvar bank;
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
+            wire [7:0] row_pick [0:7];
+            for (slot = 0; slot < 8; slot = slot + 1) begin : g_pick
+                assign row_pick[slot] = s2_rows[8 * slot +: 8] & {8{s2_banks[3 * slot +: 3] == bank}};
+            end
+            assign rows_by_bank[8 * bank +: 8] = row_pick[0] | row_pick[1] | row_pick[2] | row_pick[3] | row_pick[4] | row_pick[5] | row_pick[6] | row_pick[7];
+        end
+    endgenerate
+
+    // Stage 3 outputs
+    assign out_valid = s2_valid;
+    assign out_tag = s2_tag;
+    assign out_tensor = s2_tensor;
+    assign out_rows = rows_by_bank;
+    assign out_b0 = b0;
+    assign out_entry = s2_entry;
+    assign out_error = {s2_early_clear & bank_conflict, s2_early_error};
+
+endmodule
