@@ -1,0 +1,134 @@
+Brunig-LCM design review
+========================
+
+The plan of Brunig-LCM was reviewed before design work by reviewers who had no part in it and got only the
+requirements and the plan. They tried to break it by working concrete cases through it step by step, for ordinary
+operation, for limits, errors and mode changes, and for the budgets, and reported only faults that they could show with
+a failing case. The plan was then fixed, and the revised plan was reviewed again in the same way. Rows 1.1 to 1.9 come
+from the first review and rows 2.1 to 2.5 from the second. The fixes stand in the Brunig-LCM specification, and the
+last column names the testbench run (``+test=NAME``) or the flow run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1.1
+     - Writes W0 to W3 are accepted in cycles 0 to 3, reads R0 and R1 in cycles 0 and 1, and read R4 in cycle 4 to the
+       quad of W3. The give-way rule of the plan stalls the write pipeline twice, R4 then gives way once and issues in
+       cycle 9, one cycle before the older W3, and returns stale data.
+     - serious
+     - Every request carries its acceptance order across both ports. A read never goes before an older write, whether
+       that write waits, is held or is still in its pipeline. A write may pass only older reads that it does not overlap,
+       and a read gives way at most once in a row.
+     - ``+test=ordering`` (this sequence, hazards, give-way), ``make model`` (``model/lcm_pipeline.m``)
+   * - 1.2
+     - An NHWC tensor with 16 channels in view B has slot 1 differing from slot 0 only in ``q[2]``, and for any matrix it
+       lands in bank ``b0 ^ 4`` rather than ``b0 ^ 1``. The eight banks are distinct, yet a check against ``b0 ^ k``
+       rejects the request. Tensors with 8 and 64 channels fail the same way.
+     - serious
+     - The bank of slot k is ``b0 ^ (A * k)``, with ``A`` fixed by the strides, the matrix and the view. Each descriptor
+       names a switch-table entry per view, which holds the switch settings and the expected bank of each slot at
+       ``b0 = 0``, and the check compares against that pattern. The table has sixteen entries.
+     - ``+test=views`` (NHWC with 8, 16 and 64 channels in view B, 7x7 maps in view C on the blocked layout, NCHW in
+       view B)
+   * - 1.3
+     - A W vector of an NHWC tensor needs one element from each of 32 quads, which eight single-port banks cannot deliver
+       in one cycle, although the plan promised every order from every layout.
+     - moderate
+     - The claim is narrowed to each layout's own order and the blocked order B. C on NCHW and W on NHWC or blocked are
+       undefined pairs.
+     - ``+test=errors`` (the illegal pairs)
+   * - 1.4
+     - Tensor 0 at base quad 996 with a zero matrix and tensor 1 at base quad 1004 with a non-zero mask both map a quad to
+       bank 0, row 125, so a write to one tensor corrupts the other.
+     - moderate
+     - Bases are given as rows, and a row belongs to one tensor.
+     - ``+test=aliasing`` (adjacent rows of two tensors with different matrices)
+   * - 1.5
+     - The platform's model of ``fakeram_256x64`` ORs the written data into the old word. A quad rewritten from ones to
+       zeros still reads ones, March C- fails at its first read of zeros, and the power virus saturates the array.
+     - serious
+     - RTL and netlist simulation use a model of the project's own with ordinary writes, named as the macro's model in
+       the sign-off configuration.
+     - ``+test=aliasing`` (a rewrite that clears bits), ``+test=mbist`` on the final netlist
+   * - 1.6
+     - ``rst_n`` falls 20 ps before a ``clk`` edge. A ready cleared asynchronously is still high at that edge, and one
+       cleared 300 ps before the edge changes inside the 550 ps input budget. The logic enters reset two or three edges
+       later.
+     - moderate
+     - The readies are cleared from the reset synchronizer one stage ahead of the logic's reset, so they fall one edge
+       before it, rise one edge after it ends and change only at a clock edge. The minimum reset length covers the
+       synchronizer and the pipeline.
+     - ``+test=resets``
+   * - 1.7
+     - An RVT scan flop at SS has 97 to 118 ps clock to Q and 36 to 39 ps setup. With 30 ps uncertainty, clock OCV and
+       the 5% derate a cycle leaves about 773 ps of logic, not the 850 ps of the plan.
+     - moderate
+     - The stage budget is 770 ps. The deepest stages (the third address stage, and the hazard compare with the bank
+       arbiter) are split against it and get SLVT first.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty (``runs/``)
+   * - 1.8
+     - The registers named outside the read entries already come to about 7,200 flops against about 6,000 allowed,
+       before the address units, ring and BIST are counted.
+     - minor
+     - Recounted to about 19,000 flops and 48,000 cells at 16 entries, with a first outline of 205 by 205 um. Flops are
+       over a third of the cells, so they stay RVT or LVT.
+     - cell count of the first synthesis, which sets ``READ_ENTRIES`` (``runs/``)
+   * - 1.9
+     - The locked limit of 2.4% at unscaled activity is tighter than 3% at 1.25 times the activity when the SRAMs' 3 mW
+       does not scale. At 40 mW of standard-cell power the equivalent limit is 2.59%.
+     - minor
+     - No change, because the lock must not be looser than the requirement. A project script reports the drop with only
+       the standard cells' dynamic power scaled, beside the figure of the sign-off check.
+     - sign-off ir check on the power virus, ``scripts/ir_scaled.py``
+   * - 2.1
+     - Tensor 0 uses entry 5 for view B. A read waits behind an older held write, and its 144 switch settings do not fit
+       in the entry, so they come from the live table when its data reaches the gather network. The ring rewrites entry
+       5 meanwhile, and the read returns the right quads in the wrong element order with ``rd_error`` low. Rewriting an
+       entry takes more than twenty ring writes, and requests accepted during the update would use half-old settings, and
+       software cannot see when the block is idle.
+     - serious
+     - Configuration state: ``configure`` lowers both readies, accepted requests complete and STATUS reports ``idle``.
+       Descriptor and table writes are accepted only while ``idle`` is 1 and refused otherwise (the Brunig-LCM
+       specification, section Configuration state).
+     - ``+test=config``, ``make model`` (``model/lcm_messages.m``)
+   * - 2.2
+     - The ring starts BIST while a write is in the address pipeline and three reads wait in the scoreboard. The banks go
+       to BIST, the write never reaches the SRAM, and the reads return March data with ``rd_error`` low. This goes on for
+       about 5,120 cycles, while BIST on an idle block passes.
+     - serious
+     - BIST starts only in the configuration state with ``idle`` set, and a start at any other time is refused. Both
+       readies stay low while BIST runs.
+     - ``+test=mbist``
+   * - 2.3
+     - The ring has only valid and data, and a node can neither stall nor refuse a byte. With ``rst_n`` held low, a
+       second register write arrives while the first waits for the core and is lost or overwrites held data.
+       Back-to-back writes collide without any reset, because a four-byte packet is shorter than the bridge handshake of
+       about six ring cycles. A packet cut by a ring reset is decoded from its middle.
+     - serious
+     - One request is outstanding on the ring, and each gets a done or refused response. A request is refused while the
+       core is in reset. Packets are separated by valid low, and after a ring reset bytes are ignored until valid has
+       been low. After its own reset the core side waits to see the request low once.
+     - ``+test=ring``, ``+test=resets``, ``make model`` (``model/lcm_messages.m``)
+   * - 2.4
+     - An NHWC tensor with 32 channels, base 0, a w stride of 8 quads and a zero matrix puts all eight quads of a view B
+       vector in bank 0. Software fills the entry's pattern with the expected banks, eight zeros, and each slot then
+       matches ``b0 ^ pattern[k]``. The write sends eight quads to one single-port bank and at least seven are lost
+       without a status bit.
+     - serious
+     - A pattern that repeats a bank is a bank conflict.
+     - ``+test=errors`` (a pattern that repeats a bank)
+   * - 2.5
+     - In scan capture (``scan_mode`` 1, ``scan_en`` 0) both domains run on ``clk``, so bridge flops of the ring and core
+       domains launch and capture on one edge. In ``func`` these paths are asynchronous with only a maximum delay, and in
+       ``shift`` their functional inputs are disabled, which leaves hold unchecked in both modes. A ring branch 200 ps
+       late lets a short core to ring path capture the new value, and good dies fail scan test.
+     - moderate
+     - Fixed in the constraints. ``constraints/shift.sdc`` leaves ``scan_en`` free, so the capture paths between the
+       domains get setup and hold checks.
+     - sign-off timing in mode ``shift``, not yet run on the routed design
