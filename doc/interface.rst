@@ -284,207 +284,6 @@ one row, and a B vector at w = 0 takes one quad from each of eight consecutive r
 the descriptor names entry 0 for view C and entry 3 for view B. A W request on this tensor is an undefined pair whatever
 ``entry_w`` names.
 
-==================  ==============================
-view   layout         quad of slot k                                     element in lane j of slot k
-=====  =============  =================================================  ==============================
-C      NHWC, blocked  ``q + k * stride_c``                               ``4k + j``
-W      NCHW           ``q + k * stride_w``                               ``4k + j``
-B      NHWC, blocked  ``q + k * stride_w``                               ``4k + j``
-B      NCHW           ``q + (k / 2) * stride_c + (k % 2) * stride_w``    ``4 * (4 * (k % 2) + j) + k / 2``
-=====  =============  =================================================  ==============================
-
-Any other pair (C on NCHW, W on NHWC or blocked, view 3, layout 3) is an error.
-
-Banks and the switch table
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The eight slots must fall in eight different banks. The descriptor names a switch-table entry for each view, and the
-entry gives the expected bank ``pattern[k]`` of each slot for a vector whose slot 0 is in bank 0. Let ``b0`` be the bank
-of slot 0. A request is served when the eight pattern values are all different and slot k lies in bank
-``b0 ^ pattern[k]`` for all k. Otherwise it has a bank conflict, which is an error. The Brunig-LCM specification,
-section Switch table and bank pattern, explains why the pattern depends on the strides and ``M``.
-
-The entry's switch settings route the elements through a 32-input Benes network. Position ``p`` on the bank side is lane
-``p % 4`` of bank ``p / 4``. The network has nine stages of sixteen 2x2 switches:
-
-=============  ===  ===  ===  ===  ===  ===  ===  ===  ===
-stage ``s``    0    1    2    3    4    5    6    7    8
-bit ``d(s)``   4    3    2    1    0    1    2    3    4
-=============  ===  ===  ===  ===  ===  ===  ===  ===  ===
-
-Switch ``i`` of stage s joins position ``lo``, which is ``i`` with a zero inserted at bit ``d(s)``, and position
-``hi = lo + 2^d(s)``. A setting of 1 crosses the two (out[lo] = in[hi] and out[hi] = in[lo]), and 0 passes them
-straight. A write applies stages 0 to 8 in order, from element index to position, and then each position is XORed
-with ``b0 << 2``. A read takes the same path backwards, through stages 8 to 0, so one entry serves both directions. The
-block folds ``b0`` into stages 6 to 8 to do this, as the Brunig-LCM specification, section Benes network, describes.
-The row of slot k is read or written in bank ``b0 ^ pattern[k]``.
-
-An entry is therefore correct when its settings take the element that lane j of slot k holds (table above) to position
-``4 * pattern[k] + j``. The reset contents of the table cover the six legal pairs with the identity pattern
-(``pattern[k] = k``), and you program other entries yourself.
-
-Core ports
-----------
-
-The write request, read request and read data ports are valid/ready interfaces on ``clk``. A transfer takes place at a
-rising edge of ``clk`` at which valid and ready are both high, and that cycle is cycle 0 of the request. A write carries
-its data with the request. A read returns one vector on ``rd_data``.
-
-==============  ===========================================================================================
-signal          behaviour
-==============  ===========================================================================================
-``wr_ready``    High in cycle t+1 when the two-entry skid at the write input holds at most one write at the end
-                of cycle t.
-``rq_ready``    High in cycle t+1 when at least two read entries are free in cycle t, counted before the
-                allocations and releases of cycle t.
-both readies    Also low while the logic behind them is in reset, in the configuration state and while memory
-                BIST runs.
-``rd_valid``    High while the output register holds the data of a read. It stays high, with ``rd_data`` and
-                ``rd_error`` unchanged, until a cycle in which ``rd_ready`` is high.
-``rd_error``    High with ``rd_valid`` when the read had an error, in which case ``rd_data`` is zero.
-==============  ===========================================================================================
-
-A read that meets no contention offers its data in cycle 10. Each cycle that it waits at the banks or behind older read
-data adds one cycle, and ``rd_ready`` low holds the data in the output register. Read data leaves in acceptance order.
-A read holds an entry from its acceptance until its data leaves the port. With ``rd_ready`` high and no write traffic,
-at most ten entries are held at the start of a cycle, so ``rq_ready`` stays high and you can issue a read each
-cycle. In the same way, writes alone do not fill the skid, and you can issue a write each cycle.
-
-A write is not answered. Its effect is seen by all reads accepted after it, as described under Requests that meet below.
-
-Register ring
--------------
-
-The ring is a daisy chain of byte-wide stages on ``ring_clk``. A byte is sampled at a rising edge at which
-``ring_in_valid`` is high, and a packet is a run of consecutive valid bytes. You must separate packets by at least one
-cycle with valid low. A node forwards what is not addressed to it one ``ring_clk`` cycle later on ``ring_out_valid`` and
-``ring_out_data``.
-
-A request packet has three bytes for a read and four for a write:
-
-=====  ======  ====================================================================================
-byte   bits    request
-=====  ======  ====================================================================================
-0      7       0, a request
-0      6:0     hop count, where 0 addresses this node and any other value is forwarded less one
-1      7       1 write, 0 read
-1      6:0     address bits 14:8
-2      7:0     address bits 7:0
-3      7:0     write data (writes only)
-=====  ======  ====================================================================================
-
-The first node after the ring master is therefore reached with hop count 0, the next with 1, and so on. A node consumes
-a request with hop count 0 and answers it with a two-byte response on ``ring_out``, which the later nodes forward
-unchanged:
-
-=====  ======  ==========================================
-byte   bits    response
-=====  ======  ==========================================
-0      7       1, a response
-0      1:0     0 done, 1 refused
-1      7:0     read data, 0 for a write or a refusal
-=====  ======  ==========================================
-
-The ring master must keep at most one request outstanding on the whole ring and wait for its response before it sends
-the next. For example, the node at hop count 0 enters the configuration state on ``00 80 00 01`` and returns STATUS on
-``00 00 01``.
-
-Inside the node, a request crosses to the core through a four-phase handshake with two-flop synchronizers in each
-direction, and the core side performs it. A request is refused (response 1) when
-
-* it has the wrong length (not three bytes for a read or four for a write),
-* its address is not mapped,
-* it writes a descriptor, a table entry or ``bist_start`` = 1 outside the configuration state, or before ``idle`` is 1,
-* the core is in reset.
-
-Registers
----------
-
-Registers are eight bits wide, and unused bits read 0. Access ``rw`` is read and write, ``r`` is read only, and ``rc`` is
-read and cleared over the ring.
-
-========================  ======  =========================================================================
-address                   access  contents
-========================  ======  =========================================================================
-0x0000 CONTROL            rw      bit 0 ``configure``, 1 enters the configuration state and 0 leaves it. Bit 1
-                                  ``bist_start``, writing 1 starts memory BIST, reads 0.
-0x0001 STATUS             r       bit 0 ``idle`` (configuration state reached, BIST not running), bit 1
-                                  ``bist_busy``, bit 2 ``bist_done``, bit 3 ``bist_fail``, bit 4 ``error``
-                                  (the error registers are not clear)
-0x0002 ERROR_KIND         rc      bits 3:0 error kinds seen, bit 6 seen on a write, bit 7 seen on a read.
-                                  A write of any value clears ERROR_KIND and ERROR_TENSOR.
-0x0003 ERROR_TENSOR       rc      bit 7 valid, bits 2:0 tensor of the first error since the clear
-0x0004 BIST_FAIL          r       bit b set when bank b failed the last BIST
-0x0100 + 16t + i          rw      descriptor t (0 to 7), byte i. Written only in the configuration state.
-0x1000 + 32e + i          rw      table entry e (0 to 15), byte i. Written only in the configuration state.
-========================  ======  =========================================================================
-
-All addresses inside the descriptor block (0x0100 to 0x017F) and the table block (0x1000 to 0x11FF) are mapped, as
-are 0x0000 to 0x0004. A byte written takes effect at once.
-
-=====  ========  ==============  ==============================================================
-byte   bits      field           meaning
-=====  ========  ==============  ==============================================================
-0      7:0       ``base_row``    first row, so the base quad address is ``8 * base_row``
-1      1:0       ``layout``      0 NHWC, 1 NCHW, 2 channel-blocked by four, 3 reserved
-1      2         ``format``      0 BF16, 1 FP8 pairs, stored and read back only
-1      7         ``valid``       the descriptor is programmed
-2, 3   7:0, 2:0  ``stride_n``    bits 7:0, then bits 10:8, in quads
-4, 5   7:0, 2:0  ``stride_c``    bits 7:0, then bits 10:8, in quads
-6, 7   7:0, 2:0  ``stride_h``    bits 7:0, then bits 10:8, in quads
-8, 9   7:0, 2:0  ``stride_w``    bits 7:0, then bits 10:8, in quads
-10     7:0       ``mask0``       row 0 of ``M``
-11     7:0       ``mask1``       row 1 of ``M``
-12     7:0       ``mask2``       row 2 of ``M``
-13     3:0       ``entry_c``     table entry for view C
-13     7:4       ``entry_w``     table entry for view W
-14     3:0       ``entry_b``     table entry for view B
-15                               reads 0
-=====  ========  ==============  ==============================================================
-
-==========  ===========  ===========================================================================
-byte        field        meaning
-==========  ===========  ===========================================================================
-0 to 17     ``switch``   byte i holds setting bits ``[8i+7:8i]``, and bit ``16s + i`` is switch i of stage s
-18 to 20    ``pattern``  bits 7:0, 15:8, 23:16, where bits ``[3k+2:3k]`` are ``pattern[k]``
-21          ``valid``    bit 0, the entry is programmed
-22 to 31                 read 0
-==========  ===========  ===========================================================================
-
-After reset all descriptors are zero with ``valid`` low. Table entries 6 to 15 are zero with ``valid`` low, and entries
-0 to 5 hold the six legal pairs with the identity pattern:
-
-=====  ============  ============================================================================
-entry  pair          switch settings
-=====  ============  ============================================================================
-0      C on NHWC     all straight
-1      C on blocked  all straight
-2      W on NCHW     all straight
-3      B on NHWC     all straight
-4      B on blocked  all straight
-5      B on NCHW     route element ``4 * (4 * (k % 2) + j) + k / 2`` to position ``4k + j``
-=====  ============  ============================================================================
-
-Programming a tensor
---------------------
-
-Descriptors and table entries change only in the configuration state, while no request is in flight. To program a
-tensor:
-
-1. Write CONTROL = 0x01. Both readies fall from the next ``clk`` cycle. Requests accepted before then complete, and the
-   tensor core must still take the data of all reads.
-2. Read STATUS until ``idle`` is 1. It rises when no write is left in the pipeline, no read entry is held and BIST is not
-   running.
-3. Write the descriptor bytes and, where the tensor needs a pattern that no programmed entry holds, the table entry
-   (settings, pattern and ``valid`` = 1). Set the descriptor's ``valid`` bit.
-4. Write CONTROL = 0x00. The readies rise in the next cycle.
-
-As an example, tensor 2 is an NHWC activation of one image, 4 by 8 pixels and 32 channels, placed at row 64. The
-channels of a pixel take eight quads, so ``stride_c`` is 1, ``stride_w`` is 8 and ``stride_h`` is 64. With the masks 0x01,
-the bank of a quad is ``q[2:0]`` XOR the low three bits of its row. A C vector at c = 0 then fills one row, and a B
-vector at w = 0 takes one quad from each of eight consecutive rows. Both get the identity pattern, so the descriptor names
-entry 0 for view C and entry 3 for view B. A W request on this tensor is an undefined pair whatever ``entry_w`` names.
-
 ==================  ==================  ===============================================
 address             data                meaning
 ==================  ==================  ===============================================
