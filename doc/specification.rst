@@ -126,7 +126,8 @@ Reset contents
 ~~~~~~~~~~~~~~
 
 Descriptors reset to zero, with ``valid`` low. Table entries 0 to 5 reset to the six legal pairs for ``A`` equal to the
-identity (``pattern[k] = k``) and entries 6 to 15 to zero, with ``valid`` low.
+identity (``pattern[k] = k``), with ``valid`` high. Entries 6 to 15 reset to zero, with ``valid`` low. SRAM contents are
+not reset.
 
 ======  ===================  ====================================================================
 entry   pair                 switch settings
@@ -157,6 +158,10 @@ cycle    read                                                write
 7-9      gather network, three stages                        --
 10       output register, ``rd_valid`` high                  --
 =======  ==========================================================================================
+
+Requests follow the usual valid and ready rules. Once a sender raises ``wr_valid`` or ``rq_valid`` it holds the request
+stable until the cycle in which ready is also high. ``rd_valid`` stays high, with ``rd_data`` and ``rd_error`` stable,
+until ``rd_ready`` is high.
 
 A read therefore offers its data in cycle 10 when nothing contends. A write that is not issued in its bank stage waits
 there, and the address stages behind it stall. Each stage of the write pipeline (the head of the skid, the two address
@@ -193,7 +198,8 @@ reset, during configuration and during memory BIST.
 Errors
 ------
 
-A request keeps its slot in the pipeline whatever its error. A read with an error returns zeros with ``rd_error`` high at
+A request keeps its slot in the pipeline whatever its error, and takes part in the bank stage's ordering like any other
+(it waits for older writes, gives way and takes a bank cycle). A read with an error returns zeros with ``rd_error`` high at
 the usual latency and reads no bank. A write with an error is dropped and writes no bank. Each request gets at most one
 kind, the first that applies in this order:
 
@@ -206,8 +212,11 @@ bit       kind             cause
 3         bank conflict    the pattern repeats a bank, or a slot lies outside its expected bank
 ========  ===============  ============================================================
 
-The kind is ORed into the sticky error register together with the port, and the tensor number of the first error since the
-register was cleared is kept. Software reads and clears them over the ring.
+The kind is ORed into ERROR_KIND together with the port when the address unit's result is taken into the read entry or the
+write's bank stage (cycle 4 when nothing contends). ERROR_TENSOR keeps the tensor of the first error so recorded since the
+registers were cleared. When a read and a write record errors in the same cycle, the read's tensor is kept. A write to
+either register clears both, and an error recorded in the same cycle as the clear is kept. Reading does not clear them.
+The unprogrammed check for view 3 looks at the descriptor only, since no table entry is named.
 
 Register ring
 -------------
@@ -233,20 +242,26 @@ A node consumes a request with hop count 0 and answers with a two-byte response 
 byte          bits    response
 ============  ======  =============================================
 0             7       1, a response, forwarded unchanged by every node
-0             1:0     0 done, 1 refused
+0             6:2     0
+0             1:0     0 done, 1 refused (2 and 3 are not sent)
 1             7:0     read data, 0 for a write or a refusal
 ============  ======  =============================================
 
-The ring master keeps at most one request outstanding on the whole ring and waits for its response. A request addressed
+The ring master keeps at most one request outstanding on the whole ring and waits for its response. A node answers within
+16 ``ring_clk`` cycles of the request's last byte while the core clock runs. A request addressed
 to a node whose previous request has not been answered is dropped. A request of the wrong length (three bytes for a read,
 four for a write) is refused. A request is also refused when the core is in reset, when it writes a descriptor, a table
 entry or the BIST start outside the configuration state, or when its address is not mapped. After ``ring_rst_n`` ends, a
-node ignores bytes until ``ring_in_valid`` has been low for one cycle, so a packet cut by the reset is never decoded.
+node ignores bytes, and forwards none, until ``ring_in_valid`` has been low for one cycle, so a packet cut by the reset is
+never decoded. A packet that a reset cuts while it passes through reaches the next node short, and is refused there if it
+is addressed to that node.
 
 The node passes a request to the core through a four-phase handshake with two-flop synchronizers in each direction. The
 address, data and direction are held stable while the request is raised. The core side acts on a request only after it has
 seen the request low once since its own reset. The ring side drops a request and answers it as refused when it sees the
-core in reset.
+core in reset. An access that the core completed before the ring side saw the reset is answered as done, so an access in
+progress when ``rst_n`` falls may end either way. After its own reset the ring side raises no request until it has seen
+the acknowledge low. A write that the core side has taken is performed even if ``ring_rst_n`` then cuts the handshake.
 
 Register map
 ~~~~~~~~~~~~
@@ -261,9 +276,9 @@ address                       access  contents
 0x0001 STATUS                 r       bit 0 ``idle`` (configuration state reached, BIST not running), bit 1 ``bist_busy``,
                                       bit 2 ``bist_done``,
                                       bit 3 ``bist_fail``, bit 4 ``error`` (the error register is not clear)
-0x0002 ERROR_KIND             rc      bits 3:0 kinds seen, bit 6 on a write, bit 7 on a read. Any write clears both error
+0x0002 ERROR_KIND             rw      bits 3:0 kinds seen, bit 6 on a write, bit 7 on a read. Any write clears both error
                                       registers
-0x0003 ERROR_TENSOR           rc      bit 7 valid, bits 2:0 tensor of the first error since the clear
+0x0003 ERROR_TENSOR           rw      bit 7 valid, bits 2:0 tensor of the first error since the clear
 0x0004 BIST_FAIL              r       bit b: bank b failed the last BIST
 0x0100 + 16t + i              rw      descriptor t (0..7), byte i, below. Writes only in the configuration state
 0x1000 + 32e + i              rw      table entry e (0..15), byte i, below. Writes only in the configuration state
@@ -276,7 +291,10 @@ then 10:8); 4 and 5 ``stride_c``; 6 and 7 ``stride_h``; 8 and 9 ``stride_w``; 10
 Table entry bytes: 0 to 17 the switch settings, byte i holding bits ``[8i+7:8i]``; 18 to 20 the pattern (bits 7:0, 15:8,
 23:16); 21 bit 0 ``valid``; 22 to 31 read 0.
 
-A byte written takes effect at once. Addresses inside the descriptor and table blocks are mapped, as are 0x0000 to 0x0004.
+A byte written takes effect at once. A write to a read-only register or byte inside a mapped block is answered as done and has
+no effect. The state checks of a write are made on the state before it. A CONTROL write with ``bist_start`` = 1 outside
+the idle state is refused whole. One with both bits written while idle starts BIST and sets ``configure`` to bit 0, so
+with bit 0 clear the readies rise when BIST ends. Addresses inside the descriptor and table blocks are mapped, as are 0x0000 to 0x0004.
 Every other address is refused.
 
 Configuration state
@@ -284,7 +302,7 @@ Configuration state
 
 A table entry or descriptor that changes while requests are in flight would give them half-old settings, so software
 changes them only in the configuration state. Writing ``configure`` = 1 lowers ``wr_ready`` and ``rq_ready`` from the next
-cycle. Requests already accepted complete, and reads deliver their data. ``idle`` rises when no write is in the pipeline,
+cycle. Requests already accepted complete, and reads deliver their data. ``idle`` reads 1 only in the configuration state. It rises when no write is in the pipeline,
 no read entry is allocated and BIST is not running. Descriptor and table writes and the BIST start are accepted only while ``idle`` is 1. Writing
 ``configure`` = 0 raises the readies in the next cycle, unless BIST is running.
 
@@ -316,8 +334,11 @@ reset                   effect
 ======================  ==========================================================================================
 ``rst_n`` alone         Core logic returns to its reset state. Pipelines and scoreboard empty, descriptors invalid,
                         the switch table at its reset contents, registers cleared, BIST stopped, configuration state
-                        left. Accepted requests are lost and no read data is returned for them. ``wr_ready``,
-                        ``rq_ready``, ``rd_valid`` and ``rd_error`` are low. A ring access in progress is refused.
+                        left. Accepted requests are lost and no read data is returned for them, though a write
+                        already issued to the banks when the logic enters reset is written. ``wr_ready`` and
+                        ``rq_ready`` are low from the second stage, ``rd_valid`` and ``rd_error`` from the first
+                        reset edge of the logic. A ring access in progress is answered as described under Register
+                        ring.
 ``ring_rst_n`` alone    The ring node and the ring side of the bridge return to their reset state. A request in
                         progress gets no response. ``ring_out_valid`` is low. Core state and traffic are untouched.
 ======================  ==========================================================================================
@@ -363,4 +384,4 @@ port                   dir    bits  meaning
 ``scan_out``           out    16    chain outputs
 =====================  =====  ====  =====================================================================
 
-``READ_ENTRIES`` sets the number of read entries (12 to 32).
+``READ_ENTRIES`` sets the number of read entries (12 to 32, default 16).
