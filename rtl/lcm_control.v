@@ -100,7 +100,7 @@ module lcm_control (
             REGISTER_CONTROL: register_data = {7'd0, configure};
             REGISTER_STATUS: register_data = {3'd0, error_on_read | error_on_write, bist_fail, bist_done, bist_busy, idle};
             REGISTER_ERROR_KIND: register_data = {error_on_read, error_on_write, 2'd0, error_kind};
-            REGISTER_ERROR_TENSOR: register_data = {error_tensor_valid, 4'd0, error_tensor};
+            REGISTER_ERROR_TENSOR: register_data = {error_tensor_valid, 4'd0, {3{error_tensor_valid}} & error_tensor};
             REGISTER_BIST_FAIL: register_data = bist_fail_mask;
             default: register_data = 8'd0;
         endcase
