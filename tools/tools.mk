@@ -1,0 +1,82 @@
+# Tool commands of the flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+THREADS := 8
+SDC_HELPER_DIR := /opt/signoff
+
+# Versions of the tools, part of every stage's stamp
+TOOL_VERSIONS = { $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; }
+
+# Synthesis: $(1) output folder
+define run_synth
+	@mkdir -p $(1)
+	@echo "synth: $(TOP) -> $(1) (log $(1)/synth.log)"
+	@start=$$(date +%s); \
+	FLOW_SETTINGS=$(CURDIR)/$(SETTINGS) SYNTH_DIR=$(CURDIR)/$(1) SYNTH_SDC=$(CURDIR)/$(SDC) \
+	SDC_HELPER_DIR=$(SDC_HELPER_DIR) RTL_FILES="$(addprefix $(CURDIR)/,$(RTL))" \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt; \
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+endef
+
+# Layout stage: $(1) stage name, $(2) script, $(3) input database or netlist
+define run_pnr
+	@mkdir -p $(BUILD)
+	@echo "$(1): $(2) on $(3) (log $(BUILD)/$(1).log)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(CURDIR)/flow STAGE_INPUT=$(CURDIR)/$(3) STAGE_OUTPUT=$(CURDIR)/$(BUILD)/$(1) \
+	SDC_FILE=$(CURDIR)/$(SDC) $(LAYPNR) -threads $(THREADS) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt
+endef
+
+# Check script on a layout stage: $(1) script, $(2) database, $(3) log
+define run_pnr_check
+	@FLOW_DIR=$(CURDIR)/flow STAGE_INPUT=$(CURDIR)/$(2) SDC_FILE=$(CURDIR)/$(SDC) \
+	$(LAYPNR) -threads $(THREADS) -exit $(1) > $(3) 2>&1; status=$$?; \
+	grep '^check' $(3); exit $$status
+endef
+
+# Layout picture: $(1) DEF, $(2) PNG
+define run_picture
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(CURDIR)/$(1) PICTURE_PNG=$(CURDIR)/$(2) \
+	$(OPENROAD) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+endef
+
+# Equivalence of a layout netlist with the RTL: $(1) netlist, $(2) real path of the work folder
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below. The scan outputs come off both designs, scan_en is
+# held at 0, and the two clocks turn the pulse guards off.
+EQCHECK_BUDGET_S := 3600
+define run_eqcheck
+	@rm -rf $(2) && mkdir -p $(2)/reference $(2)/netlist
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	  -o $(2)/reference/$(TOP).v $(RTL) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	python3 scripts/remove_ports.py scan_out $(1) $(2)/netlist/$(TOP).v
+	cp -r $(BUILD)/synth/stages $(2)/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	   echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQCHECK_LIBS)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk', 'ring_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml
+	@start=$$(date +%s); \
+	cd $(2) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -5 run.log; echo "eqcheck: exit $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CURDIR)/$(BUILD)/runtimes.txt; \
+	exit $$status
+endef
