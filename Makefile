@@ -1,0 +1,102 @@
+# Brunig-LCM
+
+TOP := brunig_lcm
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+RTL := $(sort $(wildcard rtl/*.v))
+SDC := constraints/func.sdc
+SETTINGS := flow/settings.tcl
+LOAD := flow/load.tcl
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Slow-corner Liberty, as the flow settings list it
+SS_LIBS = $(shell echo 'source $(SETTINGS); puts [corner_libs SS]' | tclsh)
+EQCHECK_LIBS = $(SS_LIBS)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan gpl place picture outline sources eqcheck \
+        check-gpl check-floorplan check-floorplan-fails ci-gpl clean-flow FORCE
+all: place
+
+# Content stamps
+# A stamp lists the hashes of a stage's inputs, the stamp of the stage before it among them, and
+# is rewritten only when that list changes. Stages depend on stamps, so they are redone when the
+# content of an input changes and never because of dates alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/tools: FORCE
+	@mkdir -p $(dir $@)
+	@$(TOOL_VERSIONS) > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: tools changed"; fi
+
+# Synthesis
+$(STAMPS)/synth: $(RTL) $(SDC) $(SETTINGS) tools/synth.tcl tools/tools.mk $(STAMPS)/tools FORCE
+	$(stamp)
+
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
+	$(call run_synth,$(BUILD)/synth)
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# Layout stages
+# stage NAME, SCRIPT, STAGE BEFORE, INPUT FILE, MORE INPUTS
+define layout_stage
+$(STAMPS)/$(1): flow/$(2).tcl $(4) $(LOAD) $(SETTINGS) $(SDC) tools/tools.mk $(STAMPS)/$(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1) | $(5)
+	$$(call run_pnr,$(1),flow/$(2).tcl,$(5))
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan,synth,$(wildcard flow/floorplan_*.tcl),$(BUILD)/synth/$(TOP).v))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,2_floorplan,,$(BUILD)/2_floorplan.odb))
+$(eval $(call layout_stage,4_global_place,global_place,3_scan_swap,,$(BUILD)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place,,$(BUILD)/4_global_place.odb))
+$(eval $(call layout_stage,6_detail_place,detail_place,5_scan_stitch,,$(BUILD)/5_scan_stitch.odb))
+
+floorplan: $(BUILD)/2_floorplan.odb
+gpl: $(BUILD)/5_scan_stitch.odb
+place: $(BUILD)/6_detail_place.odb
+
+# Picture of the placed design
+$(BUILD)/$(TOP)_placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
+	$(call run_picture,$(BUILD)/6_detail_place.def,$@)
+
+picture: $(BUILD)/$(TOP)_placed.png
+
+# Outline from the synthesized area
+outline: $(BUILD)/synth/$(TOP).v
+	python3 scripts/outline.py --netlist $(BUILD)/synth/$(TOP).v
+
+# Bump feed points for the sign-off's IR analysis
+sources: $(BUILD)/2_floorplan.odb
+	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def --output signoff/$(TOP).sources.toml
+
+# Checks at the end of global placement
+check-gpl: $(BUILD)/5_scan_stitch.odb
+	$(call run_pnr_check,scripts/check_gpl.tcl,$(BUILD)/5_scan_stitch.odb,$(BUILD)/check_gpl.log)
+
+check-floorplan: $(BUILD)/5_scan_stitch.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/5_scan_stitch.def --chains $(BUILD)/5_scan_stitch.chains \
+	  --netlist $(BUILD)/synth/$(TOP).v --sources signoff/$(TOP).sources.toml
+
+# Run check-floorplan on copies of the layout that each break one rule; every run must fail
+check-floorplan-fails: $(BUILD)/5_scan_stitch.odb
+	bash scripts/check_floorplan_fails.sh $(BUILD)/5_scan_stitch $(BUILD)/synth/$(TOP).v $(BUILD)/bad
+
+ci-gpl: check-gpl
+
+# Equivalence of the stitched netlist with the RTL
+eqcheck: $(BUILD)/5_scan_stitch.odb
+	$(call run_eqcheck,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/eqcheck)
+
+clean-flow:
+	rm -rf $(BUILD)

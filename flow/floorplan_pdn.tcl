@@ -1,0 +1,37 @@
+# Power grid
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid, rails to the M9 mesh under the bumps
+# Cut pitches on the M6-M7 and M8-M9 vias keep the cuts at the spacing that the rule deck wants,
+# which pdngen's default arrays break.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $m7_strap_pitch -offset $m7_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Bank grid, M5 straps over the banks' M4 supply pins
+define_pdn_grid -name banks -macro -cells $macro_master -grid_over_pg_pins -voltage_domains CORE
+add_pdn_stripe -grid banks -layer M5 -width $bank_strap_width -spacing $bank_strap_spacing \
+  -pitch $bank_strap_pitch -offset $bank_strap_offset
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,418 @@
+# Scan chain stitching
+
+source $::env(FLOW_DIR)/load.tcl
+set db [ord::get_db]
+
+# Driver and loads of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A cell with one signal input and one output passes a signal through unchanged in time
+proc is_pass_through {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Clock root of a clock net, through buffers, inverters and clock gates
+# The root is a clock port or the cell that muxes clocks, so each register behind the ring
+# domain's clock mux shares one root.
+proc clock_root {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return "undriven:[$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_pass_through $inst]} {
+      set net [[signal_input $inst] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+}
+
+# Source of a data net behind buffers and inverters: a port name or a driving instance
+proc data_source {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [list port [[lindex $bterms 0] getName]]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list none {}]
+    }
+    set inst [$driver getInst]
+    if {[is_pass_through $inst]} {
+      set net [[signal_input $inst] getNet]
+    } else {
+      return [list inst $inst]
+    }
+  }
+}
+
+# Scan flops reached from a net through buffers and inverters alone
+proc flops_fed_by {net} {
+  global is_scan_flop
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[info exists is_scan_flop([$inst getName])] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[is_pass_through $inst]} {
+        set out [[signal_output $inst] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc prefix_of {name} {
+  set cut [string last . $name]
+  return [expr {$cut < 0 ? "" : [string range $name 0 [expr {$cut - 1}]]}]
+}
+
+# Collect the scan flops and their clock domains
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    set is_scan_flop([$inst getName]) 1
+  }
+}
+foreach inst $flops {
+  set domain([$inst getName]) [clock_root [[$inst findITerm CLK] getNet]]
+}
+
+# Find synchronizer stages
+# A first stage takes its D, through buffers and inverters alone, from an asynchronous input or
+# from a register of another domain. The stages that follow in the same wrapper (same name
+# prefix) are chained right behind it, so no chain ends on a first stage.
+set follower [dict create]
+set first_stages {}
+foreach inst $flops {
+  set name [$inst getName]
+  lassign [data_source [[$inst findITerm D] getNet]] kind source
+  set crossing 0
+  if {$kind eq "port" && $source in $async_inputs} {
+    set crossing 1
+  } elseif {$kind eq "inst" && [info exists is_scan_flop([$source getName])]
+            && $domain([$source getName]) ne $domain($name)} {
+    set crossing 1
+  }
+  if {!$crossing} {
+    continue
+  }
+  lappend first_stages $inst
+  set stage $inst
+  while {1} {
+    set qn [[$stage findITerm QN] getNet]
+    if {$qn eq "NULL"} {
+      break
+    }
+    set next {}
+    foreach candidate [flops_fed_by $qn] {
+      if {[prefix_of [$candidate getName]] eq [prefix_of $name] && $domain([$candidate getName]) eq $domain($name)} {
+        lappend next $candidate
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    dict set follower [$stage getName] [lindex $next 0]
+    set followed([[lindex $next 0] getName]) 1
+    set stage [lindex $next 0]
+  }
+  if {![dict exists $follower $name]} {
+    error "synchronizer first stage $name has no second stage"
+  }
+}
+
+# Group flops into units that stay together, a synchronizer's stages in order
+set units [dict create]
+foreach inst $flops {
+  set name [$inst getName]
+  if {[info exists followed($name)]} {
+    continue
+  }
+  set members [list $inst]
+  set stage $name
+  while {[dict exists $follower $stage]} {
+    set next [dict get $follower $stage]
+    lappend members $next
+    set stage [$next getName]
+  }
+  dict lappend units $domain($name) $members
+}
+foreach first $first_stages {
+  set members [list [$first getName]]
+  set stage [$first getName]
+  while {[dict exists $follower $stage]} {
+    set stage [[dict get $follower $stage] getName]
+    lappend members $stage
+  }
+  puts "scan stitch: synchronizer [join $members { -> }] ($domain([$first getName]))"
+}
+
+# Share the chains out among the domains by flop count, at least one each
+set counts [dict create]
+dict for {root members} $units {
+  set n 0
+  foreach unit $members {
+    incr n [llength $unit]
+  }
+  dict set counts $root $n
+}
+set roots [lsort -command {apply {{a b} {
+  upvar counts counts
+  expr {[dict get $counts $b] - [dict get $counts $a]}
+}}} [dict keys $counts]]
+set total [llength $flops]
+set chains_of [dict create]
+set given 0
+foreach root [lrange $roots 1 end] {
+  set share [expr {max(1, round($chain_count * [dict get $counts $root] / double($total)))}]
+  dict set chains_of $root $share
+  incr given $share
+}
+dict set chains_of [lindex $roots 0] [expr {$chain_count - $given}]
+
+# Order a domain's units along a serpentine over horizontal bands
+proc unit_key {unit band} {
+  set box [[lindex $unit 0] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set row [expr {$y / $band}]
+  return [list $row [expr {$row % 2 == 0 ? $x : -$x}]]
+}
+set band [expr {int($scan_band * $dbu)}]
+
+# Cut each domain's order into chains of equal length and wire them
+set chain_file [open $::env(STAGE_OUTPUT).chains w]
+puts $chain_file "# Scan chains of $top, in shift order from scan_in to scan_out"
+puts $chain_file "# Every stage is an SDFH flop whose QN feeds the next SI, so the data inverts at each stage"
+set chain 0
+foreach root $roots {
+  set keyed {}
+  foreach unit [dict get $units $root] {
+    lappend keyed [list [unit_key $unit $band] $unit]
+  }
+  set ordered {}
+  foreach item [lsort -command {apply {{a b} {
+    lassign [lindex $a 0] ra xa
+    lassign [lindex $b 0] rb xb
+    expr {$ra != $rb ? $ra - $rb : $xa - $xb}
+  }}} $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  set chains [dict get $chains_of $root]
+  set flop_total [dict get $counts $root]
+  set per_chain [expr {double($flop_total) / $chains}]
+  set piece 0
+  set taken 0
+  set members {}
+  set pieces {}
+  foreach unit $ordered {
+    lappend members {*}$unit
+    incr taken [llength $unit]
+    if {$taken >= round(($piece + 1) * $per_chain) && $piece < $chains - 1} {
+      lappend pieces $members
+      set members {}
+      incr piece
+    }
+  }
+  lappend pieces $members
+  foreach members $pieces {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$in_port getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $in_port connect $net
+    }
+    puts $chain_file "chain $chain in scan_in\[$chain\] out scan_out\[$chain\] domain $root length [llength $members]"
+    foreach inst $members {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        [$inst findITerm QN] connect $net
+      }
+      puts $chain_file "  [$inst getName]"
+    }
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$tie_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$tie_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    $out_port connect $net
+    puts "scan stitch: chain $chain, [llength $members] flops of $root"
+    incr chain
+  }
+}
+close $chain_file
+
+# Drive every scan enable from scan_en through a buffer tree
+# Loads are grouped by place, each group gets a buffer at its centre, and the buffers are
+# grouped again until one level fits on the port.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set loads {}
+foreach inst $flops {
+  lappend loads [$inst findITerm SE]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq "NULL" || [data_source $net] ne [list port $scan_enable_port]} {
+      puts "scan stitch: clock gate [$inst getName] SE moved to $scan_enable_port"
+    }
+    lappend loads $se
+  }
+}
+set old_nets {}
+foreach load $loads {
+  set net [$load getNet]
+  if {$net ne "NULL" && $net ne $scan_enable_net} {
+    lappend old_nets [$net getName]
+  }
+}
+set old_nets [lsort -unique $old_nets]
+set buffer_master [$db findMaster $scan_buffer]
+set level 0
+set made 0
+while {[llength $loads] > $scan_fanout} {
+  set keyed {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    set row [expr {[$box yMin] / $band}]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? [$box xMin] : -[$box xMin]}] $load]
+  }
+  set keyed [lsort -command {apply {{a b} {
+    expr {[lindex $a 0] != [lindex $b 0] ? [lindex $a 0] - [lindex $b 0] : [lindex $a 1] - [lindex $b 1]}
+  }}} $keyed]
+  set inputs {}
+  for {set start 0} {$start < [llength $keyed]} {incr start $scan_fanout} {
+    set group [lrange $keyed $start [expr {$start + $scan_fanout - 1}]]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$made"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$made"]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      set load [lindex $item 2]
+      $load disconnect
+      $load connect $net
+      set box [[$load getInst] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set n [llength $group]
+    $buffer setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr made
+  }
+  set loads $inputs
+  incr level
+}
+foreach load $loads {
+  $load disconnect
+  $load connect $scan_enable_net
+}
+puts "scan stitch: $made scan enable buffers in $level levels"
+
+# Remove the buffers that drove scan enables before
+set removed 0
+while {[llength $old_nets] > 0} {
+  set old_nets [lassign $old_nets name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [net_driver $net]
+  set loads_left 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads_left
+    }
+  }
+  if {$loads_left > 0 || $driver eq "NULL" || ![is_pass_through [$driver getInst]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input_net [[signal_input $inst] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL" && $input_net ne $scan_enable_net} {
+    lappend old_nets [$input_net getName]
+  }
+}
+puts "scan stitch: $removed former scan enable buffers removed"
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage

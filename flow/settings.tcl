@@ -1,0 +1,126 @@
+# Brunig-LCM flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeram_256x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+set vt_tags {RVT LVT SLVT}
+
+# Liberty of one corner (SS, FF or TT), macro view last
+proc corner_libs {corner} {
+  global platform_dir vt_tags macro_lib
+  set dir $platform_dir/lib/NLDM
+  set libs {}
+  foreach vt $vt_tags {
+    lappend libs $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend libs $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend libs $macro_lib
+  return $libs
+}
+
+# Design
+set top brunig_lcm
+set core_clock clk
+set ring_clock ring_clk
+set scan_enable_port scan_en
+set scan_mode_port scan_mode
+
+# Synthesis
+# Flops are limited to DFFHQNx1..x3, the cells with a scan twin, and never SLVT.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+  DFFHQN*_SL
+}
+set keep_cells {ICGx*_ASAP7_75t_R AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R}
+
+# Outline
+# An L: the bounding box less a northeast notch. scripts/outline.py derives these numbers from
+# the synthesized area.
+set die_width 221.0
+set die_height 221.0
+set notch_width 110.5
+set notch_height 110.5
+set target_utilization 0.48
+set macro_area_um2 5618.0
+
+# Core margin is a common multiple of the row height (0.27) and the M4 pitch (0.048), so that the
+# macros, flush with the core's south edge, put their M4 pins on track.
+set core_margin 2.16
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macro row
+set macro_strip_height 42.0
+set macro_channel 10.0
+set macro_halo 1.0
+set macro_count 8
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edge_margin 3.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+# Offsets count from the core's southwest corner to the first strap's centre line. The M8 and M9
+# mesh repeats every 5 um with its VSS straps 3.75 um past a multiple of 5 from the outline's
+# corner, so a 16 um pad at 25 + 50i um covers three whole straps of each rail.
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 2.58
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 2.412
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set m7_strap_width 0.544
+set m7_strap_spacing 4.856
+set m7_strap_pitch 10.8
+set m7_strap_offset 1.0
+set mesh_width 1.5
+set mesh_spacing 1.0
+set mesh_pitch 5.0
+set mesh_offset 1.59
+set bank_strap_width 0.12
+set bank_strap_spacing 0.88
+set bank_strap_pitch 2.0
+set bank_strap_offset 0.5
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+
+# Placement
+set place_density 0.62
+set place_padding 1
+set thread_count 8
+
+# Scan
+set chain_count 16
+set scan_band 4.0
+set async_inputs {rst_n ring_rst_n}
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
