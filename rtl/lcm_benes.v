@@ -16,7 +16,7 @@ module lcm_benes #(
     wire [15:0] stage7_settings = settings[127:112];
     wire [15:0] stage8_settings = settings[143:128];
 
-    // Switch i ^ 4 of stages 7 and 8 sees the pair that stage 6 moved
+    // Inverting stage 6 moves the pairs of stages 7 and 8 to switch i ^ 4, and inverting stage 7 moves those of stage 8 to i ^ 8
     wire [15:0] stage7_aligned = b0[0] ? {stage7_settings[11:8], stage7_settings[15:12], stage7_settings[3:0], stage7_settings[7:4]} : stage7_settings;
     wire [15:0] stage8_nibbles = b0[0] ? {stage8_settings[11:8], stage8_settings[15:12], stage8_settings[3:0], stage8_settings[7:4]} : stage8_settings;
     wire [15:0] stage8_aligned = b0[1] ? {stage8_nibbles[7:0], stage8_nibbles[15:8]} : stage8_nibbles;
@@ -77,7 +77,7 @@ module lcm_benes #(
     reg [511:0] r2;
     reg [511:0] r3;
 
-    // Scatter registers after stages 1, 3 and 5, gather after its steps 2, 5 and 8
+    // Register after steps 1, 3 and 5 to scatter, after steps 2, 5 and 8 to gather
     generate
         if (GATHER) begin : g_gather
             assign step_in[0] = data_in;
