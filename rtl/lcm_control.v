@@ -42,7 +42,6 @@ module lcm_control (
 
     reg        configure;
     reg        start;
-    reg        ports_off;
     reg        idle;
     reg [3:0]  error_kind;
     reg        error_on_write;
@@ -61,6 +60,8 @@ module lcm_control (
     wire       write_access;
     wire       control_write;
     wire       error_clear;
+    wire       configure_next;
+    wire       start_next;
     wire       read_error;
     wire       write_error;
     wire       any_error;
@@ -108,28 +109,24 @@ module lcm_control (
 
     assign reg_rdata = ({8{register_block}} & register_data) | ({8{desc_hit}} & desc_rdata) | ({8{table_hit}} & table_rdata);
 
-    // Disable the ports in configuration and BIST
-    assign ports_enable = ~configure & ~start & ~bist_busy;
-
     // Hold configuration state
+    assign configure_next = control_write ? reg_wdata[0] : configure;
+    assign start_next = control_write & reg_wdata[1];
+
     always @(posedge clk) begin
         if (reset) begin
             configure <= 1'b0;
             start <= 1'b0;
-            ports_off <= 1'b1;
             idle <= 1'b0;
         end else begin
-            if (control_write) begin
-                configure <= reg_wdata[0];
-            end
-
-            start <= control_write & reg_wdata[1];
-            ports_off <= ~ports_enable;
-
-            // A request can still be accepted in the first cycle of low readies, so idle waits for the second
-            idle <= configure & ports_off & pipeline_empty & ~start & ~bist_busy;
+            configure <= configure_next;
+            start <= start_next;
+            idle <= configure & pipeline_empty & ~start & ~bist_busy;
         end
     end
+
+    // Take the readies down in the cycle of the CONTROL write, so the ports see it in the next cycle
+    assign ports_enable = ~configure_next & ~start_next & ~start & ~bist_busy;
 
     assign bist_start = start;
 
