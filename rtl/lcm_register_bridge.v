@@ -64,9 +64,9 @@ module lcm_register_bridge (
         .data_out (request_seen)
     );
 
-    // Decide the ring side step
-    assign drop = ~core_running & (access_start | pending | request);
+    // Answer an acknowledged access as done even when the core reset is seen with it
     assign finish = request & acknowledge_seen;
+    assign drop = ~core_running & ~finish & (access_start | pending | request);
     assign raise = (access_start | pending) & ~acknowledge_seen;
 
     // Run the ring side of the handshake
