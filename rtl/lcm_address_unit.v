@@ -91,20 +91,16 @@ module lcm_address_unit #(
     wire [10:0] product_h = in_h * stride_h;
     wire [10:0] product_w = coordinate_w * stride_w;
 
-    // Stage 1: slot offsets from bits 0, 1 and 2 of the slot number
+    // Stage 1: slot k lies at (k % 2) * odd_step + (k / 2) * pair_step from slot 0
     wire        interleaved = view_b & layout_nchw;
-    wire [10:0] step_x = view_c ? stride_c : stride_w;
-    wire [10:0] step_y = interleaved ? stride_c : {step_x[9:0], 1'b0};
-    wire [10:0] step_z = interleaved ? {stride_c[9:0], 1'b0} : {step_x[8:0], 2'b00};
+    wire [10:0] odd_step = view_c ? stride_c : stride_w;
+    wire [10:0] pair_step = interleaved ? stride_c : {odd_step[9:0], 1'b0};
+    wire [10:0] offset_3 = odd_step + pair_step;
 
-    wire [76:0] offsets;
-    assign offsets[10:0] = step_x;
-    assign offsets[21:11] = step_y;
-    assign offsets[32:22] = step_x + step_y;
-    assign offsets[43:33] = step_z;
-    assign offsets[54:44] = step_x + step_z;
-    assign offsets[65:55] = step_y + step_z;
-    assign offsets[76:66] = step_x + step_y + step_z;
+    // Offsets 5 to 7 add twice the pair step, whose bit 0 is zero, so only their upper bits are computed and held
+    wire [9:0] offset_5_upper = odd_step[10:1] + pair_step[9:0];
+    wire [9:0] offset_6_upper = pair_step[10:1] + pair_step[9:0];
+    wire [9:0] offset_7_upper = offset_3[10:1] + pair_step[9:0];
 
     // Stage 1 register
     reg [TAG_WIDTH-1:0] s1_tag;
@@ -116,7 +112,12 @@ module lcm_address_unit #(
     reg [10:0]          s1_product_c;
     reg [10:0]          s1_product_h;
     reg [10:0]          s1_product_w;
-    reg [76:0]          s1_offsets;
+    reg [10:0]          s1_odd_step;
+    reg [10:0]          s1_pair_step;
+    reg [10:0]          s1_offset_3;
+    reg [9:0]           s1_offset_5_upper;
+    reg [9:0]           s1_offset_6_upper;
+    reg [9:0]           s1_offset_7_upper;
     reg                 s1_descriptor_missing;
     reg                 s1_entry_named;
     reg                 s1_undefined;
@@ -133,7 +134,12 @@ module lcm_address_unit #(
             s1_product_c <= product_c;
             s1_product_h <= product_h;
             s1_product_w <= product_w;
-            s1_offsets <= offsets;
+            s1_odd_step <= odd_step;
+            s1_pair_step <= pair_step;
+            s1_offset_3 <= offset_3;
+            s1_offset_5_upper <= offset_5_upper;
+            s1_offset_6_upper <= offset_6_upper;
+            s1_offset_7_upper <= offset_7_upper;
             s1_descriptor_missing <= !descriptor_valid;
             s1_entry_named <= !view_none;
             s1_undefined <= !pair_legal;
@@ -155,6 +161,16 @@ module lcm_address_unit #(
     wire [9:0]  q_majority = (middle_sum[9:0] & middle_carry[9:0]) | (middle_sum[9:0] & base_quad[9:0]) | (middle_carry[9:0] & base_quad[9:0]);
     wire [10:0] q_carry = {q_majority, 1'b0};
 
+    // Stage 2: slot offsets
+    wire [10:0] slot_offset [1:7];
+    assign slot_offset[1] = s1_odd_step;
+    assign slot_offset[2] = s1_pair_step;
+    assign slot_offset[3] = s1_offset_3;
+    assign slot_offset[4] = {s1_pair_step[9:0], 1'b0};
+    assign slot_offset[5] = {s1_offset_5_upper, s1_odd_step[0]};
+    assign slot_offset[6] = {s1_offset_6_upper, s1_pair_step[0]};
+    assign slot_offset[7] = {s1_offset_7_upper, s1_offset_3[0]};
+
     // Stage 2: slot quads, rows and banks
     wire [63:0] slot_rows;
     wire [23:0] slot_banks;
@@ -166,7 +182,7 @@ module lcm_address_unit #(
             if (slot == 0) begin : g_first
                 assign quad = q_sum + q_carry;
             end else begin : g_other
-                wire [10:0] offset = s1_offsets[11 * slot - 11 +: 11];
+                wire [10:0] offset = slot_offset[slot];
                 wire [10:0] slot_sum = q_sum ^ q_carry ^ offset;
                 wire [9:0]  slot_majority = (q_sum[9:0] & q_carry[9:0]) | (q_sum[9:0] & offset[9:0]) | (q_carry[9:0] & offset[9:0]);
                 assign quad = slot_sum + {slot_majority, 1'b0};
@@ -212,7 +228,6 @@ module lcm_address_unit #(
     reg [23:0]          s2_pattern;
     reg                 s2_pattern_repeats;
     reg [2:0]           s2_early_error;
-    reg                 s2_early_clear;
 
     always @(posedge clk) begin
         if (s2_load) begin
@@ -224,7 +239,6 @@ module lcm_address_unit #(
             s2_pattern <= pattern;
             s2_pattern_repeats <= pattern_repeats;
             s2_early_error <= early_error;
-            s2_early_clear <= !unprogrammed & !s1_undefined & !s1_misaligned;
         end
     end
 
@@ -262,6 +276,6 @@ module lcm_address_unit #(
     assign out_rows = rows_by_bank;
     assign out_b0 = b0;
     assign out_entry = s2_entry;
-    assign out_error = {s2_early_clear & bank_conflict, s2_early_error};
+    assign out_error = {(s2_early_error == 3'd0) & bank_conflict, s2_early_error};
 
 endmodule
