@@ -1,7 +1,7 @@
 // Brunig-LCM layout-conversion memory
 
 module brunig_lcm #(
-    parameter READ_ENTRIES = 16
+    parameter READ_ENTRIES = 12
 ) (
     input          clk,
     input          rst_n,
