@@ -384,4 +384,4 @@ port                   dir    bits  meaning
 ``scan_out``           out    16    chain outputs
 =====================  =====  ====  =====================================================================
 
-``READ_ENTRIES`` sets the number of read entries (12 to 32, default 16).
+``READ_ENTRIES`` sets the number of read entries (12 to 32, default 12).
