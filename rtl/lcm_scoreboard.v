@@ -71,7 +71,7 @@ module lcm_scoreboard #(
     reg [READ_ENTRIES-1:0] qualified;
     reg [READ_ENTRIES-1:0] error_flag;
     reg [READ_ENTRIES-1:0] slot_valid;
-    reg [8*READ_ENTRIES-1:0] write_count;
+    reg [8*READ_ENTRIES-1:0] write_lead;
     reg [64*READ_ENTRIES-1:0] rows;
     reg [3*READ_ENTRIES-1:0] b0;
     reg [4*READ_ENTRIES-1:0] table_entry;
@@ -102,7 +102,7 @@ module lcm_scoreboard #(
         for (entry = 0; entry < READ_ENTRIES; entry = entry + 1) begin : g_entry
             localparam [4:0] INDEX = entry;
 
-            wire [7:0] distance;
+            wire [7:0] lead;
             wire [7:0] row_equal;
             wire slot_enable;
             wire slot_clock;
@@ -112,10 +112,10 @@ module lcm_scoreboard #(
             assign alloc_write[entry] = allocate & (alloc_pointer == INDEX);
             assign entry_write[entry] = entry_valid & (entry_index == INDEX);
 
-            // Compare its write count with the head write's order
-            assign distance = writes_issued - write_count[8*entry+7:8*entry];
-            assign older_now[entry] = ~distance[7];
-            assign older_after_write[entry] = ~distance[7] | (&distance);
+            // Read the order against the head write from the lead's sign
+            assign lead = write_lead[8*entry+7:8*entry];
+            assign older_now[entry] = ~lead[7];
+            assign older_after_write[entry] = ~lead[7] | (&lead);
 
             // Track unissued entries whose address is done
             assign waiting_hold[entry] = waiting[entry] | entry_write[entry];
@@ -246,12 +246,18 @@ module lcm_scoreboard #(
         end
     end
 
-    // Record the writes accepted before each read
+    // Start each read's lead at the writes issued less those accepted before it
+    wire [7:0] start_lead = writes_issued - writes_accepted;
+    wire [7:0] start_lead_after_write = start_lead + 8'd1;
+
+    // Count the lead up as writes issue, so that its sign is a register
     integer index;
     always @(posedge clk) begin
         for (index = 0; index < READ_ENTRIES; index = index + 1) begin
             if (alloc_write[index]) begin
-                write_count[8*index +: 8] <= writes_accepted;
+                write_lead[8*index +: 8] <= issue_write ? start_lead_after_write : start_lead;
+            end else if (issue_write) begin
+                write_lead[8*index +: 8] <= write_lead[8*index +: 8] + 8'd1;
             end
         end
     end
