@@ -80,3 +80,8 @@ define run_eqcheck
 	tail -5 run.log; echo "eqcheck: exit $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CURDIR)/$(BUILD)/runtimes.txt; \
 	exit $$status
 endef
+
+# Layout checks on broken inputs: $(1) database, $(2) output folder
+define run_pnr_check_fails
+	PNR_SHELL="$(LAYPNR) -threads $(THREADS)" bash scripts/check_gpl_fails.sh $(1) $(SDC) $(2)
+endef
