@@ -19,7 +19,7 @@ EQCHECK_LIBS = $(SS_LIBS)
 include tools/tools.mk
 
 .PHONY: all synth floorplan gpl place picture outline sources eqcheck \
-        check-gpl check-floorplan check-floorplan-fails ci-gpl clean-flow FORCE
+        check-gpl check-gpl-fails check-floorplan check-floorplan-fails ci-gpl clean-flow FORCE
 all: place
 
 # Content stamps
@@ -91,6 +91,10 @@ check-floorplan: $(BUILD)/5_scan_stitch.odb
 # Run check-floorplan on copies of the layout that each break one rule; every run must fail
 check-floorplan-fails: $(BUILD)/5_scan_stitch.odb
 	bash scripts/check_floorplan_fails.sh $(BUILD)/5_scan_stitch $(BUILD)/synth/$(TOP).v $(BUILD)/bad
+
+# Run check-gpl on broken constraints and layouts; every run must fail
+check-gpl-fails: $(BUILD)/5_scan_stitch.odb
+	$(call run_pnr_check_fails,$(BUILD)/5_scan_stitch.odb,$(BUILD)/bad_gpl)
 
 ci-gpl: check-gpl
 

@@ -411,6 +411,9 @@ while {[llength $old_nets] > 0} {
 puts "scan stitch: $removed former scan enable buffers removed"
 global_connect
 
+# Legalize, so that the buffers and the placed cells leave the banks and the rows' ends
+detailed_placement
+
 # Report
 estimate_parasitics -placement
 report_worst_slack -max

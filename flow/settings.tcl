@@ -60,6 +60,7 @@ set core_margin 2.16
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set tap_rule 30.0
 
 # Macro row
 set macro_strip_height 42.0
