@@ -65,6 +65,7 @@ module lcm_scoreboard #(
     reg [7:0] writes_accepted;
     reg [7:0] writes_issued;
     reg head_ready;
+    wire alloc_free = free_count != 6'd0;
 
     // Entry state
     reg [READ_ENTRIES-1:0] waiting;
@@ -77,7 +78,7 @@ module lcm_scoreboard #(
     reg [4*READ_ENTRIES-1:0] table_entry;
 
     // Per-entry terms
-    wire [READ_ENTRIES-1:0] alloc_write;
+    wire [READ_ENTRIES-1:0] lead_start;
     wire [READ_ENTRIES-1:0] entry_write;
     wire [READ_ENTRIES-1:0] waiting_hold;
     wire [READ_ENTRIES-1:0] waiting_next;
@@ -108,8 +109,8 @@ module lcm_scoreboard #(
             wire slot_clock;
             reg [511:0] slot;
 
-            // Decode the allocation and the address unit's write
-            assign alloc_write[entry] = allocate & (alloc_pointer == INDEX);
+            // Decode the next free entry and the address unit's write
+            assign lead_start[entry] = alloc_free & (alloc_pointer == INDEX);
             assign entry_write[entry] = entry_valid & (entry_index == INDEX);
 
             // Read the order against the head write from the lead's sign
@@ -229,7 +230,12 @@ module lcm_scoreboard #(
                 load_select <= {load_select[READ_ENTRIES-2:0], load_select[READ_ENTRIES-1]};
             end
 
-            free_count <= free_count - {5'd0, allocate} + {5'd0, release_entry};
+            // Select a precomputed count, since both handshakes arrive late
+            if (allocate & ~release_entry) begin
+                free_count <= free_count - 6'd1;
+            end else if (release_entry & ~allocate) begin
+                free_count <= free_count + 6'd1;
+            end
 
             if (write_accept) begin
                 writes_accepted <= writes_accepted + 8'd1;
@@ -250,11 +256,12 @@ module lcm_scoreboard #(
     wire [7:0] start_lead = writes_issued - writes_accepted;
     wire [7:0] start_lead_after_write = start_lead + 8'd1;
 
-    // Count the lead up as writes issue, so that its sign is a register
+    // Preset the next free entry's lead every cycle, which keeps the read handshake off this
+    // path, and count the lead up as writes issue, so that its sign is a register
     integer index;
     always @(posedge clk) begin
         for (index = 0; index < READ_ENTRIES; index = index + 1) begin
-            if (alloc_write[index]) begin
+            if (lead_start[index]) begin
                 write_lead[8*index +: 8] <= issue_write ? start_lead_after_write : start_lead;
             end else if (issue_write) begin
                 write_lead[8*index +: 8] <= write_lead[8*index +: 8] + 8'd1;
