@@ -42,9 +42,12 @@ define run_pnr_check
 endef
 
 # Layout picture: $(1) DEF, $(2) PNG
+IMAGE_RESIZE ?= convert
 define run_picture
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(CURDIR)/$(1) PICTURE_PNG=$(CURDIR)/$(2) \
+	@echo "picture: $(1) -> $(2)"
+	@QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(CURDIR)/$(1) PICTURE_PNG=$(CURDIR)/$(2).large.png \
 	$(OPENROAD) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	@$(IMAGE_RESIZE) $(2).large.png -resize 480x480 -colors 32 $(2) && rm -f $(2).large.png
 endef
 
 # Equivalence of a layout netlist with the RTL: $(1) netlist, $(2) real path of the work folder
@@ -54,10 +57,11 @@ endef
 EQCHECK_BUDGET_S := 3600
 define run_eqcheck
 	@rm -rf $(2) && mkdir -p $(2)/reference $(2)/netlist
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	@echo "eqcheck: reference of $(TOP) from the RTL, scan outputs removed"
+	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  -o $(2)/reference/$(TOP).v $(RTL) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
-	python3 scripts/remove_ports.py scan_out $(1) $(2)/netlist/$(TOP).v
-	cp -r $(BUILD)/synth/stages $(2)/stages
+	@python3 scripts/remove_ports.py scan_out $(1) $(2)/netlist/$(TOP).v
+	@cp -r $(BUILD)/synth/stages $(2)/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
 	   echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
