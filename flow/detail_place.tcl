@@ -22,4 +22,27 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end > $::env(STAGE_OUTPUT).endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $::env(STAGE_OUTPUT).paths.rpt
+
+# List the worst setup paths with their logic depth, the cells between launch and capture
+set rows {}
+foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+  set depth 0
+  foreach point [get_property $end points] {
+    if {[get_property [get_property $point pin] direction] eq "output"} {
+      incr depth
+    }
+  }
+  set start [get_property $end startpoint]
+  if {[get_property $start direction] eq "output"} {
+    incr depth -1
+  }
+  lappend rows [list [get_property $end slack] [get_full_name $start] [get_full_name [get_property $end endpoint]] $depth]
+}
+set worst [open $::env(STAGE_OUTPUT).worst_paths.tsv w]
+puts $worst "slack_ps\tstart\tend\tdepth"
+foreach row [lrange [lsort -real -index 0 $rows] 0 39] {
+  lassign $row slack start end depth
+  puts $worst [format "%.1f\t%s\t%s\t%d" $slack $start $end $depth]
+}
+close $worst
 save_stage

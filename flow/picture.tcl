@@ -8,10 +8,7 @@ foreach lef $cell_lefs {
 read_lef $macro_lef
 read_def $::env(PICTURE_DEF)
 
-# Show cells, banks and pins, with the power grid above M5 left out
-foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Draw cells, banks and pins without the power grid
+# The image is drawn large, because cells narrower than a few pixels are left out, and is
+# scaled down afterwards.
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

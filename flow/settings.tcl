@@ -47,10 +47,10 @@ set keep_cells {ICGx*_ASAP7_75t_R AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R}
 # Outline
 # An L: the bounding box less a northeast notch. scripts/outline.py derives these numbers from
 # the synthesized area.
-set die_width 221.0
-set die_height 221.0
-set notch_width 110.5
-set notch_height 110.5
+set die_width 213.5
+set die_height 213.5
+set notch_width 106.75
+set notch_height 106.75
 set target_utilization 0.48
 set macro_area_um2 5618.0
 
