@@ -7,6 +7,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/func.sdc
 SETTINGS := flow/settings.tcl
 LOAD := flow/load.tcl
+export FLOW_HOME ?= /opt/orfs/flow
 
 comma := ,
 empty :=

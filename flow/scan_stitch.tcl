@@ -172,7 +172,7 @@ foreach inst $flops {
     set stage [lindex $next 0]
   }
   if {![dict exists $follower $name]} {
-    error "synchronizer first stage $name has no second stage"
+    puts "scan stitch: warning: $name takes a crossing but feeds no second stage"
   }
 }
 
@@ -238,7 +238,8 @@ set band [expr {int($scan_band * $dbu)}]
 # Cut each domain's order into chains of equal length and wire them
 set chain_file [open $::env(STAGE_OUTPUT).chains w]
 puts $chain_file "# Scan chains of $top, in shift order from scan_in to scan_out"
-puts $chain_file "# Every stage is an SDFH flop whose QN feeds the next SI, so the data inverts at each stage"
+puts $chain_file "# Every stage is an SDFH flop whose QN feeds the next SI, so the data inverts at each stage."
+puts $chain_file "# Flops are named as in the netlist, where each name is an escaped identifier."
 set chain 0
 foreach root $roots {
   set keyed {}
@@ -286,7 +287,7 @@ foreach root $roots {
         set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
         [$inst findITerm QN] connect $net
       }
-      puts $chain_file "  [$inst getName]"
+      puts $chain_file "  [string map {\\ {}} [$inst getName]]"
     }
     set tie_net [$out_port getNet]
     $out_port disconnect

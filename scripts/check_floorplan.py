@@ -277,6 +277,7 @@ def check_chains(checks, layout, settings, macros, chains_path):
                 return source
         return None
 
+    by_netlist_name = {name.replace("\\", ""): name for name in layout.components}
     chains = []
     for line in open(chains_path):
         words = line.split()
@@ -285,7 +286,7 @@ def check_chains(checks, layout, settings, macros, chains_path):
         if words[0] == "chain":
             chains.append({"in": words[3], "out": words[5], "members": []})
         else:
-            chains[-1]["members"].append(words[0])
+            chains[-1]["members"].append(by_netlist_name.get(words[0], words[0]))
     problems = []
     expected = int(settings["chain_count"])
     if len(chains) != expected:
