@@ -32,11 +32,11 @@ proc on_track {layer axis coord} {
 # Spread ports evenly along one edge, the first at from
 # An edge is the line x = at (pins run along y) or y = at (pins run along x). The pin lies on the
 # side of the die given by inward, +1 or -1.
-proc place_row {ports axis at inward from to} {
+proc place_row {ports axis at inward from to {inset 0.0}} {
   global pin_layer_horizontal pin_layer_vertical pin_length
   set count [llength $ports]
   set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0.0}]
-  set centre [expr {$at + $inward * $pin_length / 2.0}]
+  set centre [expr {$at + $inward * ($inset + $pin_length / 2.0)}]
   set index 0
   foreach port $ports {
     set along [expr {$from + $index * $step}]
@@ -84,10 +84,14 @@ place_row [ports_of {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_va
   x 0 1 $pin_edge_margin [expr {$bank_west - $pin_edge_margin}]
 
 # Notch, handshake at the inner corner and elements 0 to 15 along the horizontal inner edge
+# The router's checker takes the notch for an obstruction, so a pin that touches an inner edge
+# is a short there. The notch pins stand back from the edge by the space that M4 and M5 keep
+# to a wide shape.
 set corner_gap 1.0
 set horizontal_ports [concat [ports_of {rd_valid rd_ready rd_error}] [lrange [ports_of {rd_data*}] 0 255]]
-place_row $horizontal_ports x $inner_y -1 [expr {$inner_x + $corner_gap}] [expr {$die_width - $pin_edge_margin}]
+place_row $horizontal_ports x $inner_y -1 [expr {$inner_x + $corner_gap}] [expr {$die_width - $pin_edge_margin}] \
+  $notch_pin_inset
 
 # Notch, elements 16 to 31 along the vertical inner edge
 place_row [lrange [ports_of {rd_data*}] 256 511] y $inner_x -1 \
-  [expr {$inner_y + $corner_gap}] [expr {$die_height - $pin_edge_margin}]
+  [expr {$inner_y + $corner_gap}] [expr {$die_height - $pin_edge_margin}] $notch_pin_inset

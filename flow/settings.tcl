@@ -72,6 +72,7 @@ set macro_count 8
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_edge_margin 3.0
+set notch_pin_inset 0.072
 
 # Routing layers
 set signal_layers M2-M7
