@@ -27,6 +27,8 @@ set dbu [$tech getDbUnitsPerMicron]
 # Constrain
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $dont_use_cells
 
 # Save the stage's database, its DEF and its netlist
