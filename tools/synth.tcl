@@ -19,8 +19,9 @@ set_design_rules -same_polarity -keep_cells -keep_macros
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # Hold the clock cells that the wrappers instantiate, enabled or not
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_R"]
-set_dont_touch [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_R"]
+foreach cell $keep_cells {
+  set_dont_touch [get_cells -hierarchical -filter "ref_name =~ $cell"]
+}
 
 # Build
 synthesize -stages $out/stages
