@@ -30,13 +30,12 @@ proc corner_libs {corner} {
 
 # Design
 set top brunig_lcm
-set core_clock clk
-set ring_clock ring_clk
 set scan_enable_port scan_en
-set scan_mode_port scan_mode
+set thread_count 8
 
 # Synthesis
-# Flops are limited to DFFHQNx1..x3, the cells with a scan twin, and never SLVT.
+# Flops are limited to DFFHQNx1..x3, the cells with a scan twin, and never SLVT. Scan flops come
+# in by the swap after the floorplan, and clock gates only where the RTL instantiates them.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
   DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -45,14 +44,13 @@ set dont_use_cells {
 set keep_cells {ICGx*_ASAP7_75t_R AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R}
 
 # Outline
-# An L: the bounding box less a northeast notch. scripts/outline.py derives these numbers from
-# the synthesized area.
+# An L, the bounding box less a northeast notch of a quarter of its area. scripts/outline.py
+# derives these numbers from the synthesized area, for cells and macros at the target share.
 set die_width 213.5
 set die_height 213.5
 set notch_width 106.75
 set notch_height 106.75
 set target_utilization 0.48
-set macro_area_um2 5618.0
 
 # Core margin is a common multiple of the row height (0.27) and the M4 pitch (0.048), so that the
 # macros, flush with the core's south edge, put their M4 pins on track.
@@ -63,7 +61,6 @@ set tap_distance 25
 set tap_rule 30.0
 
 # Macro row
-set macro_strip_height 42.0
 set macro_channel 10.0
 set macro_halo 1.0
 set macro_count 8
@@ -117,7 +114,6 @@ set bump_pad 16.0
 # Placement
 set place_density 0.62
 set place_padding 1
-set thread_count 8
 
 # Scan
 set chain_count 16
