@@ -4,9 +4,9 @@
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Fill row pieces that tapcell left without a tap
-# The pin channels are narrower than the span at which tapcell drops or skips a row piece, so
-# each such piece gets one tap in its middle here.
+# Tap row pieces that tapcell left without a tap
+# Short rows beside macros have been left untapped on this platform, and the pin channels hold
+# such rows, so any piece without a tap gets one in its middle.
 set tap [[ord::get_db] findMaster $tap_master]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set tapped {}
