@@ -537,7 +537,7 @@ package lcm_bench;
       end
     endtask
 
-    // Request helpers
+    // Request building
     function automatic request_t make_request(int tensor, int view, int n, int c, int h, int w);
       request_t r;
       r.tensor = 3'(tensor);

@@ -636,7 +636,7 @@ package lcm_reference;
       known = gather(present, a.switches, a.b0);
     endfunction
 
-    // Bank stage helpers
+    // Bank stage terms
     function bit older_write_pending(int unsigned order);
       foreach (skid[i]) begin
         if (skid[i].order < order) begin

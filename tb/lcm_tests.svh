@@ -176,7 +176,7 @@
       prefill(8'h03, 1);
 
       // Writes in cycles 0 to 3, reads in 0, 1 and 4, the last to the quad of the fourth write
-      phase = "review sequence";
+      phase = "writes in cycles 0 to 3, reads in 0, 1 and 4";
       wait_cycles(3);
       x = model.cycle + 2;
       first_read = push_read(make_request(0, VIEW_C, 0, 0, 1, 0), 1, x);
@@ -188,14 +188,14 @@
       end
       drain();
       for (int i = 0; i < 4; i++) begin
-        check_accepted(writes[i], x + i, "review sequence");
+        check_accepted(writes[i], x + i, "writes in cycles 0 to 3, reads in 0, 1 and 4");
       end
-      check_accepted(first_read, x, "review sequence");
-      check_accepted(second_read, x + 1, "review sequence");
-      check_accepted(late_read, x + 4, "review sequence");
+      check_accepted(first_read, x, "writes in cycles 0 to 3, reads in 0, 1 and 4");
+      check_accepted(second_read, x + 1, "writes in cycles 0 to 3, reads in 0, 1 and 4");
+      check_accepted(late_read, x + 4, "writes in cycles 0 to 3, reads in 0, 1 and 4");
       check_vector(late_read, writes[3].data, "the read in cycle 4 returns the write of cycle 3");
       check_vector(first_read, tensor_data(first_read.request, 1), "the read in cycle 0 returns the old data");
-      $display("[%0t] review sequence: reads returned in cycles %0d, %0d and %0d", $time,
+      $display("[%0t] reads of cycles 0, 1 and 4 returned in cycles %0d, %0d and %0d", $time,
                first_read.first_valid - x, second_read.first_valid - x, late_read.first_valid - x);
 
       // Read and write of one vector in the same cycle
