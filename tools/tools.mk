@@ -89,3 +89,11 @@ endef
 define run_pnr_check_fails
 	PNR_SHELL="$(LAYPNR) -threads $(THREADS)" bash scripts/check_gpl_fails.sh $(1) $(SDC) $(2)
 endef
+
+# Four-state simulation of the control output check: $(1) file list, $(2) log
+# The exit status goes into the log, where the verdict step reads it.
+POPPY ?= poppy
+define run_xcheck
+	@echo "xcheck: simulating $(1) (log $(2))"
+	@$(POPPY) sim -f $(1) --top xcheck_tb --seed 1 -nospecify > $(2) 2>&1; echo "simulator exit $$?" >> $(2)
+endef
