@@ -105,3 +105,39 @@ eqcheck: $(BUILD)/5_scan_stitch.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Own sign-off scripts
+# They read the sign-off's layout where it exists, else the last layout stage.
+SCRIPTS_WORK := build/scripts
+SIGNOFF_DEF := $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(TOP).toml)
+last_stage = $(lastword $(shell ls $(BUILD)/[0-9]*_*.$(1) 2>/dev/null | sort -V))
+LAYOUT_DEF ?= $(firstword $(wildcard $(SIGNOFF_DEF)) $(call last_stage,def))
+LAYOUT_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DEF:.def=.v)) $(call last_stage,v))
+SCAN_CHAINS ?= $(BUILD)/5_scan_stitch.chains
+SIGNOFF_REPORT_DIR ?= build/signoff/$(TOP)
+
+.PHONY: scan-shift xcheck slvt-share clock-skew ir-scaled power-compare scripts-fails
+
+# Shift a pattern through every chain of the layout netlist
+scan-shift:
+	python3 scripts/scan_shift.py --netlist=$(LAYOUT_NETLIST) --chains=$(SCAN_CHAINS) \
+	  --work=$(SCRIPTS_WORK)/scan_shift
+
+# Control outputs known after reset, on the RTL and on the layout netlist
+XCHECK_WORK ?= $(SCRIPTS_WORK)/xcheck
+xcheck:
+	python3 scripts/xcheck.py files --work=$(XCHECK_WORK) --netlist=$(LAYOUT_NETLIST) \
+	  $(if $(XCHECK_WITHOUT_RESET),--unit-without-reset=$(XCHECK_WITHOUT_RESET)) $(RTL)
+	$(call run_xcheck,$(XCHECK_WORK)/rtl.f,$(XCHECK_WORK)/rtl.log)
+	$(call run_xcheck,$(XCHECK_WORK)/netlist.f,$(XCHECK_WORK)/netlist.log)
+	python3 scripts/xcheck.py verdict $(XCHECK_WORK)/rtl.log $(XCHECK_WORK)/netlist.log
+
+# SLVT share of the layout's standard cells
+slvt-share:
+	python3 scripts/slvt_share.py --def=$(LAYOUT_DEF) --limit-pct=35
+
+# Core clock skew at the slow and fast corners
+SKEW_LIMIT_PS ?= 80
+clock-skew:
+	python3 scripts/clock_skew.py --def=$(LAYOUT_DEF) --sdc=$(SDC) --parasitics=$(SIGNOFF_REPORT_DIR)/parasitics \
+	  --limit-ps=$(SKEW_LIMIT_PS) --work=$(SCRIPTS_WORK)/clock_skew --openroad=$(OPENROAD)
