@@ -547,13 +547,13 @@ package lcm_reference;
       end
     endfunction
 
-    // Port outputs in the current cycle; the readies are cleared from the second synchronizer stage
+    // Port outputs in the current cycle
     function bit wr_ready();
-      return wr_ready_reg && sync2;
+      return wr_ready_reg;
     endfunction
 
     function bit rq_ready();
-      return rq_ready_reg && sync2;
+      return rq_ready_reg;
     endfunction
 
     function bit rd_valid();
@@ -725,6 +725,8 @@ package lcm_reference;
         end
         logic_reset_seen = 1;
         reset_logic();
+        rq_ready_reg = 0;
+        wr_ready_reg = 0;
       end else begin
         logic_reset_seen = 0;
         allocated_before = reads.size();
@@ -820,8 +822,10 @@ package lcm_reference;
         // Registered readies
         rq_ready_condition = (read_entries - allocated_before) >= 2;
         wr_ready_condition = skid.size() <= 1;
-        rq_ready_reg = rq_ready_condition && !blocked();
-        wr_ready_reg = wr_ready_condition && !blocked();
+        // The ready registers take the second and third synchronizer stages, so they fall at the
+        // edge where the third stage asserts reset, one edge before the logic's first reset edge.
+        rq_ready_reg = rq_ready_condition && !blocked() && sync2 && sync3;
+        wr_ready_reg = wr_ready_condition && !blocked() && sync2 && sync3;
       end
       sync3 = sync2;
       sync2 = sync1;
