@@ -69,7 +69,8 @@
       "+test=ring",
       "+test=config",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -326,8 +326,10 @@ ring domain from ``clk``.
 
 ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and active low, and each enters a three-flop synchronizer (``lcm_reset_sync``) on its own clock. The logic
-uses the third stage as its reset. The readies are cleared from the second stage, so they fall one clock edge before the
-logic enters reset and rise one edge after it leaves. Every change of a ready falls on a clock edge.
+uses the third stage as its reset. The ready registers take the AND of the second and third stages. Counting the clock
+edges after the reset input falls, the third stage asserts reset at edge 3, the readies fall at edge 3, and edge 4 is the
+logic's first reset edge, so no transfer can complete at a reset edge. After the reset input rises, edge 3 is the logic's
+last reset edge and the readies rise at edge 4. Every change of a ready falls on a clock edge.
 
 ======================  ==========================================================================================
 reset                   effect
