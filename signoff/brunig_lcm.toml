@@ -2,6 +2,10 @@
 include = ["signoff/brunig_lcm.limits.toml"]
 design = "design.json"
 
+# Bench run whose activity gives power; -D power_run=test=workload selects another
+[vars]
+power_run = "test=virus"
+
 [files]
 synth = "build/flow/synth/brunig_lcm.v"
 def = "build/flow/final/brunig_lcm.def"
@@ -28,7 +32,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 [power]
-workload = "test=virus"
+workload = "$power_run"
 
 # Crossings between clk and the ring clock
 [[crossing]]
