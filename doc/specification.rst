@@ -349,6 +349,228 @@ The minimum low time of ``rst_n`` is 16 ns and at least 8 ``clk`` cycles, so the
 minimum low time of ``ring_rst_n`` is 4 ``ring_clk`` cycles. The first access after either reset ends may come in the first
 cycle in which the corresponding ready is high.
 
+Clocking
+--------
+
+``clk`` enters on the west edge. It clocks the core registers and the eight banks directly, and the registers that load
+only now and then through clock gates. ``ring_clk`` enters on the south edge and reaches the ring node, the ring reset
+synchronizer and the ring side of the register bridge through ``lcm_clock_mux``, which passes ``clk`` instead while
+``scan_mode`` is 1.
+
+Every clock gate is an ``lcm_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_R``. Its enable comes from the logic
+and its test enable from ``scan_en``, so that in shift every gated register is clocked and the chains move. At
+``READ_ENTRIES`` = 12 there are 44 gates:
+
+=============================  =====  ==============================================
+gated registers                gates  enabled when
+=============================  =====  ==============================================
+data slot of each read entry   12     the read's data returns from the banks
+Benes pipeline registers       6      the stage loads, three per network
+descriptors                    8      a ring write names the descriptor, or reset
+switch-table entries           16     a ring write names the entry, or reset
+bank write data                1      a clean write waits in the bank stage
+read data output register      1      the output register loads
+=============================  =====  ==============================================
+
+In the functional mode both test pins are held at 0, and the timer cuts the mux's test input. In the shift mode
+``scan_mode`` is held at 1 and ``scan_en`` is left free, so one 10 ns clock times the shift paths through the flops'
+scan inputs and the capture paths through their data inputs. The capture paths between the core and ring domains, which
+share ``clk`` in this mode, are timed as well. Every port has 3.0 ns outside the block in shift, in and out.
+
+The sixteen chains are stitched by location after the first global placement, and no chain crosses between the
+domains. The ring domain has a chain of its own (chain 15, 72 flops in the current layout), and the other fifteen hold
+1,120 or 1,121 core flops each. You find their order in ``build/flow/5_scan_stitch.chains`` after ``make gpl``. The data inverts
+at every stage, because each SDFH flop's QN output feeds the next scan input.
+
+Floorplan
+---------
+
+The outline is an L, the bounding square less a northeast notch of a quarter of its area (half its width by half its
+height). The notch holds the tensor core's operand staging block, and the read data leaves on its two inner edges.
+The L is sized so that standard cells and banks fill 48% of it, which is low because the Benes networks are bound by
+wiring. The outline is fixed at RTL freeze. Until then you can derive it again with ``make outline``, which reads the
+synthesized netlist and prints the four settings for ``flow/settings.tcl``.
+
+The current outline comes from the synthesis of the RTL at ``READ_ENTRIES`` = 12, which has 59,807 cells, 16,880 of
+them registers, and an area of 15,013.2 um2 (``build/flow/synth/area.txt``). That area counts the banks at their Liberty
+area. The outline counts every flop at the size of its scan twin, because scan flops replace them after the floorplan,
+and the banks at their LEF size:
+
+=====================================================  ==================
+quantity                                               value
+=====================================================  ==================
+standard cells, flops at their scan twins              10,740.0 um2
+banks, 8 x 16.72 x 42.0 um                             5,617.9 um2
+L area for 48%                                         34,079.0 um2
+side of the bounding square, the L being 3/4 of it     213.16 um
+side rounded up to 0.5 um                              213.5 um
+notch                                                  106.75 x 106.75 um
+L area                                                 34,186.7 um2
+utilization at synthesis                               47.8%
+=====================================================  ==================
+
+After the scan swap, placement, repair and legalization (``build/flow/6_detail_place.log``) the layout holds 64,343
+standard cells, 4,586 taps and the eight banks in 16,858 um2, which is 49% of the L. The placement report gives 39%,
+because it divides by the bounding box of the core.
+
+Bank row
+~~~~~~~~
+
+The core margin is 2.16 um, a common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so that banks
+flush with the south core edge have their M4 pins on track. The eight banks (``fakeram_256x64``, 16.72 by 42.0 um) stand
+in one row on that edge. A bank's pins lie on its west edge in R0. Banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 form pairs,
+the first of each pair in MY and the second in R0, so that the two face each other across a 10 um pin channel. Pairs
+stand back to back without a gap. The row ends flush with the east core edge and starts at x = 37.54 um, which leaves
+the southwest corner, about 35 by 42 um, free of macros. The channels open north into the logic and hold tapped
+standard-cell rows. Each bank keeps a 1 um halo. Signals cross the banks on M5 to M7, because the banks block M1 to M4.
+
+Regions
+~~~~~~~
+
+The placer is given no fences, and the logic settles around its pins and the bank row:
+
+=========================================  ==========================================================================
+region                                     contents in the current placement
+=========================================  ==========================================================================
+south strip, 42 um high                    the bank row
+southwest corner and the band above it     the scoreboard's control registers
+west arm, upper part                       write port and skid by the write pins, scatter network east of them
+west edge, middle                          both address units, descriptor table, read port
+centre of the L, above the banks           switch table, bank control, register bridge, control, ring node
+east arm, above the banks                  gather network
+along both notch edges                     data slots of the read entries, output register
+=========================================  ==========================================================================
+
+The corner west of the bank row is kept free of macros so that the ring node and the reset synchronizers can sit by the
+ring pins. The placer puts the ring node beside the register bridge instead, about 50 um north of the corner, and the
+ring paths still meet their budget in the placed timing.
+
+Pins
+~~~~
+
+Pins are spread evenly along each span and snapped to the nearest track. Buses run in ascending bit order, downward on
+the west edge, eastward along the south edge and the notch's horizontal edge, and northward along its vertical edge.
+
+==============================  ===============================================================  =====  ==================
+edge                            ports in order                                                   layer  span (um)
+==============================  ===============================================================  =====  ==================
+west, upper part                ``wr_valid``, ``wr_ready``, ``wr_tensor``, ``wr_view``,           M4     y 210.5 to 119.6
+                                ``wr_n``, ``wr_c``, ``wr_h``, ``wr_w``, ``wr_data``
+west, middle                    ``clk``, ``rst_n``                                               M4     y 107.8 and 105.8
+west, lower part                ``rq_valid``, ``rq_ready``, ``rq_tensor``, ``rq_view``,           M4     y 93.9 to 55.5
+                                ``rq_n``, ``rq_c``, ``rq_h``, ``rq_w``
+west, lowest part               ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``            M4     y 47.0 to 3.0
+south, west of the banks        ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,                 M5     x 3.0 to 34.5
+                                ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+notch, horizontal inner edge    ``rd_valid``, ``rd_ready``, ``rd_error``, ``rd_data[255:0]``     M5     x 107.8 to 210.5
+notch, vertical inner edge      ``rd_data[511:256]``                                             M4     y 107.8 to 210.5
+==============================  ===============================================================  =====  ==================
+
+Elements 0 to 15 thus leave on the horizontal notch edge and elements 16 to 31 on the vertical one, with the handshake
+at the inner corner. The notch pins stand 0.072 um back from the inner edges, because the router's checker takes the
+notch for an obstruction and marks a pin that touches it as a short.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and the clock trees on M4 to M7. M1 carries the cells' own wiring and the supply rails.
+M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid runs from the M1 rails up to an M8 and M9 mesh under the bumps.
+
+============  =====================================  ===========  ==========  ============
+layer         role                                   width (um)   pitch (um)  direction
+============  =====================================  ===========  ==========  ============
+M1            rails along the cell rows              0.018        row edges   horizontal
+M5            straps                                 0.12         2.7         vertical
+M6            straps                                 0.288        5.4         horizontal
+M7            straps                                 0.544        10.8        vertical
+M8            mesh                                   1.5          5.0         horizontal
+M9            mesh under the bumps, supply pins      1.5          5.0         vertical
+M5 on banks   straps on the banks' M4 supply pins    0.12         2.0         vertical
+============  =====================================  ===========  ==========  ============
+
+The M1 rails alternate between VDD and VSS from row to row, and every strap pitch holds one VDD and one VSS strap. The
+M5 straps stand twice as dense as in the platform's grid, because the M1 rails carry most of the local drop. They still
+leave about six in seven M5 tracks to signals.
+
+Bumps
+~~~~~
+
+Supply enters from flip-chip bumps on a 50 um checkerboard at (25 + 50i, 25 + 50j) um from the outline's southwest
+corner, VDD where i + j is even, over the L only. The current outline takes twelve bumps, six for each rail:
+
+====  ==============================================================
+rail  bump centres (um)
+====  ==============================================================
+VDD   (25, 25), (25, 125), (75, 75), (75, 175), (125, 25), (175, 75)
+VSS   (25, 75), (25, 175), (75, 25), (75, 125), (125, 75), (175, 25)
+====  ==============================================================
+
+The M9 straps of VDD lie 1.25 um and those of VSS 3.75 um past a multiple of 5 um from the outline's corner, so a 16 um
+square pad covers three whole straps of its rail. The drop analysis feeds each bump as twelve points, four along each of
+those straps. When the floorplan changes, run ``make sources`` to write the points into ``signoff/brunig_lcm.sources.toml`` again.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+Static drop must stay within 3% of 0.7 V (21 mV) on each rail with the power virus's activity scaled by 1.25. Static
+drop is linear in current, so the limit is set as 2.4% (16.8 mV) at unscaled activity. This is exact when the SRAM
+power scales with the activity and conservative when it does not, since the scaled case then draws less than 1.25
+times the current. Each bank counts 3 mW when accessed every cycle. The power virus (``+test=virus``) alternates reads and
+writes with complementary data and changes view and tensor on every access, so that every bank and every switch
+toggles. A project script also reports the drop with only the standard cells' switching and internal power scaled by
+1.25, next to the sign-off figure.
+
+Timing budgets
+--------------
+
+The register budget is read from the kit's Liberty at the SS corner (``asap7sc7p5t_SEQ_RVT_SS``, 0.63 V, 100 C) for
+``SDFHx1_ASAP7_75t_R``, the RVT scan flop that most registers become, with a 40 ps clock slew, a 40 ps data slew and a
+2.88 fF load:
+
+===============================================================  ==========
+term                                                             ps
+===============================================================  ==========
+clock period                                                     1000
+setup uncertainty                                                -30
+clock OCV, 5% late and 5% early, an allowance                    -15
+clock to QN, 105.6 ps under the 5% late derate                   -111
+setup                                                            -33
+left for logic and wires under the 5% late derate                811
+logic and wires at library delay                                 about 770
+===============================================================  ==========
+
+The clock OCV allowance covers about 150 ps of clock path that the launching and capturing registers do not have in
+common, until the clock tree is built. Synthesis keeps the flops off SLVT, and SLVT must stay at or below 35% of the
+standard cells, with taps, fill and banks not counted. The placed layout has 3,172 SLVT cells, 4.9%.
+
+The SRAM's Liberty has one typical view (0.7 V, 25 C). It gives 218 ps from clock to data and 50 ps setup and hold on
+every input, whatever the slew and load. The constraints derate it by 10% each way, which makes about 240 ps from clock
+to data late and 196 ps early. Timing at the banks' pins is therefore an estimate.
+
+The port budgets count from the mean clock arrival at the registers, and every ready is in its group:
+
+=============================  =================  ===========  =========
+ports                          outside the block  left inside  load (fF)
+=============================  =================  ===========  =========
+``rd_``                        400 ps             570 ps       4
+``rq_``                        450 ps             520 ps       4
+``wr_``                        550 ps             420 ps       10
+``ring_in_``, ``ring_out_``    2.0 ns             1.88 ns      4
+=============================  =================  ===========  =========
+
+The part left inside is the period less the outside budget and the setup uncertainty. The minimum delay outside is 0
+for every port, and the inputs of these groups are driven by a ``BUFx2_ASAP7_75t_R``. The read data budget is the
+smallest because the tensor core abuts the notch, and the write budget the largest because the DMA fabric is across the
+cluster.
+
+The core clock's skew, the spread of its arrival over the register and bank clock pins, must stay within 80 ps at SS and
+at FF.
+
 Ports
 -----
 
