@@ -29,9 +29,11 @@ define run_pnr
 	@echo "$(1): $(2) on $(3) (log $(BUILD)/$(1).log)"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(CURDIR)/flow STAGE_INPUT=$(CURDIR)/$(3) STAGE_OUTPUT=$(CURDIR)/$(BUILD)/$(1) \
-	SDC_FILE=$(CURDIR)/$(SDC) $(LAYPNR) -threads $(THREADS) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
+	SDC_FILE=$(CURDIR)/$(SDC) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) \
+	$(LAYPNR) -threads $(THREADS) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt; \
+	grep -E '^(worst slack|tns|scene|eco:|antenna:|Design area)|GRT-9038|DRT-9903' $(BUILD)/$(1).log | tail -12 || true
 endef
 
 # Check script on a layout stage: $(1) script, $(2) database, $(3) log
