@@ -5,6 +5,7 @@ BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl
 LOAD := flow/load.tcl
 export FLOW_HOME ?= /opt/orfs/flow
@@ -19,9 +20,9 @@ EQCHECK_LIBS = $(SS_LIBS)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan gpl place picture outline sources eqcheck \
-        check-gpl check-gpl-fails check-floorplan check-floorplan-fails ci-gpl clean-flow FORCE
-all: place
+.PHONY: all synth floorplan gpl place cts grt route eco final signoff picture picture-routed outline sources eqcheck \
+        check-gpl check-gpl-fails check-floorplan check-floorplan-fails ci-gpl ci-signoff ci-early clean-flow FORCE
+all: final
 
 # Content stamps
 # A stamp lists the hashes of a stage's inputs, the stamp of the stage before it among them, and
@@ -63,15 +64,52 @@ $(eval $(call layout_stage,4_global_place,global_place,3_scan_swap,,$(BUILD)/3_s
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place,,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,6_detail_place,detail_place,5_scan_stitch,,$(BUILD)/5_scan_stitch.odb))
 
+# From the clock tree on every stage times both modes at every corner
+TIMED := flow/report_timing.tcl $(SHIFT_SDC)
+$(eval $(call layout_stage,7_cts,cts,6_detail_place,$(TIMED),$(BUILD)/6_detail_place.odb))
+$(eval $(call layout_stage,8_grt,global_route,7_cts,$(TIMED),$(BUILD)/7_cts.odb))
+$(eval $(call layout_stage,9_route,detail_route,8_grt,$(TIMED),$(BUILD)/8_grt.odb))
+
+# The repair on the routed design comes before fill, so the final stage reads its database
+$(eval $(call layout_stage,11_eco,eco,9_route,$(TIMED),$(BUILD)/9_route.odb))
+$(eval $(call layout_stage,10_final,final,11_eco,$(TIMED),$(BUILD)/11_eco.odb))
+
 floorplan: $(BUILD)/2_floorplan.odb
 gpl: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_detail_place.odb
+cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
+route: $(BUILD)/9_route.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/10_final.gds $(BUILD)/$(TOP)_routed.png
+
+# GDS of the final layout
+# The technology file names its LEFs relative to the DEF, so the stream runs in the DEF's folder.
+# The platform has no layout of the SRAM macro, which stays an empty cell.
+setting = $(shell echo 'source $(SETTINGS); puts [join [list $(1)]]' | tclsh)
+$(BUILD)/10_final.gds: $(BUILD)/10_final.odb
+	@echo "gds: $(BUILD)/10_final.def -> $@ (log $(BUILD)/gds.log)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(call setting,$$platform_dir)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --use-relative-paths \
+	  --lef-files $(call setting,$$tech_lef {*}$$cell_lefs $$macro_lef)
+	@cd $(BUILD) && GDS_ALLOW_EMPTY='$(call setting,$$macro_master)' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=10_final.def -rd in_files="$(call setting,{*}$$cell_gds)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=10_final.new.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	@mv $(BUILD)/10_final.new.gds $@
+	@grep -E 'ERROR|LEF Cell|orphan' $(BUILD)/gds.log || true
 
 # Picture of the placed design
 $(BUILD)/$(TOP)_placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	$(call run_picture,$(BUILD)/6_detail_place.def,$@)
 
 picture: $(BUILD)/$(TOP)_placed.png
+
+# Picture of the routed design
+$(BUILD)/$(TOP)_routed.png: $(BUILD)/10_final.odb flow/picture.tcl
+	$(call run_picture,$(BUILD)/10_final.def,$@)
+
+picture-routed: $(BUILD)/$(TOP)_routed.png
 
 # Outline from the synthesized area
 outline: $(BUILD)/synth/$(TOP).v
@@ -102,6 +140,24 @@ ci-gpl: check-gpl
 # Equivalence of the stitched netlist with the RTL
 eqcheck: $(BUILD)/5_scan_stitch.odb
 	$(call run_eqcheck,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/eqcheck)
+
+# Sign-off
+# The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off run. The targets
+# in SIGNOFF_SCRIPTS run after it.
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_SCRIPTS :=
+
+signoff: final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
+	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+# Constraints and taps on the stitched layout, before the tree
+ci-early: $(BUILD)/5_scan_stitch.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/5_scan_stitch.def --out build/signoff/early
 
 clean-flow:
 	rm -rf $(BUILD)

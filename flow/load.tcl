@@ -9,8 +9,19 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-foreach lib [corner_libs SS] {
-  read_liberty $lib
+
+# Read the slow corner alone up to placement, every corner from the clock tree on
+if {[info exists timing_scenes] && $timing_scenes} {
+  define_corners {*}[lmap corner $timing_corners {string tolower $corner}]
+  foreach corner $timing_corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+} else {
+  foreach lib [corner_libs SS] {
+    read_liberty $lib
+  }
 }
 
 # Read the design
@@ -24,11 +35,32 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Constrain
-read_sdc $::env(SDC_FILE)
+# Read the functional constraints, and the shift mode's where every corner is loaded
+# The corners of define_corners belong to the first mode, func. The shift mode gets a scene
+# of its own at each corner, so that hold repair sees the shift and capture paths.
+proc read_constraints {} {
+  global timing_scenes timing_corners
+  if {[info exists timing_scenes] && $timing_scenes} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    if {![info exists ::shift_scenes]} {
+      foreach corner $timing_corners {
+        define_scene shift_[string tolower $corner] -mode shift -liberty [corner_libs $corner]
+      }
+      set ::shift_scenes 1
+    }
+    set_mode func
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
+}
+read_constraints
+
+# Set wire values
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
 # Save the stage's database, its DEF and its netlist

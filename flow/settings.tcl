@@ -11,6 +11,10 @@ set macro_master fakeram_256x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
 set vt_tags {RVT LVT SLVT}
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 
 # Liberty of one corner (SS, FF or TT), macro view last
 proc corner_libs {corner} {
@@ -27,6 +31,9 @@ proc corner_libs {corner} {
   lappend libs $macro_lib
   return $libs
 }
+
+# Timing corners from the clock tree on, setup at SS and hold at FF
+set timing_corners {SS FF TT}
 
 # Design
 set top brunig_lcm
@@ -129,3 +136,15 @@ set scan_flops {
 }
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
+
+# Clock tree
+# The platform's clock wire estimate is 51 ohm/um, where M5 has 19, so the tree is sized on M5.
+set clock_wire_layer M5
+set clock_max_skew 50
+set clock_max_slew 45
+set bank_clock_pin clk
+set hold_margin 10
+set eco_hold_margin 5
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,175 @@
+# Clock tree
+
+set timing_scenes 1
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report_timing.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take the banks' clock pins off the tree
+# The tree builder would put the banks on a macro tree of their own, clocked well before the
+# registers, so they are hung on the register tree once it stands.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    set pin [$inst findITerm $bank_clock_pin]
+    lappend bank_clocks $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# Build the trees
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts -out_file $::env(STAGE_OUTPUT).cts.rpt
+
+# Hang each bank on the register tree
+# A bank's clock pin loads as much as a leaf's registers, so each bank gets a copy of the
+# nearest leaf driver that no gate or inversion lies behind, on that driver's own input net,
+# and its latency follows the registers'.
+proc tree_leaves {root_net} {
+  set leaves {}
+  set queue [list $root_net 0]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net inverted]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && [$master getType] ne "BLOCK"} {
+        incr sinks
+        continue
+      }
+      set outputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend outputs $term
+        }
+      }
+      set name [$master getName]
+      if {[llength $outputs] != 1 || ![regexp {^(BUF|INV|CKINV|HB)} $name]} {
+        continue
+      }
+      set next [[lindex $outputs 0] getNet]
+      if {$next ne "NULL"} {
+        lappend queue $next [expr {[string match *INV* $name] ? !$inverted : $inverted}]
+      }
+    }
+    if {$sinks > 0 && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set index 0
+foreach {pin root_name} $bank_clocks {
+  lassign [$pin getAvgXY] found x y
+  set best NULL
+  set best_distance 1e30
+  foreach net [tree_leaves [$block findNet $root_name]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [$iterm getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no register leaf of $root_name for [[$pin getInst] getName]"
+  }
+  set input_net NULL
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  set master [$best getMaster]
+  if {[regexp {^BUFx([0-9]+)(f?)_(.*)$} [$master getName] -> size suffix rest] && $size < 10} {
+    set master [[ord::get_db] findMaster "BUFx10_$rest"]
+  }
+  set copy [odb::dbInst_create $block $master "bank_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "bank_clock_$index"]
+  $net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  set bank_box [[$pin getInst] getBBox]
+  if {$x - [$bank_box xMin] < [$bank_box xMax] - $x} {
+    set copy_x [expr {[$bank_box xMin] - 3 * $dbu}]
+  } else {
+    set copy_x [expr {[$bank_box xMax] + $dbu}]
+  }
+  $copy setLocation [expr {int($copy_x)}] [expr {int($y)}]
+  $copy setPlacementStatus PLACED
+  puts [format "clock tree: %s driven by %s, a copy of %s on %s, %.1f um from the pin" \
+    [[$pin getInst] getName] [$master getName] [$best getName] [$input_net getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+global_connect
+
+# Legalize the tree
+detailed_placement
+check_placement
+
+# Read the constraints again on the built tree
+# The port budgets count from the registers' mean clock arrival, which only the tree gives.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# Report the banks' clock arrival against the registers' mean
+proc report_bank_clocks {} {
+  global block macro_master bank_clock_pin timing_corners
+  foreach scene [lmap corner $timing_corners {string tolower $corner}] {
+    set mean [mean_clock_arrival clk $scene]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/$bank_clock_pin"]
+      with_output_to_variable text {report_arrival -scene $scene -digits 1 $pin}
+      regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+      puts [format "bank clock: %s %s arrival %.1f ps, registers' mean %.1f ps" $scene [$inst getName] \
+        [expr {($early + $late) / 2}] $mean]
+    }
+  }
+}
+report_bank_clocks
+report_clock_latency
+report_scenes
+
+# Repair setup, then hold in both modes and at every corner
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_bank_clocks
+report_clock_skew
+report_scenes
+write_path_reports
+save_stage
