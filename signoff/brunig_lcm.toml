@@ -8,8 +8,8 @@ power_run = "test=virus"
 
 [files]
 synth = "build/flow/synth/brunig_lcm.v"
-def = "build/flow/final/brunig_lcm.def"
-gds = "build/flow/final/brunig_lcm.gds"
+def = "build/flow/10_final.def"
+gds = "build/flow/10_final.gds"
 
 [[mode]]
 name = "func"
