@@ -146,7 +146,7 @@ eqcheck: $(BUILD)/5_scan_stitch.odb
 # in SIGNOFF_SCRIPTS run after it.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_SCRIPTS :=
+SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare
 
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
@@ -197,3 +197,21 @@ SKEW_LIMIT_PS ?= 80
 clock-skew:
 	python3 scripts/clock_skew.py --def=$(LAYOUT_DEF) --sdc=$(SDC) --parasitics=$(SIGNOFF_REPORT_DIR)/parasitics \
 	  --limit-ps=$(SKEW_LIMIT_PS) --work=$(SCRIPTS_WORK)/clock_skew --openroad=$(OPENROAD)
+
+# Static drop with the standard cells' dynamic power scaled by 1.25
+ir-scaled:
+	python3 scripts/ir_scaled.py --def=$(LAYOUT_DEF) --report=$(SIGNOFF_REPORT_DIR) --sources=signoff/$(TOP).sources.toml \
+	  --limits=signoff/$(TOP).limits.toml --scale=1.25 --limit-pct=$(IR_LIMIT_PCT) --work=$(SCRIPTS_WORK)/ir_scaled \
+	  --openroad=$(OPENROAD)
+IR_LIMIT_PCT ?= 3
+
+# Standard-cell power of the power virus against the workload, each from a sign-off power run
+POWER_HIGHER ?= test=virus
+POWER_LOWER ?= test=workload
+power-compare:
+	python3 scripts/power_compare.py --config=signoff/$(TOP).toml --higher=$(POWER_HIGHER) --lower=$(POWER_LOWER) \
+	  --out=build/signoff --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
+
+# Run the own scripts on broken inputs; every run must fail
+scripts-fails:
+	bash scripts/scripts_fails.sh $(LAYOUT_NETLIST) $(LAYOUT_DEF) $(SCAN_CHAINS) $(SCRIPTS_WORK)/bad

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Own sign-off scripts on broken inputs
+# Usage: scripts_fails.sh NETLIST DEF CHAINS OUT_DIR
+set -u -o pipefail
+netlist=$1
+def=$2
+chains=$3
+out=$4
+mkdir -p "$out"
+good=0
+bad=0
+
+# Run one make target on a broken input and expect it to fail with the given line
+expect_failure() {
+    local name=$1 pattern=$2
+    shift 2
+    local log="$out/$name.log"
+    echo "=== $name: make $*"
+    if make --no-print-directory "$@" > "$log" 2>&1; then
+        echo "    passed, but should have failed (log $log)"
+        bad=$((bad + 1))
+    elif grep -q -- "$pattern" "$log"; then
+        grep -- "$pattern" "$log" | head -4 | sed 's/^/    /'
+        tail -1 "$log" | sed 's/^/    /'
+        good=$((good + 1))
+    else
+        echo "    failed without '$pattern' (log $log)"
+        tail -3 "$log" | sed 's/^/    /'
+        bad=$((bad + 1))
+    fi
+}
+
+# Swap the scan inputs of two flops of chain 3
+python3 scripts/swap_scan_inputs.py --netlist "$netlist" --chains "$chains" --output "$out/swapped_si.v"
+expect_failure scan-shift "chain 3 .* mismatches [1-9]" scan-shift LAYOUT_NETLIST="$out/swapped_si.v" \
+    SCRIPTS_WORK="$out/work"
+
+# Take the reset out of the read data unit
+expect_failure xcheck "rd_valid unknown in [1-9]" xcheck LAYOUT_NETLIST="$netlist" \
+    XCHECK_WITHOUT_RESET=rtl/lcm_read_data.v XCHECK_WORK="$out/xcheck"
+
+# Turn the three most common logic cells into SLVT
+sed -E 's/ (AO32x1|INVx1|OA332x1)_ASAP7_75t_[RL] / \1_ASAP7_75t_SL /' "$def" > "$out/slvt.def"
+expect_failure slvt-share "over the limit" slvt-share LAYOUT_DEF="$out/slvt.def"
+
+# Move one register far from its clock net, to the die's far corner
+flop=$(awk '/^COMPONENTS/ { inside = 1 } inside && / SDFHx[0-9]_ASAP7_75t_[RL]* / { n++ } inside && n == 5000 { print $2; exit }' "$def")
+awk -v flop="$flop" '$2 == flop { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 2000 2000 )") } { print }' "$def" > "$out/moved_sink.def"
+echo "    $flop moved to (1, 1) um"
+expect_failure clock-skew "clock-skew: .*: skew .* over the limit" clock-skew LAYOUT_DEF="$out/moved_sink.def" \
+    SCRIPTS_WORK="$out/work"
+
+echo "scripts on broken inputs: $good failed as they should, $bad did not"
+if [ "$bad" -ne 0 ]; then
+    echo "scripts-fails: FAIL"
+    exit 1
+fi
+echo "scripts-fails: PASS"
