@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the kit's behavioural cell models under the LVT and SLVT cell names."""
+"""LVT and SLVT copies of the kit's cell models."""
 
 import argparse
 import glob
@@ -14,7 +14,8 @@ def main():
     args = parser.parse_args()
 
     # Copy each module of the regular-Vt models, renamed; the primitives stay in the originals
-    sources = sorted(glob.glob(os.path.join(args.platform, "verilog", "stdcell", "asap7sc7p5t_*_RVT_*.v")))
+    folder = os.path.join(args.platform, "verilog", "stdcell")
+    sources = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v"))) + [os.path.join(folder, "empty.v")]
     if not sources:
         raise SystemExit("no cell models in %s" % args.platform)
     blocks = []
