@@ -31,6 +31,11 @@ module lcm_switch_table (
     wire [16*144-1:0] switches;
     wire [16*169-1:0] entries;
 
+    // Decode the written byte
+    wire [21:0] byte_select = 22'd1 << write_byte;
+
+    integer byte_index;
+
     genvar entry;
     generate
         for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
@@ -51,17 +56,27 @@ module lcm_switch_table (
             );
 
             // Write one byte
+            // The byte is picked by a decoded select, not by a variable part-select on the left
+            // side, which one of the simulation front ends reads wrongly.
             always @(posedge entry_clock) begin
                 if (reset) begin
                     settings <= RESET_SETTINGS;
                     pattern <= RESET_PATTERN;
                     valid <= RESET_VALID;
-                end else if (write_byte < 5'd18) begin
-                    settings[8 * write_byte +: 8] <= write_data;
-                end else if (write_byte < 5'd21) begin
-                    pattern[8 * (write_byte - 5'd18) +: 8] <= write_data;
-                end else if (write_byte == 5'd21) begin
-                    valid <= write_data[0];
+                end else begin
+                    for (byte_index = 0; byte_index < 18; byte_index = byte_index + 1) begin
+                        if (byte_select[byte_index]) begin
+                            settings[8 * byte_index +: 8] <= write_data;
+                        end
+                    end
+                    for (byte_index = 0; byte_index < 3; byte_index = byte_index + 1) begin
+                        if (byte_select[18 + byte_index]) begin
+                            pattern[8 * byte_index +: 8] <= write_data;
+                        end
+                    end
+                    if (byte_select[21]) begin
+                        valid <= write_data[0];
+                    end
                 end
             end
 
