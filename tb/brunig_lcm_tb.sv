@@ -1130,6 +1130,11 @@ package lcm_bench;
       vif.wr_data = '0;
       rd_ready_mode = 2;
       wait_cycles(20);
+
+      // Drop what ring_out showed before the ring reset had acted, since the logic starts from
+      // any state and is judged only once its reset has taken effect
+      received.delete();
+      assembling = null;
       #(0.29 * period_ns);
       vif.ring_rst_n = 1;
       #(3.1);
