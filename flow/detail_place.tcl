@@ -3,6 +3,10 @@
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer the inputs
+# Sign-off wants a buffer between every switching input and the logic, and repair keeps these.
+buffer_ports -inputs
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

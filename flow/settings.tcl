@@ -83,13 +83,14 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid
-# Offsets count from the core's southwest corner to the first strap's centre line. The M8 and M9
-# mesh repeats every 5 um with its VSS straps 3.75 um past a multiple of 5 from the outline's
-# corner, so a 16 um pad at 25 + 50i um covers three whole straps of each rail.
-# The M1 rails carry most of the local drop, so M5 straps stand every 2.7 um a rail, twice the
-# platform's density, which leaves about six in seven M5 tracks to signals. In the place and
-# route tool's drop analysis (SS, default activity) the placed design's worst VDD drop fell
-# from 66 mV to 39 mV by it.
+# Offsets count from the core's southwest corner to the first strap's centre line.
+# Most of the drop builds in M5 to M9, where the current spreads out from twelve bumps: with
+# those layers made ideal in the drop analysis, the average drop fell by two thirds, and by a
+# sixth with the M1 rails ideal. M8 and M9 straps of 1 um and more must stand 1 um apart, so the
+# mesh is made of 0.46 um straps 0.04 um apart, which gives each rail 46% of the layer where
+# 1.5 um straps every 5 um gave it 30%. M7 straps stand every 5.4 um, M2 rails double the M1
+# rails, and M5 straps stand every 2.7 um a rail, which leaves about six in seven M5 tracks to
+# signals.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 1.23
@@ -100,13 +101,14 @@ set m6_strap_spacing 2.412
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
 set m7_strap_width 0.544
-set m7_strap_spacing 4.856
-set m7_strap_pitch 10.8
+set m7_strap_spacing 2.156
+set m7_strap_pitch 5.4
 set m7_strap_offset 1.0
-set mesh_width 1.5
-set mesh_spacing 1.0
-set mesh_pitch 5.0
-set mesh_offset 1.59
+set mesh_width 0.46
+set mesh_spacing 0.04
+set mesh_pitch 1.0
+set mesh_offset 0.25
+set mesh_notch_clearance 1.0
 set bank_strap_width 0.12
 set bank_strap_spacing 0.88
 set bank_strap_pitch 2.0
