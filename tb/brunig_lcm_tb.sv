@@ -149,6 +149,7 @@ package lcm_bench;
 
     // Ring state
     longint      ring_cycle;
+    bit          ring_on_clk;
     ring_packet  received [$];
     ring_packet  assembling;
     longint      ring_last_sent;
@@ -508,9 +509,26 @@ package lcm_bench;
       end
     endtask
 
+    // Edges of the ring domain's clock, which is clk in scan mode
+    task automatic ring_rise();
+      if (ring_on_clk) begin
+        @(posedge vif.clk);
+      end else begin
+        @(posedge vif.ring_clk);
+      end
+    endtask
+
+    task automatic ring_fall();
+      if (ring_on_clk) begin
+        @(negedge vif.clk);
+      end else begin
+        @(negedge vif.ring_clk);
+      end
+    endtask
+
     task automatic ring_count();
       forever begin
-        @(posedge vif.ring_clk);
+        ring_rise();
         ring_cycle++;
       end
     endtask
@@ -518,7 +536,7 @@ package lcm_bench;
     // Collects the packets on ring_out
     task automatic ring_monitor();
       forever begin
-        @(negedge vif.ring_clk);
+        ring_fall();
       if (vif.ring_out_valid === 1'b1) begin
         if (assembling == null) begin
           assembling = new();
@@ -806,11 +824,11 @@ package lcm_bench;
     // Ring master
     task automatic ring_send(byte_list_t packet);
       foreach (packet[i]) begin
-        @(negedge vif.ring_clk);
+        ring_fall();
         vif.ring_in_valid = 1;
         vif.ring_in_data = packet[i];
       end
-      @(negedge vif.ring_clk);
+      ring_fall();
       vif.ring_in_valid = 0;
       vif.ring_in_data = 8'($urandom);
       ring_last_sent = ring_cycle;
@@ -820,7 +838,7 @@ package lcm_bench;
     task automatic ring_wait_packet(int timeout_cycles, output ring_packet packet);
       packet = null;
       repeat (timeout_cycles) begin
-        @(posedge vif.ring_clk);
+        ring_rise();
         if (received.size() > 0) begin
           packet = received.pop_front();
           return;
@@ -1210,6 +1228,7 @@ package lcm_bench;
       current_read = null;
       assembling = null;
       ring_cycle = 0;
+      ring_on_clk = 0;
       ring_worst_response = 0;
       ring_requests = 0;
       write_accepts = 0;

@@ -561,7 +561,7 @@
       fork
         ring_send(packet);
         begin
-          @(negedge vif.ring_clk);
+          ring_fall();
           first = ring_cycle;
         end
       join
@@ -586,7 +586,7 @@
     endtask
 
     task automatic wait_ring(int count);
-      repeat (count) @(posedge vif.ring_clk);
+      repeat (count) ring_rise();
     endtask
 
     task automatic ring_expect(byte_list_t packet, int expected, bit [7:0] expected_value, string what);
@@ -795,6 +795,45 @@
         reg_check(15'h0100 + 15'(i), "descriptor 0 during traffic");
       end
       drain();
+
+      // Scan mode without shift, with the ring domain on clk while ring_clk keeps toggling
+      phase = "ring on clk in scan mode";
+      ring_clock_select(1);
+      random_traffic(8'h03, 60, 0, 70);
+      reg_check(STATUS, "in scan mode");
+      reg_check(CONTROL, "in scan mode");
+      for (int i = 0; i < 15; i++) begin
+        reg_check(15'h0100 + 15'(i), "descriptor 0 in scan mode");
+      end
+      for (int i = 16; i < 22; i++) begin
+        reg_check(15'h1000 + 15'(32 * 6 + i), "entry 6 in scan mode");
+      end
+      ring_expect(request_packet(1, 15'h0100, 8'h55), RESPONSE_REFUSED, 8'h00, "descriptor write in scan mode");
+      reg_write(ERROR_KIND, 8'h00);
+      reg_check(ERROR_KIND, "cleared in scan mode");
+      packet = request_packet(1, CONTROL, 8'h01, 2);
+      expected = request_packet(1, CONTROL, 8'h01, 1);
+      ring_expect_forward(packet, expected, "write with hop count 2 in scan mode");
+      packet = '{8'h81, 8'h00};
+      ring_expect_forward(packet, packet, "refusal in scan mode");
+      drain();
+      reg_check(15'h0100, "descriptor 0 after traffic in scan mode");
+      ring_clock_select(0);
+      reg_check(STATUS, "after scan mode");
+      reg_check(15'h1000 + 15'(32 * 6 + 18), "entry 6 after scan mode");
+    endtask
+
+    // Moves the ring domain to clk (scan_mode = 1, scan_en = 0) or back to ring_clk, with the ring empty. The
+    // switch is made while both clocks are low, so that the ring domain sees no extra edge.
+    task automatic ring_clock_select(bit on_clk);
+      wait_ring(20);
+      do begin
+        @(negedge vif.clk);
+      end while (vif.ring_clk !== 1'b0);
+      vif.scan_mode = on_clk;
+      ring_on_clk = on_clk;
+      wait_cycles(12);
+      $display("[%0t] ring domain on %0s", $time, on_clk ? "clk" : "ring_clk");
     endtask
 
     // Configuration state with traffic in flight
