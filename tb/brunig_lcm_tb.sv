@@ -1360,7 +1360,7 @@ module brunig_lcm_tb;
   // Watchdog
   initial begin
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
-      watchdog_ns = 100000;
+      watchdog_ns = 200000;
     end
     #(watchdog_ns * 1.0);
     $display("MISMATCH watchdog expired at %0t in phase %s", $time, (bench != null) ? bench.phase : "start");

@@ -600,6 +600,19 @@
       end
     endtask
 
+    // Byte i of table entry e gets a value that differs from the one held before, from the other bytes of the entry
+    // and from byte i of every other entry
+    function automatic bit [7:0] table_fill(int e, int i);
+      bit [7:0] value;
+      value = 8'((22 * e + i) * 7 + 8'h35);
+      if (i == 21) begin
+        value[0] = !model.table_entries[e].valid;
+      end else if (value == model.table_byte(e, i)) begin
+        value = ~value;
+      end
+      return value;
+    endfunction
+
     task automatic test_ring();
       bit [7:0] value;
       byte_list_t packet;
@@ -698,6 +711,40 @@
       reg_write(CONTROL, 8'h01);
       reg_check(CONTROL);
       reg_write(CONTROL, 8'h00);
+
+      // Read back only after every byte is written, so that a write landing in another byte shows
+      phase = "every table and descriptor byte";
+      enter_config();
+      for (int e = 0; e < 16; e++) begin
+        for (int i = 0; i < 22; i++) begin
+          reg_write(15'h1000 + 15'(32 * e + i), table_fill(e, i));
+        end
+      end
+      for (int t = 0; t < 8; t++) begin
+        for (int i = 0; i < 16; i++) begin
+          reg_write(15'h0100 + 15'(16 * t + i), 8'((16 * t + i) * 11 + 8'h4B));
+        end
+      end
+      for (int e = 0; e < 16; e++) begin
+        for (int i = 0; i < 22; i++) begin
+          reg_check(15'h1000 + 15'(32 * e + i), $sformatf("table entry %0d byte %0d", e, i));
+        end
+      end
+      for (int t = 0; t < 8; t++) begin
+        for (int i = 0; i < 16; i++) begin
+          reg_check(15'h0100 + 15'(16 * t + i), $sformatf("descriptor %0d byte %0d", t, i));
+        end
+      end
+
+      // Return the table and descriptors to their reset contents
+      core_reset(20.0);
+      wait_ready();
+      wait_ring(3);
+      reg_check(15'h1000 + 15'(32 * 14 + 7), "entry 14 byte 7 after a core reset");
+      reg_check(15'h1000 + 15'(32 * 1 + 19), "entry 1 byte 19 after a core reset");
+      reg_check(15'h1000 + 15'(32 * 5 + 21), "entry 5 valid after a core reset");
+      reg_check(15'h0171, "descriptor 7 byte 1 after a core reset");
+      reg_check(CONTROL);
 
       phase = "unmapped addresses";
       unmapped = '{15'h0005, 15'h0006, 15'h00FF, 15'h0180, 15'h0200, 15'h0FFF, 15'h1200, 15'h2000, 15'h4100,
