@@ -391,6 +391,7 @@
       access_t a;
       port_item item;
       bit [23:0] pattern;
+      descriptor_t d;
       setup_error_tensors();
       prefill(8'h07, 1);
 
@@ -405,6 +406,7 @@
       cases.push_back(make_request(1, VIEW_C, 0, 0, 0, 0));   kinds.push_back(ERROR_PAIR);
       cases.push_back(make_request(0, VIEW_W, 0, 1, 0, 0));   kinds.push_back(ERROR_PAIR);
       cases.push_back(make_request(2, VIEW_W, 0, 0, 0, 0));   kinds.push_back(ERROR_PAIR);
+      cases.push_back(make_request(3, 3, 0, 0, 0, 0));        kinds.push_back(ERROR_PAIR);
       cases.push_back(make_request(0, VIEW_C, 0, 2, 0, 0));   kinds.push_back(ERROR_MISALIGNED);
       cases.push_back(make_request(1, VIEW_W, 0, 0, 0, 2));   kinds.push_back(ERROR_MISALIGNED);
       cases.push_back(make_request(1, VIEW_B, 0, 0, 0, 1));   kinds.push_back(ERROR_MISALIGNED);
@@ -424,22 +426,7 @@
       end
 
       foreach (cases[i]) begin
-        phase = $sformatf("error %s", request_text(cases[i]));
-        if (model.address(cases[i]).error != kinds[i]) begin
-          fail($sformatf("bench setup: the model gives kind %h, the case %h", model.address(cases[i]).error,
-                         kinds[i]));
-        end
-        item = push_read(cases[i], 0);
-        drain();
-        if (!item.result_error || item.result != 0) begin
-          fail("a read with an error did not return zeros with rd_error");
-        end
-        check_errors({4'b1000, kinds[i]}, cases[i].tensor, "read");
-        clear_errors();
-        item = push_write(cases[i], {16{32'hFFFFFFFF}}, 0);
-        drain();
-        check_errors({4'b0100, kinds[i]}, cases[i].tensor, "write");
-        clear_errors();
+        error_case(cases[i], kinds[i]);
       end
 
       // Dropped writes leave the old data
@@ -468,6 +455,40 @@
       reg_check(STATUS);
       clear_errors();
       rd_ready_mode = 0;
+
+      // W on NCHW whose entry_w names an entry that is not valid, while entry_b is valid
+      phase = "view W naming an invalid entry";
+      enter_config();
+      d = tensor_descriptor(1);
+      d.base_row = 96;
+      d.entry_w = 13;
+      program_descriptor(4, d);
+      leave_config();
+      error_case(make_request(4, VIEW_W, 0, 0, 0, 0), ERROR_UNPROGRAMMED);
+      error_case(make_request(4, VIEW_W, 0, 3, 2, 4), ERROR_UNPROGRAMMED);
+      error_case(make_request(4, 3, 0, 0, 0, 0), ERROR_PAIR);
+      item = push_read(make_request(4, VIEW_B, 0, 0, 0, 0));
+      drain();
+    endtask
+
+    // Sends a request with an error on each port and checks the error registers after each
+    task automatic error_case(request_t r, bit [3:0] kind);
+      port_item item;
+      phase = $sformatf("error %s", request_text(r));
+      if (model.address(r).error != kind) begin
+        fail($sformatf("bench setup: the model gives kind %h, the case %h", model.address(r).error, kind));
+      end
+      item = push_read(r, 0);
+      drain();
+      if (!item.result_error || item.result != 0) begin
+        fail("a read with an error did not return zeros with rd_error");
+      end
+      check_errors({4'b1000, kind}, r.tensor, "read");
+      clear_errors();
+      item = push_write(r, {16{32'hFFFFFFFF}}, 0);
+      drain();
+      check_errors({4'b0100, kind}, r.tensor, "write");
+      clear_errors();
     endtask
 
     // Tensors in neighbouring rows, rows shared by mistake, and rewrites that clear bits
