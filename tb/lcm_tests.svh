@@ -1156,8 +1156,9 @@
             ring_transfer(request_packet(0, ERROR_TENSOR, 8'h00), status, value);
             core_reset(16.0, 1.0 * offset + 0.37);
           join
-          if (status == RESPONSE_DONE && value != 8'(8'h80 | tensor) && value != 0) begin
-            fail($sformatf("offset %0d: ERROR_TENSOR read as %h", offset, value));
+          // A read answered as done was performed before the core entered reset, so it returns the tensor
+          if (status == RESPONSE_DONE && value != 8'(8'h80 | tensor)) begin
+            fail($sformatf("offset %0d: ERROR_TENSOR read as %h, expected %h", offset, value, 8'(8'h80 | tensor)));
           end
         end else begin
           model.block_pending = 1;
