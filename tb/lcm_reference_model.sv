@@ -447,7 +447,6 @@ package lcm_reference;
     write_record   skid [$];
     write_record   address_stage [2];
     write_record   bank_stage;
-    write_record   last_issued_writes [$];
 
     // Error registers
     error_event    errors [$];
@@ -505,10 +504,9 @@ package lcm_reference;
       if (bist_busy) begin
         forget_memory();
       end
-      foreach (last_issued_writes[i]) begin
-        forget_write(last_issued_writes[i]);
-      end
-      last_issued_writes.delete();
+
+      // Lose every request not yet issued. A write issued at an earlier edge sits in the issue register and
+      // reaches its bank at this edge, so memory keeps it.
       reads.delete();
       output_valid = 0;
       skid.delete();
@@ -535,14 +533,6 @@ package lcm_reference;
       for (int b = 0; b < 8; b++) begin
         for (int r = 0; r < 256; r++) begin
           memory_known[b][r] = 0;
-        end
-      end
-    endfunction
-
-    function void forget_write(write_record w);
-      if (w.access.error == 0) begin
-        for (int b = 0; b < 8; b++) begin
-          memory_known[b][w.access.rows[8 * b +: 8]] = 0;
         end
       end
     endfunction
@@ -690,10 +680,6 @@ package lcm_reference;
       end
       if (w.error_event >= 0 && w.error_event < errors.size()) begin
         errors[w.error_event].latest = cycle;
-      end
-      last_issued_writes.push_back(w);
-      if (last_issued_writes.size() > 2) begin
-        void'(last_issued_writes.pop_front());
       end
       bank_stage = null;
     endfunction

@@ -1038,6 +1038,9 @@
       byte_list_t packet;
       int tensor;
       int outcomes [3];
+      request_t v;
+      longint x;
+      port_item writes [3];
       setup_tensors(8'h03);
       prefill(8'h03, 1);
 
@@ -1184,6 +1187,41 @@
         fail("the core reset sweep did not reach both outcomes");
       end
       rd_ready_mode = 0;
+
+      // The logic's first reset edge, lead + 3 edges after the handshake of the first of two writes to one vector,
+      // meets them and a read of the vector. A write's issue register is loaded as its cycle 5 begins, four edges
+      // after the handshake, and the bank takes it at the next edge. A write in the issue register at the first
+      // reset edge is written, and the requests behind it are lost.
+      phase = "core reset at the bank stage";
+      v = make_request(0, VIEW_C, 0, 0, 3, 4);
+      for (int lead = 0; lead < 8; lead++) begin
+        enter_config();
+        program_descriptor(0, tensor_descriptor(0));
+        leave_config();
+        writes[0] = push_write(v, tensor_data(v, 200 + 3 * lead));
+        drain();
+        x = model.cycle + 2;
+        writes[1] = push_write(v, tensor_data(v, 201 + 3 * lead), 1, x);
+        writes[2] = push_write(v, tensor_data(v, 202 + 3 * lead), 1, x + 1);
+        item = push_read(v, 1, x + 2);
+        while (model.cycle < x + lead) begin
+          @(tick_done);
+        end
+        core_reset(16.0, 0.1);
+        wait_ready();
+        wait_ring(3);
+        check_accepted(writes[1], x, "writes around a core reset");
+        check_accepted(writes[2], x + 1, "writes around a core reset");
+        check_accepted(item, x + 2, "read behind writes around a core reset");
+        enter_config();
+        program_descriptor(0, tensor_descriptor(0));
+        leave_config();
+        item = push_read(v);
+        drain();
+        check_vector(item, writes[(lead < 2) ? 0 : (lead == 2) ? 1 : 2].data,
+                     $sformatf("first reset edge %0d edges after the handshake of the first write", lead + 3));
+      end
+      clear_errors();
     endtask
 
     // Memory BIST
