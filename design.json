@@ -67,7 +67,7 @@
       "+test=errors",
       "+test=aliasing",
       "+test=ring",
-      "+test=config",
+      "+test=config +sram_coupling_fault=C59A",
       "+test=resets",
       "+test=mbist",
       "+test=random +seed=3"

@@ -18,11 +18,26 @@ module fakeram_256x64 (
 
     reg [63:0] mem [0:255];
 
+    // Optional coupling fault, off unless +sram_coupling_fault=AAVV names an aggressor row AA and a victim row VV.
+    // A write that raises bit 1 of the aggressor sets bit 1 of the victim in every bank.
+    integer    coupling;
+    reg [15:0] coupling_rows;
+
+    initial begin
+        coupling_rows = 16'd0;
+        coupling = $value$plusargs("sram_coupling_fault=%h", coupling_rows);
+    end
+
+    wire coupled = (coupling != 0) & (addr_in == coupling_rows[15:8]) & ~mem[addr_in][1] & wd_in[1];
+
     // Write the word and read the old contents
     always @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;
+                if (coupled) begin
+                    mem[coupling_rows[7:0]] <= mem[coupling_rows[7:0]] | 64'd2;
+                end
             end
             rd_out <= mem[addr_in];
         end

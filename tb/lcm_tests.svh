@@ -907,6 +907,9 @@
     // Configuration state with traffic in flight
     task automatic test_config();
       bit [7:0] value;
+      bit fault;
+      bit [15:0] fault_rows;
+      longint started;
       descriptor_t d;
       table_entry_t entry;
       port_item item;
@@ -984,6 +987,39 @@
       reg_write(CONTROL, 8'h00);
       drain();
       rd_ready_mode = 0;
+
+      // BIST over the SRAM model's coupling fault, when the run names one. The aggressor row lies above the victim
+      // and both backgrounds hold 0 in bit 1. Only March element 3 writes 1 into the aggressor before it reads the
+      // victim, and only because it walks down, so the fault is seen only when that element descends.
+      phase = "BIST over a coupling fault";
+      fault = $value$plusargs("sram_coupling_fault=%h", fault_rows) != 0;
+      if (fault && (fault_rows[15:8] <= fault_rows[7:0] || fault_rows[15:8] < 8'h40 || fault_rows[7:0] < 8'h40)) begin
+        fail($sformatf("bench setup: coupling fault rows %h do not suit this run", fault_rows));
+      end
+      enter_config();
+      started = model.cycle;
+      reg_write(CONTROL, 8'h03);
+      do begin
+        reg_read(STATUS, value);
+      end while (value[1] && model.cycle < started + 7000);
+      checks++;
+      if (value[1] || !value[2]) begin
+        fail($sformatf("BIST did not end (STATUS %h)", value));
+      end else if (value[3] != fault) begin
+        fail($sformatf("BIST %s with %s", value[3] ? "failed" : "passed",
+                       fault ? "a coupling fault in every bank" : "no fault"));
+      end
+      $display("[%0t] BIST over %0s ended with STATUS %h", $time, fault ? "a coupling fault" : "no fault", value);
+      if (model.bist_busy) begin
+        model.bist_finish();
+      end
+      model.bist_fail = fault;
+      model.bist_banks = fault ? 8'hFF : 8'h00;
+      reg_check(BIST_FAIL, "after BIST over a coupling fault");
+      reg_check(STATUS, "after BIST over a coupling fault");
+      leave_config();
+      read_tensor(0, VIEW_C);
+      drain();
     endtask
 
     // Resets
