@@ -26,7 +26,7 @@ model = ["sim/fakeram_256x64.v"]
 
 # Scan flops and chains are inserted after synthesis
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
@@ -73,3 +73,8 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "chain inputs move only in shift; with scan_en held low no flop selects them"
+
+# The clock gate wrapper holds only the kit's ICG cell, so it has nothing of its own to mutate
+[[mutants.keep]]
+module = "lcm_clock_gate"
+reason = "a wrapper of the kit's ICG cell with no logic of its own"
