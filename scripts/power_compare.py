@@ -43,8 +43,7 @@ def cell_power(config, run, out, work, reuse):
         fail("%s: the power check did not pass (%s)" % (run, check and check.get("status")))
     for note in check.get("notes", []):
         print("power-compare: %s: note: %s" % (run, note))
-    figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    figures = figure_values(report, check)
     try:
         total, macro = float(figures["power_mw"]), float(figures["macro_power_mw"])
     except (KeyError, TypeError, ValueError):
@@ -52,6 +51,16 @@ def cell_power(config, run, out, work, reuse):
     print("power-compare: %s: %.3f mW in all, %.3f mW in macros, %.3f mW in standard cells" % (
         run, total, macro, total - macro))
     return total - macro
+
+
+def figure_values(report, *checks):
+    """Figures of the report, with those of the checks that it leaves out."""
+    figures = {}
+    for check in checks:
+        for name, figure in check.get("figures", {}).items():
+            figures[name] = figure.get("value") if isinstance(figure, dict) else figure
+    figures.update(report.get("figures", {}))
+    return figures
 
 
 def main():
