@@ -1,0 +1,16 @@
+Layout runs
+===========
+
+Each run that decided something about the layout flow is listed here, with a record of its
+own where the reports are read. Slack is in ps at the worst scene of its kind: setup at SS and
+hold at FF, over the functional and the shift mode. Slack, overflow and DRC markers are the
+flow's own, IR is sign-off's worst rail, and area is the standard-cell and macro area that the
+router reports.
+
+====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
+Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC       IR      Area (um2)  Record
+====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
+1     clock tree                +31.3        0      +10.0     --        --        --      17,532      01_bank_clocks.rst
+2     GDS                       +33.4        0      +12.4     0         0         --      17,811      02_first_route.rst
+3     GDS, grid and IR          +31.7        0      +6.9      0         0         1.51%   17,782      03_power_grid.rst
+====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
