@@ -200,9 +200,8 @@ clock-skew:
 
 # Static drop with the standard cells' dynamic power scaled by 1.25
 ir-scaled:
-	python3 scripts/ir_scaled.py --def=$(LAYOUT_DEF) --report=$(SIGNOFF_REPORT_DIR) --sources=signoff/$(TOP).sources.toml \
-	  --limits=signoff/$(TOP).limits.toml --scale=1.25 --limit-pct=$(IR_LIMIT_PCT) --work=$(SCRIPTS_WORK)/ir_scaled \
-	  --openroad=$(OPENROAD)
+	python3 scripts/ir_scaled.py --def=$(LAYOUT_DEF) --report=$(SIGNOFF_REPORT_DIR) --config=$(SIGNOFF_CONFIG) \
+	  --scale=1.25 --limit-pct=$(IR_LIMIT_PCT) --work=$(SCRIPTS_WORK)/ir_scaled --openroad=$(OPENROAD)
 IR_LIMIT_PCT ?= 3
 
 # Standard-cell power of the power virus against the workload, each from a sign-off power run

@@ -13,7 +13,9 @@ import time
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FEED_SIZE = 4.0
+FEED_HALF_SIZE = 0.2
+MATCH_MV = 0.2
+MATCH_SHARE = 0.1
 UNITS = {"w": 1.0, "mw": 1e-3, "uw": 1e-6, "nw": 1e-9}
 
 
@@ -84,12 +86,40 @@ def instance_power(path, total_mw):
     return {name: [value * unit for value in values] for name, values in powers.items()}, raw * unit * 1e3
 
 
+def configuration_power(path):
+    """The [power] table of a sign-off configuration and the files that it includes."""
+    settings = {}
+    pending = [path]
+    while pending:
+        current = pending.pop(0)
+        if not os.path.isfile(current):
+            fail("missing configuration %s" % current)
+        table = tomllib.load(open(current, "rb"))
+        include = table.get("include", [])
+        pending += [include] if isinstance(include, str) else include
+        for key, value in table.get("power", {}).items():
+            if isinstance(value, dict):
+                settings.setdefault(key, {}).update(value)
+            else:
+                settings[key] = value
+    return settings
+
+
+def figure_values(report, *checks):
+    """Figures of the report, with those of the checks that it leaves out."""
+    figures = {}
+    for check in checks:
+        for name, figure in check.get("figures", {}).items():
+            figures[name] = figure.get("value") if isinstance(figure, dict) else figure
+    figures.update(report.get("figures", {}))
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--report", required=True, help="the sign-off's output folder")
-    parser.add_argument("--sources", required=True)
-    parser.add_argument("--limits", required=True)
+    parser.add_argument("--config", required=True)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=3.0)
@@ -99,7 +129,7 @@ def main():
 
     report_path = os.path.join(args.report, "report.json")
     table_path = os.path.join(args.report, "power", "instances.tsv")
-    for path in (args.def_path, report_path, table_path, args.sources, args.limits):
+    for path in (args.def_path, report_path, table_path, args.config):
         if not os.path.isfile(path):
             fail("missing input %s" % path)
     os.makedirs(args.work, exist_ok=True)
@@ -107,21 +137,26 @@ def main():
     # Sign-off's figures
     report = json.load(open(report_path))
     checks = report.get("checks", {})
-    figures = dict(report.get("figures", {}))
     for name in ("power", "ir"):
         if checks.get(name, {}).get("status") not in ("pass", "fail"):
             fail("the sign-off's %s check did not run (%s)" % (name, checks.get(name, {}).get("status")))
-        figures.update(checks[name].get("figures", {}))
+    figures = figure_values(report, checks["power"], checks["ir"])
     if "power_mw" not in figures or "ir_drop_pct" not in figures:
         fail("%s holds no power_mw or ir_drop_pct" % report_path)
-    print("ir-scaled: sign-off: power %.3f mW, macros %.3f mW, drop %.2f%% (%s mV)" % (
-        figures["power_mw"], figures.get("macro_power_mw", 0.0), figures["ir_drop_pct"], figures.get("ir_drop_mv")))
+    print("ir-scaled: sign-off: power %.3f mW, macros %.3f mW, drop %.2f%%" % (
+        figures["power_mw"], figures.get("macro_power_mw", 0.0), figures["ir_drop_pct"]))
+    signoff_mv = {}
     for item in checks["ir"].get("items", []):
         print("ir-scaled: sign-off: ir %s: %s: %s" % (item.get("name"), item.get("status"), item.get("text")))
+        match = re.match(r"drop/(\w+)$", item.get("name", ""))
+        value = re.search(r"([0-9.]+) mV", item.get("text", ""))
+        if match and value:
+            signoff_mv[match.group(1)] = float(value.group(1))
 
-    # Split each instance's power; macros count their fixed power, taps and fill none
-    limits = tomllib.load(open(args.limits, "rb"))
-    macro_mw = limits.get("power", {}).get("macro_mw", {})
+    # Split each instance's power; a macro adds its stated power to its Liberty power, as in the sign-off
+    power_settings = configuration_power(args.config)
+    macro_mw = power_settings.get("macro_mw", {})
+    feeds = power_settings.get("sources", {})
     masters = def_masters(args.def_path)
     powers, table_mw = instance_power(table_path, figures["power_mw"])
     cases = {"signoff": {}, "dynamic": {}}
@@ -129,7 +164,7 @@ def main():
     missing = []
     for name, (master, def_name) in masters.items():
         if master in macro_mw:
-            watts = macro_mw[master] * 1e-3
+            watts = sum(powers.get(name, [])) + macro_mw[master] * 1e-3
             cases["signoff"][def_name] = watts
             cases["dynamic"][def_name] = 0.0
             parts["macro"] += watts
@@ -157,11 +192,11 @@ def main():
             for name, watts in values.items():
                 output.write("%s\t%.6e\n" % (name, watts))
         print("ir-scaled: %s: %.3f mW" % (case, sum(values.values()) * 1e3))
-    sources = tomllib.load(open(args.sources, "rb"))["power"]["sources"]
     for net in ("VDD", "VSS"):
-        with open(os.path.join(args.work, "%s.vsrc" % net), "w") as output:
-            for layer, x, y in sources[net]:
-                output.write("%.3f, %.3f, %.3f, %.3f\n" % (x, y, FEED_SIZE, args.supply if net == "VDD" else 0.0))
+        with open(os.path.join(args.work, "%s.feeds" % net), "w") as output:
+            for layer, x, y in feeds.get(net, []):
+                output.write("%s %.4f %.4f %.4f\n" % (layer, x, y, FEED_HALF_SIZE))
+        print("ir-scaled: %s: %s" % (net, "%d feed points" % len(feeds[net]) if feeds.get(net) else "fed over its block pins"))
 
     # Solve both power sets on both rails in one session
     log = os.path.join(args.work, "openroad.log")
@@ -216,9 +251,16 @@ def main():
                          for key, value in drops["signoff"].items()), key=lambda item: item[1])
         plain = max(drops["signoff"].values())
         percent = 100.0 * drop / args.supply
-        print("ir-scaled: %s: worst node %.1f mV and worst pin %.1f mV at the sign-off's power, beside the sign-off's %.2f%%" % (
-            net, worst[("signoff", net)] * 1e3, plain * 1e3, figures["ir_drop_pct"]))
-        print("ir-scaled: %s: %.1f mV (%.2f%%) with dynamic power times %.2f, at %s %s (%s, %s um), limit %.1f%%" % (
+        print("ir-scaled: %s: %.2f mV at the sign-off's power (%.2f mV at a pin), the sign-off's %s mV" % (
+            net, worst[("signoff", net)] * 1e3, plain * 1e3, signoff_mv.get(net, "no")))
+
+        # Trust the sum only where the unscaled solve gives the sign-off's own drop
+        if net not in signoff_mv:
+            problems.append("the sign-off gives no drop for %s" % net)
+        elif abs(worst[("signoff", net)] * 1e3 - signoff_mv[net]) > max(MATCH_MV, MATCH_SHARE * signoff_mv[net]):
+            problems.append("%s: the unscaled solve gives %.2f mV, the sign-off %.2f mV" % (
+                net, worst[("signoff", net)] * 1e3, signoff_mv[net]))
+        print("ir-scaled: %s: %.2f mV (%.2f%%) with dynamic power times %.2f, at %s %s (%s, %s um), limit %.1f%%" % (
             net, drop * 1e3, percent, args.scale, pin[0], pin[1], pin[3], pin[4], args.limit_pct))
         if percent > args.limit_pct:
             problems.append("%s drops %.2f%%" % (net, percent))
