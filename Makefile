@@ -214,3 +214,8 @@ power-compare:
 # Run the own scripts on broken inputs; every run must fail
 scripts-fails:
 	bash scripts/scripts_fails.sh $(LAYOUT_NETLIST) $(LAYOUT_DEF) $(SCAN_CHAINS) $(SCRIPTS_WORK)/bad
+
+# Ordering models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
