@@ -187,7 +187,16 @@ unissued read whose address is computed (the head read) and the oldest unissued 
 Neither port can be starved and no deadlock can occur, because the oldest pending request can always go. If it is a read,
 no older write exists. If it is a write, no older unissued read exists, so nothing holds it. The scoreboard compares the
 head write with all ``8 * READ_ENTRIES`` rows of the entries every cycle. A held write stalls the write pipeline, and
-``wr_ready`` falls in the next cycle when the skid fills.
+``wr_ready`` falls in the next cycle when the skid fills. The head read waits at most two cycles for a write and the
+head write at most ``READ_ENTRIES`` cycles for reads, and the ordering models reach both bounds.
+
+Reads and writes take the same number of stages from acceptance to the bank stage, so a read accepted with a write or
+before it always has its address in its entry by the cycle that write reaches its bank stage. Otherwise the hold rule
+would miss an older read. Acceptance order is kept as each read's count of writes accepted before it, compared with the
+count of writes issued as a signed difference. Only unissued requests are compared, and the counters are wide enough
+that the difference never reaches half their range (eight bits against at most ``READ_ENTRIES`` + 5). Read data leaves
+in the order in which entries were allocated, never by a compare of those counters, since a read held at the port can
+let any number of writes pass.
 
 A read entry is allocated at acceptance, leaves the hazard compare when it issues, and is freed when its data leaves the
 port. Read data leaves in acceptance order. ``rq_ready`` is a register that is high in cycle t+1 when at least two entries
@@ -345,8 +354,11 @@ reset                   effect
                         progress gets no response. ``ring_out_valid`` is low. Core state and traffic are untouched.
 ======================  ==========================================================================================
 
-The minimum low time of ``rst_n`` is 16 ns and at least 8 ``clk`` cycles, so the ring side sees the core in reset. The
-minimum low time of ``ring_rst_n`` is 4 ``ring_clk`` cycles. The first access after either reset ends may come in the first
+The minimum low time of ``rst_n`` is 16 ns and at least 8 ``clk`` cycles, so the ring side sees the core in reset and
+drops a raised request before the core side leaves reset. The minimum low time of ``ring_rst_n`` is 4 ``ring_clk``
+cycles, so the core side sees the request fall and drops its acknowledge before the ring side can raise the next
+request. Read requests and ring requests that a reset cuts get no answer. The tensor core and the ring master must
+drop them when they reset the block. The first access after either reset ends may come in the first
 cycle in which the corresponding ready is high.
 
 Clocking
