@@ -3,7 +3,7 @@
 set -eu
 
 # Install the Debian packages that the checks use
-packages="make python3 rsync"
+packages="make python3 rsync gcc rumur"
 missing=""
 for package in $packages; do
     if ! dpkg -s "$package" >/dev/null 2>&1; then
