@@ -170,6 +170,11 @@
       request_t r;
       request_t v;
       longint x;
+      port_item previous;
+      port_item contents [3];
+      port_item flood [$];
+      request_t vectors [3];
+      request_list_t list;
       int start_give_ways;
       int start_holds;
       setup_tensors(8'h03);
@@ -265,6 +270,77 @@
       item = push_read(v);
       drain();
       check_vector(item, third.data, "the later of two writes stays");
+
+      // Counterexample of the rule without acceptance order
+      phase = "read behind the third of three writes";
+      v = make_request(0, VIEW_C, 0, 0, 1, 4);
+      previous = push_write(v, tensor_data(v, 500));
+      drain();
+      x = model.cycle + 2;
+      for (int i = 0; i < 3; i++) begin
+        writes[i] = push_write(v, tensor_data(v, 501 + i), 1, x + i);
+      end
+      item = push_read(v, 1, x);
+      other = push_read(v, 1, x + 1);
+      third = push_read(v, 1, x + 3);
+      drain();
+      for (int i = 0; i < 3; i++) begin
+        check_accepted(writes[i], x + i, "read behind the third of three writes");
+      end
+      check_accepted(item, x, "read behind the third of three writes");
+      check_accepted(other, x + 1, "read behind the third of three writes");
+      check_accepted(third, x + 3, "read behind the third of three writes");
+      check_vector(item, previous.data, "R0 returns the data before W0");
+      check_vector(other, writes[0].data, "R1 returns W0");
+      check_vector(third, writes[2].data, "R3 returns W2");
+
+      // R3 may issue only after W2, in cycle 10, so its data comes in cycle 15
+      checks++;
+      if (third.first_valid - x != 15) begin
+        fail($sformatf("R3 offered its data in cycle %0d, expected 15", third.first_valid - x));
+      end
+      $display("[%0t] R0, R1 and R3 offered their data in cycles %0d, %0d and %0d", $time, item.first_valid - x,
+               other.first_valid - x, third.first_valid - x);
+
+      // Counterexample of read data chosen by order number
+      phase = "read data order across 127 writes";
+      vectors[0] = make_request(0, VIEW_C, 0, 0, 2, 4);
+      vectors[1] = make_request(0, VIEW_C, 0, 0, 3, 4);
+      vectors[2] = make_request(0, VIEW_C, 0, 0, 3, 6);
+      for (int i = 0; i < 3; i++) begin
+        contents[i] = push_write(vectors[i], tensor_data(vectors[i], 510 + i));
+      end
+      drain();
+      x = model.cycle + 2;
+      first_read = push_read(vectors[0], 1, x);
+      second_read = push_read(vectors[1], 1, x + 1);
+      list = tensor_vectors(1, VIEW_W);
+      for (int i = 0; i < 127; i++) begin
+        flood.push_back(push_write(list[i % list.size()], tensor_data(list[i % list.size()], 520 + i), 1, x + 2 + i));
+      end
+      late_read = push_read(vectors[2], 1, x + 129);
+
+      // Hold rd_ready low from cycle 0 and raise it in cycle 140
+      while (model.cycle < x - 1) begin
+        @(tick_done);
+      end
+      rd_ready_mode = 2;
+      while (model.cycle < x + 139) begin
+        @(tick_done);
+      end
+      rd_ready_mode = 0;
+      drain();
+      check_accepted(first_read, x, "read data order across 127 writes");
+      check_accepted(second_read, x + 1, "read data order across 127 writes");
+      foreach (flood[i]) begin
+        check_accepted(flood[i], x + 2 + i, "read data order across 127 writes");
+      end
+      check_accepted(late_read, x + 129, "read data order across 127 writes");
+      check_vector(first_read, contents[0].data, "A leaves first with its own data");
+      check_vector(second_read, contents[1].data, "B leaves second with its own data");
+      check_vector(late_read, contents[2].data, "C leaves third with its own data");
+      $display("[%0t] A, B and C offered their data in cycles %0d, %0d and %0d", $time, first_read.first_valid - x,
+               second_read.first_valid - x, late_read.first_valid - x);
 
       // Writes against older reads that they overlap
       phase = "held writes";
