@@ -43,12 +43,17 @@ expect_failure xcheck "rd_valid unknown in [1-9]" xcheck LAYOUT_NETLIST="$netlis
 sed -E 's/ (AO32x1|INVx1|OA332x1)_ASAP7_75t_[RL] / \1_ASAP7_75t_SL /' "$def" > "$out/slvt.def"
 expect_failure slvt-share "over the limit" slvt-share LAYOUT_DEF="$out/slvt.def"
 
-# Move one register far from its clock net, to the die's far corner
-flop=$(awk '/^COMPONENTS/ { inside = 1 } inside && / SDFHx[0-9]_ASAP7_75t_[RL]* / { n++ } inside && n == 5000 { print $2; exit }' "$def")
-awk -v flop="$flop" '$2 == flop { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 2000 2000 )") } { print }' "$def" > "$out/moved_sink.def"
-echo "    $flop moved to (1, 1) um"
-expect_failure clock-skew "clock-skew: .*: skew .* over the limit" clock-skew LAYOUT_DEF="$out/moved_sink.def" \
+# Hold the clock skew to 20 ps
+expect_failure clock-skew "clock-skew: .*: skew .* over the limit" clock-skew LAYOUT_DEF="$def" SKEW_LIMIT_PS=20 \
     SCRIPTS_WORK="$out/work"
+
+# Hold the scaled drop to a tenth of a percent
+expect_failure ir-scaled "ir-scaled: V[DS]* drops" ir-scaled LAYOUT_DEF="$def" IR_LIMIT_PCT=0.1 \
+    SCRIPTS_WORK="$out/work"
+
+# Compare the power virus's last power run with itself
+expect_failure power-compare "does not draw more" power-compare POWER_REUSE=1 \
+    POWER_HIGHER=test=virus POWER_LOWER=test=virus SCRIPTS_WORK="$out/work"
 
 echo "scripts on broken inputs: $good failed as they should, $bad did not"
 if [ "$bad" -ne 0 ]; then
