@@ -28,7 +28,7 @@ if {$::env(SKEW_SPEF) ne ""} {
   puts "clock-skew: parasitics estimated from placement"
 }
 
-# Time the tree without the OCV derates, which would add their own spread between early and late
+# Take the OCV derates off, so that the arrivals are the tree's own
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
