@@ -3,9 +3,24 @@
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Buffer the inputs
-# Sign-off wants a buffer between every switching input and the logic, and repair keeps these.
+# Buffer the inputs and keep their nets
+# Sign-off wants a buffer between every switching input and the logic. An input that already
+# drives one buffer gets no other, and later repairs moved logic back onto three such ports
+# (ring_in_data[1] to [3]), so an input net with a single buffer on it is not touched again.
+# The scan enable's net feeds its buffer tree and stays free for slew repair.
 buffer_ports -inputs
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getMaster]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]]} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
