@@ -35,6 +35,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 workload = "$power_run"
 
 # Crossings between clk and the ring clock
+# The ring domain's scan chain ends on scan_out[15], which is timed against clk but holds still in
+# functional mode, so the ring flop that ends the chain is no functional crossing.
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.*", "u_register_bridge.*", "u_ring_reset.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out moves only in shift; in functional mode the chain's last ring flop drives a static test pin"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.request*"]
@@ -67,12 +76,6 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in shift the tester drives the resets against clk and the chains run through the reset synchronizers"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "chain inputs move only in shift; with scan_en held low no flop selects them"
 
 # The clock gate wrapper holds only the kit's ICG cell, so it has nothing of its own to mutate
 [[mutants.keep]]
