@@ -13,4 +13,6 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 1     clock tree                +31.3        0      +10.0     --        --        --      17,532      01_bank_clocks.rst
 2     GDS                       +33.4        0      +12.4     0         0         --      17,811      02_first_route.rst
 3     GDS, grid and IR          +31.7        0      +6.9      0         0         1.51%   17,782      03_power_grid.rst
+4     whole sign-off            +31.7        0      +6.9      0         0         1.51%   17,782      04_signoff.rst
+5     GDS, input nets kept      +38.2        0      +7.9      0         0         --      17,935      04_signoff.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
