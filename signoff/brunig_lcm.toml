@@ -1,5 +1,5 @@
 # Brunig-LCM sign-off configuration
-include = ["signoff/brunig_lcm.limits.toml"]
+include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml"]
 design = "design.json"
 
 # Bench run whose activity gives power; -D power_run=test=workload selects another
@@ -31,15 +31,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# Power is taken over the run's own window of traffic, which both the virus and the workload print
 [power]
 workload = "$power_run"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # Crossings between clk and the ring clock
 # The ring domain's scan chain ends on scan_out[15], which is timed against clk but holds still in
 # functional mode, so the ring flop that ends the chain is no functional crossing.
 [[crossing]]
 scheme = "static"
-from = ["u_ring_node.*", "u_register_bridge.*", "u_ring_reset.*"]
+from = ["u_ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out moves only in shift; in functional mode the chain's last ring flop drives a static test pin"

@@ -1476,10 +1476,12 @@
       start_cycle = model.cycle;
       start_moved = write_accepts + data_transfers;
       $display("FIGURE workload_window_start_ns %0d", longint'($realtime));
+      $display("FIGURE power_window_start_ns %0d", longint'($realtime));
       wait_cycles(3000);
       cycles = model.cycle - start_cycle;
       moved = write_accepts + data_transfers - start_moved;
       $display("FIGURE workload_window_end_ns %0d", longint'($realtime));
+      $display("FIGURE power_window_end_ns %0d", longint'($realtime));
       $display("[%0t] workload: %0d vectors in %0d cycles", $time, moved, cycles);
       if (write_queue.size() == 0 || read_queue.size() == 0) begin
         fail("a port ran out of work inside the measured window");
@@ -1522,10 +1524,12 @@
       end
       start_cycle = model.cycle;
       $display("FIGURE virus_start_ns %0d", longint'($realtime));
+      $display("FIGURE power_window_start_ns %0d", longint'($realtime));
       while (write_queue.size() > 0 || read_queue.size() > 0) begin
         @(tick_done);
       end
       $display("FIGURE virus_end_ns %0d", longint'($realtime));
+      $display("FIGURE power_window_end_ns %0d", longint'($realtime));
       $display("[%0t] virus: %0d vectors in %0d cycles", $time, count, model.cycle - start_cycle);
       drain();
     endtask
