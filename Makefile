@@ -153,7 +153,7 @@ signoff: final
 	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
 
 ci-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Constraints and taps on the stitched layout, before the tree
 ci-early: $(BUILD)/5_scan_stitch.odb

@@ -421,6 +421,9 @@ L area                                                 34,186.7 um2
 utilization at synthesis                               47.8%
 =====================================================  ==================
 
+At RTL freeze (commit efa325f) the synthesis gives 60,244 cells and 10,750.2 um2 of standard cells with flops at their
+scan twins, so standard cells and banks fill 47.9% of the same L, and the outline stays as derived above.
+
 After the scan swap, placement, repair and legalization (``build/flow/6_detail_place.log``) the layout holds 64,343
 standard cells, 4,586 taps and the eight banks in 16,858 um2, which is 49% of the L. The placement report gives 39%,
 because it divides by the bounding box of the core.
