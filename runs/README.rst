@@ -10,6 +10,7 @@ router reports.
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC       IR      Area (um2)  Record
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
+0     placement, ideal clock    +44.1        0      --        --        --        --      16,858      00_first_synthesis.rst
 1     clock tree                +31.3        0      +10.0     --        --        --      17,532      01_bank_clocks.rst
 2     GDS                       +33.4        0      +12.4     0         0         --      17,811      02_first_route.rst
 3     GDS, grid and IR          +31.7        0      +6.9      0         0         1.51%   17,782      03_power_grid.rst
