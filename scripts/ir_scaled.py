@@ -12,6 +12,8 @@ import sys
 import time
 import tomllib
 
+from signoff_report import figure_values
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FEED_HALF_SIZE = 0.2
 MATCH_MV = 0.2
@@ -103,16 +105,6 @@ def configuration_power(path):
             else:
                 settings[key] = value
     return settings
-
-
-def figure_values(report, *checks):
-    """Figures of the report, with those of the checks that it leaves out."""
-    figures = {}
-    for check in checks:
-        for name, figure in check.get("figures", {}).items():
-            figures[name] = figure.get("value") if isinstance(figure, dict) else figure
-    figures.update(report.get("figures", {}))
-    return figures
 
 
 def main():

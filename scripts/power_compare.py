@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+from signoff_report import figure_values
+
 
 def fail(message):
     print("power-compare: %s" % message)
@@ -51,16 +53,6 @@ def cell_power(config, run, out, work, reuse):
     print("power-compare: %s: %.3f mW in all, %.3f mW in macros, %.3f mW in standard cells" % (
         run, total, macro, total - macro))
     return total - macro
-
-
-def figure_values(report, *checks):
-    """Figures of the report, with those of the checks that it leaves out."""
-    figures = {}
-    for check in checks:
-        for name, figure in check.get("figures", {}).items():
-            figures[name] = figure.get("value") if isinstance(figure, dict) else figure
-    figures.update(report.get("figures", {}))
-    return figures
 
 
 def main():
