@@ -16,4 +16,5 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 3     GDS, grid and IR          +31.7        0      +6.9      0         0         1.51%   17,782      03_power_grid.rst
 4     whole sign-off            +31.7        0      +6.9      0         0         1.51%   17,782      04_signoff.rst
 5     GDS, input nets kept      +38.2        0      +7.9      0         0         --      17,935      04_signoff.rst
+6     whole sign-off, PASS      +44.6        0      +6.8      0         0         1.58%   17,631      05_signoff_pass.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
