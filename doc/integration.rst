@@ -20,12 +20,12 @@ placed layout and netlist      ``build/flow/6_detail_place.def`` and ``.v``     
 scan chain order               ``build/flow/5_scan_stitch.chains``               built by ``make gpl``
 constraints, functional        ``constraints/func.sdc``                          in the repository
 constraints, scan shift        ``constraints/shift.sdc``                         in the repository
-routed layout                  ``build/flow/final/brunig_lcm.def``               not built yet
-GDS                            ``build/flow/final/brunig_lcm.gds``               not built yet
-routed netlist                                                                   not built yet
+routed layout                  ``build/flow/10_final.def`` and ``.odb``          built by ``make final``
+GDS                            ``build/flow/10_final.gds``                       built by ``make final``
+routed netlist                 ``build/flow/10_final.v``                         built by ``make final``
 LEF abstract                                                                     not built yet
 Liberty, SS, FF and TT                                                           not built yet
-SPEF                                                                             not built yet
+SPEF, SS, FF and TT            ``build/signoff/brunig_lcm/parasitics/``          extracted by ``make signoff``
 =============================  ================================================  ==================================
 
 The routed layout and GDS paths are the ones that the sign-off configuration reads. Both constraint files source the
@@ -147,6 +147,7 @@ smaller share and have it signed off again against that share.
 Sign-off status
 ---------------
 
-Brunig-LCM is not signed off. The design is signed off only when a run of the sign-off command on the routed layout
-reports SIGNOFF PASS and the project's own checks pass. Until then, treat every timing, power and IR figure in these
-notes and in the Brunig-LCM specification as a target or an estimate, and expect the views above to change.
+The routed layout ``build/flow/10_final`` passed the whole sign-off (SIGNOFF PASS, ``runs/05_signoff_pass.rst``) and the
+project's own checks. The SRAM's timing rests on its typical view derated by 10%, and its power on 3 mW a bank, so
+figures that involve the banks are estimates. The LEF abstract and the Liberty views of the block are not built yet,
+so a chip top cannot yet be timed against this block's own views.
