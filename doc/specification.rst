@@ -403,6 +403,12 @@ The L is sized so that standard cells and banks fill 48% of it, which is low bec
 wiring. The outline is fixed at RTL freeze. Until then you can derive it again with ``make outline``, which reads the
 synthesized netlist and prints the four settings for ``flow/settings.tcl``.
 
+The planned size is 60,000 standard cells, which is what synthesis gives at ``READ_ENTRIES`` = 12, the smallest
+accepted value. The first estimate of about 50,000 cells at 16 entries counted 950 cells an entry. Synthesis showed
+about 1,330 an entry (600 flops of row, order and 512-bit data slot, with its share of the slot read mux and the hazard
+compare) and about 12,700 cells for the switch table alone, so every accepted value lies above 50,000 and 12 is the
+nearest. The sign-off's size check allows 1.5 times the planned size, 90,000 cells.
+
 The current outline comes from the synthesis of the RTL at ``READ_ENTRIES`` = 12, which has 59,807 cells, 16,880 of
 them registers, and an area of 15,013.2 um2 (``build/flow/synth/area.txt``). That area counts the banks at their Liberty
 area. The outline counts every flop at the size of its scan twin, because scan flops replace them after the floorplan,

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is the ceiling at twice that
-cells = 100000
+# Planned size: synthesis gives about 60,000 cells at READ_ENTRIES = 12, the smallest accepted
+# value, so the first estimate of 50,000 is corrected. The size check allows 1.5 times this.
+cells = 60000
 
 [limits]
 # 3% of 0.7 V per rail with the power virus's activity scaled by 1.25.
@@ -118,3 +119,10 @@ min = 900
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 213.5 by 213.5 um bounding box less a 106.75 by 106.75 um
+# notch, standard cells and banks at 48% of the L
+[[goal]]
+figure = "die_area_um2"
+min = 45582
+max = 45583
