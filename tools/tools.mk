@@ -57,7 +57,8 @@ endef
 # folder with its inputs one level below. The scan outputs come off both designs, scan_en is
 # held at 0, and the two clocks turn the pulse guards off.
 EQCHECK_BUDGET_S := 3600
-define run_eqcheck
+EQCHECK_LIBS = $(SS_LIBS)
+define run_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/reference $(2)/netlist
 	@echo "eqcheck: reference of $(TOP) from the RTL, scan outputs removed"
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
