@@ -16,11 +16,10 @@ space := $(empty) $(empty)
 
 # Slow-corner Liberty, as the flow settings list it
 SS_LIBS = $(shell echo 'source $(SETTINGS); puts [corner_libs SS]' | tclsh)
-EQCHECK_LIBS = $(SS_LIBS)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan gpl place cts grt route eco final signoff picture picture-routed outline sources eqcheck \
+.PHONY: all synth floorplan gpl place cts grt route eco final signoff picture picture-routed outline sources equivalence \
         check-gpl check-gpl-fails check-floorplan check-floorplan-fails ci-gpl ci-signoff ci-early clean-flow FORCE
 all: final
 
@@ -61,18 +60,18 @@ endef
 $(eval $(call layout_stage,2_floorplan,floorplan,synth,$(wildcard flow/floorplan_*.tcl),$(BUILD)/synth/$(TOP).v))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,2_floorplan,,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global_place,global_place,3_scan_swap,,$(BUILD)/3_scan_swap.odb))
-$(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place,,$(BUILD)/4_global_place.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place,flow/scan_units.tcl,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,6_detail_place,detail_place,5_scan_stitch,,$(BUILD)/5_scan_stitch.odb))
 
 # From the clock tree on every stage times both modes at every corner
 TIMED := flow/report_timing.tcl $(SHIFT_SDC)
-$(eval $(call layout_stage,7_cts,cts,6_detail_place,$(TIMED),$(BUILD)/6_detail_place.odb))
+$(eval $(call layout_stage,7_cts,cts,6_detail_place,$(TIMED) flow/scan_units.tcl flow/scan_order.tcl,$(BUILD)/6_detail_place.odb))
 $(eval $(call layout_stage,8_grt,global_route,7_cts,$(TIMED),$(BUILD)/7_cts.odb))
 $(eval $(call layout_stage,9_route,detail_route,8_grt,$(TIMED),$(BUILD)/8_grt.odb))
 
-# The repair on the routed design comes before fill, so the final stage reads its database
-$(eval $(call layout_stage,11_eco,eco,9_route,$(TIMED),$(BUILD)/9_route.odb))
-$(eval $(call layout_stage,10_final,final,11_eco,$(TIMED),$(BUILD)/11_eco.odb))
+# Repair on the routed design, then fill and the final views
+$(eval $(call layout_stage,10_eco,eco,9_route,$(TIMED),$(BUILD)/9_route.odb))
+$(eval $(call layout_stage,11_final,final,10_eco,$(TIMED),$(BUILD)/10_eco.odb))
 
 floorplan: $(BUILD)/2_floorplan.odb
 gpl: $(BUILD)/5_scan_stitch.odb
@@ -80,23 +79,23 @@ place: $(BUILD)/6_detail_place.odb
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
-eco: $(BUILD)/11_eco.odb
-final: $(BUILD)/10_final.gds $(BUILD)/$(TOP)_routed.png
+eco: $(BUILD)/10_eco.odb
+final: $(BUILD)/11_final.gds $(BUILD)/$(TOP)_routed.png
 
 # GDS of the final layout
 # The technology file names its LEFs relative to the DEF, so the stream runs in the DEF's folder.
 # The platform has no layout of the SRAM macro, which stays an empty cell.
 setting = $(shell echo 'source $(SETTINGS); puts [join [list $(1)]]' | tclsh)
-$(BUILD)/10_final.gds: $(BUILD)/10_final.odb
-	@echo "gds: $(BUILD)/10_final.def -> $@ (log $(BUILD)/gds.log)"
+$(BUILD)/11_final.gds: $(BUILD)/11_final.odb
+	@echo "gds: $(BUILD)/11_final.def -> $@ (log $(BUILD)/gds.log)"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(call setting,$$platform_dir)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --use-relative-paths \
 	  --lef-files $(call setting,$$tech_lef {*}$$cell_lefs $$macro_lef)
 	@cd $(BUILD) && GDS_ALLOW_EMPTY='$(call setting,$$macro_master)' klayout -zz -rd design_name=$(TOP) \
-	  -rd in_def=10_final.def -rd in_files="$(call setting,{*}$$cell_gds)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=10_final.new.gds -rd tech_file=klayout.lyt \
+	  -rd in_def=11_final.def -rd in_files="$(call setting,{*}$$cell_gds)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=11_final.new.gds -rd tech_file=klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	@mv $(BUILD)/10_final.new.gds $@
+	@mv $(BUILD)/11_final.new.gds $@
 	@grep -E 'ERROR|LEF Cell|orphan' $(BUILD)/gds.log || true
 
 # Picture of the placed design
@@ -106,8 +105,8 @@ $(BUILD)/$(TOP)_placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 picture: $(BUILD)/$(TOP)_placed.png
 
 # Picture of the routed design
-$(BUILD)/$(TOP)_routed.png: $(BUILD)/10_final.odb flow/picture.tcl
-	$(call run_picture,$(BUILD)/10_final.def,$@)
+$(BUILD)/$(TOP)_routed.png: $(BUILD)/11_final.odb flow/picture.tcl
+	$(call run_picture,$(BUILD)/11_final.def,$@)
 
 picture-routed: $(BUILD)/$(TOP)_routed.png
 
@@ -138,8 +137,8 @@ check-gpl-fails: $(BUILD)/5_scan_stitch.odb
 ci-gpl: check-gpl
 
 # Equivalence of the stitched netlist with the RTL
-eqcheck: $(BUILD)/5_scan_stitch.odb
-	$(call run_eqcheck,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/eqcheck)
+equivalence: $(BUILD)/5_scan_stitch.odb
+	$(call run_equivalence,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/equivalence)
 
 # Sign-off
 # The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off run. The targets
@@ -169,10 +168,10 @@ SIGNOFF_DEF := $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(TOP).toml)
 last_stage = $(lastword $(shell ls $(BUILD)/[0-9]*_*.$(1) 2>/dev/null | sort -V))
 LAYOUT_DEF ?= $(firstword $(wildcard $(SIGNOFF_DEF)) $(call last_stage,def))
 LAYOUT_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DEF:.def=.v)) $(call last_stage,v))
-SCAN_CHAINS ?= $(BUILD)/5_scan_stitch.chains
+SCAN_CHAINS ?= $(BUILD)/7_cts.chains
 SIGNOFF_REPORT_DIR ?= build/signoff/$(TOP)
 
-.PHONY: scan-shift xcheck slvt-share clock-skew ir-scaled power-compare scripts-fails
+.PHONY: scan-shift xcheck slvt-share clock-skew ir-scaled power-compare scripts-fails hold-buffers
 
 # Shift a pattern through every chain of the layout netlist
 scan-shift:
@@ -210,6 +209,14 @@ POWER_LOWER ?= test=workload
 power-compare:
 	python3 scripts/power_compare.py --config=signoff/$(TOP).toml --higher=$(POWER_HIGHER) --lower=$(POWER_LOWER) \
 	  --out=build/signoff --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
+
+# Hold buffers of a layout by the endpoints that they serve
+HOLD_DEF ?= $(LAYOUT_DEF)
+hold-buffers:
+	@echo "hold buffers: $(HOLD_DEF) (log $(SCRIPTS_WORK)/hold_buffers.log)"
+	@mkdir -p $(SCRIPTS_WORK)
+	@FLOW_DIR=$(CURDIR)/flow HOLD_DEF=$(HOLD_DEF) HOLD_PREFIX=hold $(OPENROAD) -exit scripts/hold_buffers.tcl \
+	  > $(SCRIPTS_WORK)/hold_buffers.log 2>&1; status=$$?; grep '^hold' $(SCRIPTS_WORK)/hold_buffers.log; exit $$status
 
 # Run the own scripts on broken inputs; every run must fail
 scripts-fails:

@@ -20,9 +20,9 @@ placed layout and netlist      ``build/flow/6_detail_place.def`` and ``.v``     
 scan chain order               ``build/flow/5_scan_stitch.chains``               built by ``make gpl``
 constraints, functional        ``constraints/func.sdc``                          in the repository
 constraints, scan shift        ``constraints/shift.sdc``                         in the repository
-routed layout                  ``build/flow/10_final.def`` and ``.odb``          built by ``make final``
-GDS                            ``build/flow/10_final.gds``                       built by ``make final``
-routed netlist                 ``build/flow/10_final.v``                         built by ``make final``
+routed layout                  ``build/flow/11_final.def`` and ``.odb``          built by ``make final``
+GDS                            ``build/flow/11_final.gds``                       built by ``make final``
+routed netlist                 ``build/flow/11_final.v``                         built by ``make final``
 LEF abstract                                                                     not built yet
 Liberty, SS, FF and TT                                                           not built yet
 SPEF, SS, FF and TT            ``build/signoff/brunig_lcm/parasitics/``          extracted by ``make signoff``

@@ -136,10 +136,15 @@ foreach mode {func shift} {
 }
 set_mode func
 
+# Order the scan chains along the leaves
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
+
 # Report the banks' clock arrival against the registers' mean
 proc report_bank_clocks {} {
   global block macro_master bank_clock_pin timing_corners
-  foreach scene [lmap corner $timing_corners {string tolower $corner}] {
+  set scenes [lmap corner $timing_corners {string tolower $corner}]
+  foreach scene [concat $scenes [lmap scene $scenes {string cat shift_ $scene}]] {
     set mean [mean_clock_arrival clk $scene]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $macro_master} {

@@ -15,6 +15,53 @@ proc extract_and_time {} {
 extract_and_time
 report_scenes
 
+# Detailed route of the repair
+# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did
+# not touch, because the old wires around it block every access. The wires of each net that
+# the message names are then taken off and the route runs again. Should it stop once more,
+# every signal wire is taken off and the whole design is routed again on its global routes.
+proc route_repair {} {
+  global block
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1} message]} {
+      puts "eco: detailed route finished in attempt $attempt"
+      return
+    }
+    puts "eco: detailed route stopped in attempt $attempt: $message"
+    if {![regexp {DRT-1231|access point} $message] || $attempt == 3} {
+      error "eco: detailed route failed: $message"
+    }
+    set nets [dict create]
+    foreach word [regexp -all -inline {[^ \t\n,;:()]+/[^ \t\n,;:()]+} $message] {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+      set net [$block findNet $word]
+      if {$net ne "NULL"} {
+        dict set nets $word $net
+      }
+    }
+    if {$attempt == 1 && [dict size $nets] > 0} {
+      dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: wires taken off the [dict size $nets] nets named: [join [dict keys $nets] {, }]"
+    } else {
+      set count 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+      puts "eco: wires taken off all $count signal nets, global routes kept"
+    }
+  }
+}
+
 # Find what misses
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
@@ -103,7 +150,7 @@ if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0 && $load
 
   # Route the changes
   global_route -end_incremental
-  detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
+  route_repair
   extract_and_time
 }
 

@@ -145,8 +145,11 @@ set clock_wire_layer M5
 set clock_max_skew 50
 set clock_max_slew 45
 set bank_clock_pin clk
-set hold_margin 10
-set eco_hold_margin 5
+# Hold is repaired to 14 ps at the tree and global route and to 12 ps on the routed design, so
+# that sign-off reads at least 10 ps at FF. A block's hold reads a few ps worse in the chip's
+# flat timing than alone.
+set hold_margin 14
+set eco_hold_margin 12
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -10,7 +10,7 @@ register kept.
 READ_ENTRIES    Cells     Flops      Area (um2)        Source
 ==============  ========  =========  ================  =========================
 16              64,720    19,268     16,007            ``build/flow/synth``
-12              59,407    16,880     15,011            ``build/lead/synth12``
+12              59,407    16,880     15,011            ``build/synth_entries12``
 ==============  ========  =========  ================  =========================
 
 Each entry costs about 1,330 cells (600 flops of row, order and 512-bit data slot, plus its

@@ -19,7 +19,7 @@ layout found none. The repair stage on the routed design found the shift mode's 
 +1.9 ps, under its 5 ps margin, and added 1,314 hold buffers, whose 598 nets routed clean.
 
 =========================  =============  ============  =================
-Figure                     Flow (laypnr)  Sign-off      Note
+Figure                     Flow           Sign-off      Note
 =========================  =============  ============  =================
 setup, func, SS            +33.4 ps       +40.7 ps      clk group
 hold, func, FF             +12.4 ps       +11.4 ps

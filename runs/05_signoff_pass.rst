@@ -1,9 +1,9 @@
 Sign-off pass
 =============
 
-The whole sign-off ran again on the layout of run 5 (``build/flow/10_final``, flow unchanged since
-commit 6e1c1a8, configuration at commit dacc0f5), with ``--record``. Three changes to the
-configuration came before it:
+The whole sign-off ran again on the layout of run 5 (the final stage, then numbered
+``10_final`` and now ``11_final``, flow unchanged since commit 6e1c1a8, configuration at commit
+dacc0f5), with ``--record``. Three changes to the configuration came before it:
 
 * The chain end on ``scan_out[15]`` is listed as a static test pin in the functional mode, and
   the ``scan_in`` entry, which matched nothing, is gone.

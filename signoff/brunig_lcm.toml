@@ -8,8 +8,8 @@ power_run = "test=virus"
 
 [files]
 synth = "build/flow/synth/brunig_lcm.v"
-def = "build/flow/10_final.def"
-gds = "build/flow/10_final.gds"
+def = "build/flow/11_final.def"
+gds = "build/flow/11_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,275 @@
+# Scan chains reordered along the clock tree's leaves
+
+# A scan link from a flop on an early leaf to one on a late leaf misses hold by the difference,
+# and before this step most hold buffers served such links. Each chain keeps its flops and its
+# ports, but its flops are grouped by the leaf net that clocks them and the groups run from the
+# latest arrival at the fast corner to the earliest, so that every link between groups launches
+# no earlier than it captures. Within a group the flops follow their nearest neighbour, and a
+# synchronizer's stages stay together in order.
+
+source $::env(FLOW_DIR)/scan_units.tcl
+set order_scene ff
+set order_tolerance 2.0
+
+# Loads of a net reached through buffers and inverters alone
+proc pass_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend loads [list pin $iterm $current]
+      } elseif {[is_pass_through $inst]} {
+        set out [[signal_output $inst] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      lappend loads [list port $bterm $current]
+    }
+  }
+  return $loads
+}
+
+# Scan input of the next flop behind a net, with the net that it hangs on
+proc next_scan_input {net} {
+  foreach load [pass_loads $net] {
+    lassign $load kind term on_net
+    if {$kind eq "pin" && [[$term getMTerm] getName] eq "SI"} {
+      return [list $term $on_net]
+    }
+  }
+  return {}
+}
+
+# Point where a net's path to a port leaves it: the port itself or a cell input
+proc tail_point {net port_name} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_pass_through $inst]} {
+      continue
+    }
+    set out [[signal_output $inst] getNet]
+    if {$out ne "NULL"} {
+      foreach load [pass_loads $out] {
+        lassign $load kind term
+        if {$kind eq "port" && [$term getName] eq $port_name} {
+          return $iterm
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port_name} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+# Clock arrival of a flop at the ordering scene, the mean of early and late
+proc clock_arrival {inst} {
+  global order_scene
+  set pin [get_pins "[$inst getName]/CLK"]
+  with_output_to_variable text {report_arrival -scene $order_scene -digits 2 $pin}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "scan order: no clock arrival at [$inst getName]/CLK"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Trace the chains as stitched
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_name "scan_out\[$chain\]"
+  set head [next_scan_input [$in_port getNet]]
+  if {$head eq ""} {
+    error "scan order: scan_in\[$chain\] reaches no scan input"
+  }
+  lassign $head head_pin head_net
+  set members {}
+  set seen [dict create]
+  set inst [$head_pin getInst]
+  while {1} {
+    if {[dict exists $seen [$inst getName]]} {
+      error "scan order: chain $chain loops at [$inst getName]"
+    }
+    dict set seen [$inst getName] 1
+    lappend members $inst
+    set qn [[$inst findITerm QN] getNet]
+    set next [next_scan_input $qn]
+    if {$next eq ""} {
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+  }
+  set tail [tail_point [[$inst findITerm QN] getNet] $out_name]
+  if {$tail eq "NULL"} {
+    error "scan order: chain $chain ends on [$inst getName], which does not reach $out_name"
+  }
+  lappend chains [list $chain $head_net $tail $members]
+}
+
+# Reorder and stitch again
+set chain_file [open $::env(STAGE_OUTPUT).chains w]
+puts $chain_file "# Scan chains of $top, in shift order from scan_in to scan_out, ordered along the clock tree"
+puts $chain_file "# Every stage is an SDFH flop whose QN feeds the next SI, so the data inverts at each stage."
+puts $chain_file "# Flops are named as in the netlist, where each name is an escaped identifier."
+set orphans {}
+foreach item $chains {
+  lassign $item chain head_net tail members
+  set root $domain([[lindex $members 0] getName])
+
+  # Group the chain's units by leaf net
+  set in_chain [dict create]
+  foreach inst $members {
+    dict set in_chain [$inst getName] 1
+  }
+  set groups [dict create]
+  foreach inst $members {
+    set name [$inst getName]
+    if {[info exists followed($name)]} {
+      continue
+    }
+    set unit [list $inst]
+    set stage $name
+    while {[dict exists $follower $stage] && [dict exists $in_chain [[dict get $follower $stage] getName]]} {
+      set next [dict get $follower $stage]
+      lappend unit $next
+      set stage [$next getName]
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf $unit
+  }
+  set arrivals [dict create]
+  dict for {leaf units} $groups {
+    dict set arrivals $leaf [clock_arrival [lindex [lindex $units 0] 0]]
+  }
+
+  # Latest group first, the nearest one among those within the tolerance
+  set position [location [lindex $members 0]]
+  set remaining [lsort -real -decreasing -stride 2 -index 1 [dict get $arrivals]]
+  set ordered {}
+  set links_between 0
+  while {[llength $remaining] > 0} {
+    set latest [lindex $remaining 1]
+    set best -1
+    set best_distance 1e30
+    for {set i 0} {$i < [llength $remaining]} {incr i 2} {
+      if {[lindex $remaining [expr {$i + 1}]] < $latest - $order_tolerance} {
+        break
+      }
+      set leaf [lindex $remaining $i]
+      foreach unit [dict get $groups $leaf] {
+        set d [distance $position [location [lindex $unit 0]]]
+        if {$d < $best_distance} {
+          set best $i
+          set best_distance $d
+        }
+      }
+    }
+    set leaf [lindex $remaining $best]
+    set remaining [lreplace $remaining $best [expr {$best + 1}]]
+    set units [dict get $groups $leaf]
+    incr links_between
+
+    # Nearest neighbour within the group
+    while {[llength $units] > 0} {
+      set pick 0
+      set pick_distance 1e30
+      for {set i 0} {$i < [llength $units]} {incr i} {
+        set d [distance $position [location [lindex [lindex $units $i] 0]]]
+        if {$d < $pick_distance} {
+          set pick $i
+          set pick_distance $d
+        }
+      }
+      set unit [lindex $units $pick]
+      set units [lreplace $units $pick $pick]
+      lappend ordered {*}$unit
+      set position [location [lindex $unit end]]
+    }
+  }
+  if {[llength $ordered] != [llength $members]} {
+    error "scan order: chain $chain has [llength $members] flops but [llength $ordered] were ordered"
+  }
+
+  # Stitch in the new order
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    if {$old ne "NULL"} {
+      lappend orphans [$old getName]
+    }
+    $si disconnect
+  }
+  set net $head_net
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  set old_tail_net [$tail getNet]
+  if {$old_tail_net ne $net} {
+    $tail disconnect
+    $tail connect $net
+    lappend orphans [$old_tail_net getName]
+  }
+
+  puts $chain_file "chain $chain in scan_in\[$chain\] out scan_out\[$chain\] domain $root length [llength $ordered]"
+  foreach inst $ordered {
+    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
+  }
+  puts [format "scan order: chain %d, %d flops on %d leaves, ended on %s" \
+    $chain [llength $ordered] $links_between [[lindex $ordered end] getName]]
+}
+close $chain_file
+
+# Remove buffers and inverters left without loads
+set removed 0
+set orphans [lsort -unique $orphans]
+while {[llength $orphans] > 0} {
+  set orphans [lassign $orphans name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [net_driver $net]
+  set loads_left 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads_left
+    }
+  }
+  if {$loads_left > 0 || $driver eq "NULL" || ![is_pass_through [$driver getInst]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input_net [[signal_input $inst] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend orphans [$input_net getName]
+  }
+}
+puts "scan order: $removed buffers without loads removed"
