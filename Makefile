@@ -145,10 +145,12 @@ equivalence: $(BUILD)/5_scan_stitch.odb
 # in SIGNOFF_SCRIPTS run after it.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# --record renews runs/signoff.csv from the run's figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare
 
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
 
 ci-signoff:
