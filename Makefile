@@ -19,7 +19,7 @@ SS_LIBS = $(shell echo 'source $(SETTINGS); puts [corner_libs SS]' | tclsh)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan gpl place cts grt route eco final signoff picture picture-routed outline sources equivalence \
+.PHONY: all synth floorplan gpl place cts grt route eco final signoff picture picture-routed picture-units ir-maps outline sources equivalence \
         check-gpl check-gpl-fails check-floorplan check-floorplan-fails ci-gpl ci-signoff ci-early clean-flow FORCE
 all: final
 
@@ -109,6 +109,18 @@ $(BUILD)/$(TOP)_routed.png: $(BUILD)/11_final.odb flow/picture.tcl
 	$(call run_picture,$(BUILD)/11_final.def,$@)
 
 picture-routed: $(BUILD)/$(TOP)_routed.png
+
+# Placement picture by unit, on the sign-off's layout unless UNITS_DEF names another DEF
+PICTURES_WORK := build/pictures
+UNITS_DEF ?= $(LAYOUT_DEF)
+picture-units:
+	python3 scripts/picture_units.py --def=$(UNITS_DEF) --output=doc/images/$(TOP)_units.png --work=$(PICTURES_WORK)
+
+# Static drop of VDD and VSS from the sign-off's drop analysis, on the layout that it analysed
+ir-maps:
+	python3 scripts/ir_map.py --def=$(SIGNOFF_REPORT_DIR)/layout/final.def --ir=$(SIGNOFF_REPORT_DIR)/ir \
+	  --sources=signoff/$(TOP).sources.toml --limits=signoff/$(TOP).limits.toml --output-dir=doc/images \
+	  --work=$(PICTURES_WORK)
 
 # Outline from the synthesized area
 outline: $(BUILD)/synth/$(TOP).v
