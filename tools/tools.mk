@@ -100,3 +100,25 @@ define run_xcheck
 	@echo "xcheck: simulating $(1) (log $(2))"
 	@$(POPPY) sim -f $(1) --top xcheck_tb --seed 1 -nospecify > $(2) 2>&1; echo "simulator exit $$?" >> $(2)
 endef
+
+# Hand-off view of a routed database: $(1) name, $(2) script, $(3) database, $(4) output prefix,
+# $(5) corner, $(6) constraints
+define run_views
+	@mkdir -p $(dir $(4))
+	@echo "views: $(1): $(2) on $(3) (log $(4).log)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(CURDIR)/flow STAGE_INPUT=$(CURDIR)/$(3) STAGE_OUTPUT=$(CURDIR)/$(4) VIEWS_CORNER=$(5) \
+	SDC_FILE=$(if $(6),$(CURDIR)/$(6)) \
+	$(LAYPNR) -threads $(THREADS) -exit $(2) > $(4).log 2>&1 || { tail -30 $(4).log; exit 1; }; \
+	grep '^views:' $(4).log; echo "views: $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# Check of the hand-off views, both timing runs in the layout tool: $(1) options of the check
+define run_check_views
+	python3 scripts/check_views.py --timer "$(LAYPNR) -threads $(THREADS)" $(1)
+endef
+
+# Check of broken views: $(1) routed DEF, views folder, work folder
+define run_check_views_fails
+	VIEWS_TIMER="$(LAYPNR) -threads $(THREADS)" bash scripts/check_views_fails.sh $(1)
+endef
