@@ -19,6 +19,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Committed hand-off views, built again from the routed database by make views
+[[rebuilt]]
+committed = "views/brunig_lcm.lef"
+built = "build/views/brunig_lcm.lef"
+
+[[rebuilt]]
+committed = "views/brunig_lcm.pins.csv"
+built = "build/views/brunig_lcm.pins.csv"
+
 # The kit's model ORs new data into the word; ours writes plainly
 [[macro]]
 name = "fakeram_256x64"
