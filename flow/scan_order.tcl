@@ -1,15 +1,16 @@
 # Scan chains reordered along the clock tree's leaves
 
-# A scan link from a flop on an early leaf to one on a late leaf misses hold by the difference,
-# and before this step most hold buffers served such links. Each chain keeps its flops and its
-# ports, but its flops are grouped by the leaf net that clocks them and the groups run from the
-# latest arrival at the fast corner to the earliest, so that every link between groups launches
-# no earlier than it captures. Within a group the flops follow their nearest neighbour, and a
+# A scan link from a flop on one leaf to a flop on another misses hold by their difference in
+# arrival and by the derate on the part of the tree that the two clocks do not share. Before this
+# step most hold buffers served such links. Each chain keeps its flops and its ports, but its
+# flops are grouped by the leaf net that clocks them, and the groups follow the tree depth first,
+# so that consecutive leaves share as much of the tree as the chain allows. At every branch the
+# subtree that the clock reaches last comes first, so a link between subtrees never captures
+# later than it launches. Within a group the flops follow their nearest neighbour, and a
 # synchronizer's stages stay together in order.
 
 source $::env(FLOW_DIR)/scan_units.tcl
 set order_scene ff
-set order_tolerance 2.0
 
 # Loads of a net reached through buffers and inverters alone
 proc pass_loads {net} {
@@ -77,15 +78,63 @@ proc tail_point {net port_name} {
   return NULL
 }
 
-# Clock arrival of a flop at the ordering scene, the mean of early and late
-proc clock_arrival {inst} {
-  global order_scene
-  set pin [get_pins "[$inst getName]/CLK"]
-  with_output_to_variable text {report_arrival -scene $order_scene -digits 2 $pin}
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "scan order: no clock arrival at [$inst getName]/CLK"
+# Tree above a leaf net, from the root down to the leaf's driver
+# The walk goes up through buffers, inverters and clock gates, and stops at a port or at the
+# cell that muxes the ring domain's clock.
+proc tree_path {net} {
+  set path {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set path [linsert $path 0 $inst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_pass_through $inst]} {
+      set net [[signal_input $inst] getNet]
+    } else {
+      break
+    }
   }
-  return [expr {($early + $late) / 2.0}]
+  return $path
+}
+
+# Arrival at a tree cell's output, kept once found
+proc node_arrival {inst} {
+  global node_arrivals order_scene
+  set name [$inst getName]
+  if {![info exists node_arrivals($name)]} {
+    set pin [signal_output $inst]
+    set text ""
+    with_output_to_variable text {report_arrival -scene $order_scene -digits 2 [get_pins "$name/[[$pin getMTerm] getName]"]}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "scan order: no clock arrival at $name"
+    }
+    set node_arrivals($name) [expr {($early + $late) / 2.0}]
+  }
+  return $node_arrivals($name)
+}
+
+# Depth-first order of two leaves: at the first cell where their paths part, the later first
+proc compare_leaves {a b} {
+  global leaf_paths
+  set path_a $leaf_paths($a)
+  set path_b $leaf_paths($b)
+  set depth [expr {min([llength $path_a], [llength $path_b])}]
+  for {set i 0} {$i < $depth} {incr i} {
+    set node_a [lindex $path_a $i]
+    set node_b [lindex $path_b $i]
+    if {$node_a ne $node_b} {
+      set difference [expr {[node_arrival $node_b] - [node_arrival $node_a]}]
+      if {$difference != 0} {
+        return [expr {$difference > 0 ? 1 : -1}]
+      }
+      return [string compare [$node_a getName] [$node_b getName]]
+    }
+  }
+  return [expr {[llength $path_a] - [llength $path_b]}]
 }
 
 proc location {inst} {
@@ -161,35 +210,15 @@ foreach item $chains {
     set leaf [[[$inst findITerm CLK] getNet] getName]
     dict lappend groups $leaf $unit
   }
-  set arrivals [dict create]
-  dict for {leaf units} $groups {
-    dict set arrivals $leaf [clock_arrival [lindex [lindex $units 0] 0]]
+  foreach leaf [dict keys $groups] {
+    set leaf_paths($leaf) [tree_path [$block findNet $leaf]]
   }
 
-  # Latest group first, the nearest one among those within the tolerance
+  # Leaves in depth-first order of the tree
   set position [location [lindex $members 0]]
-  set remaining [lsort -real -decreasing -stride 2 -index 1 [dict get $arrivals]]
   set ordered {}
   set links_between 0
-  while {[llength $remaining] > 0} {
-    set latest [lindex $remaining 1]
-    set best -1
-    set best_distance 1e30
-    for {set i 0} {$i < [llength $remaining]} {incr i 2} {
-      if {[lindex $remaining [expr {$i + 1}]] < $latest - $order_tolerance} {
-        break
-      }
-      set leaf [lindex $remaining $i]
-      foreach unit [dict get $groups $leaf] {
-        set d [distance $position [location [lindex $unit 0]]]
-        if {$d < $best_distance} {
-          set best $i
-          set best_distance $d
-        }
-      }
-    }
-    set leaf [lindex $remaining $best]
-    set remaining [lreplace $remaining $best [expr {$best + 1}]]
+  foreach leaf [lsort -command compare_leaves [dict keys $groups]] {
     set units [dict get $groups $leaf]
     incr links_between
 

@@ -207,7 +207,9 @@ foreach inst [$block getInsts] {
       set class "input port [lindex [split $source _] 0]_"
     }
   } elseif {$sink_pin eq "SI"} {
-    set class "scan link"
+    set launch_leaf [[$source findITerm CLK] getNet]
+    set capture_leaf [[$sink_object findITerm CLK] getNet]
+    set class [expr {$launch_leaf eq $capture_leaf ? "scan link within a leaf" : "scan link between leaves"}]
   } elseif {$sink_kind eq "inst" && [string match ICG* [[$sink_object getMaster] getName]]} {
     set class "clock gate enable"
   } elseif {$sink_kind eq "inst" && $source_kind eq "inst"} {
