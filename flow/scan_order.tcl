@@ -6,8 +6,8 @@
 # flops are grouped by the leaf net that clocks them, and the groups follow the tree depth first,
 # so that consecutive leaves share as much of the tree as the chain allows. At every branch the
 # subtree that the clock reaches last comes first, so a link between subtrees never captures
-# later than it launches. Within a group the flops follow their nearest neighbour, and a
-# synchronizer's stages stay together in order.
+# later than it launches. Within a group the flops follow their nearest neighbour, a
+# synchronizer's stages stay together in order, and the chain's last flop stays last.
 
 source $::env(FLOW_DIR)/scan_units.tcl
 set order_scene ff
@@ -189,7 +189,10 @@ foreach item $chains {
   lassign $item chain head_net tail members
   set root $domain([[lindex $members 0] getName])
 
-  # Group the chain's units by leaf net
+  # Group the chain's units by leaf net, all but the one that ends the chain
+  # The stitch step chose each chain's last flop, which is never a synchronizer's first stage
+  # and which the sign-off configuration names where it ends a chain of the ring domain.
+  set last_unit {}
   set in_chain [dict create]
   foreach inst $members {
     dict set in_chain [$inst getName] 1
@@ -206,6 +209,10 @@ foreach item $chains {
       set next [dict get $follower $stage]
       lappend unit $next
       set stage [$next getName]
+    }
+    if {[lindex $unit end] eq [lindex $members end]} {
+      set last_unit $unit
+      continue
     }
     set leaf [[[$inst findITerm CLK] getNet] getName]
     dict lappend groups $leaf $unit
@@ -239,6 +246,7 @@ foreach item $chains {
       set position [location [lindex $unit end]]
     }
   }
+  lappend ordered {*}$last_unit
   if {[llength $ordered] != [llength $members]} {
     error "scan order: chain $chain has [llength $members] flops but [llength $ordered] were ordered"
   }
