@@ -282,31 +282,5 @@ foreach item $chains {
 close $chain_file
 
 # Remove buffers and inverters left without loads
-set removed 0
-set orphans [lsort -unique $orphans]
-while {[llength $orphans] > 0} {
-  set orphans [lassign $orphans name]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver [net_driver $net]
-  set loads_left 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads_left
-    }
-  }
-  if {$loads_left > 0 || $driver eq "NULL" || ![is_pass_through [$driver getInst]]} {
-    continue
-  }
-  set inst [$driver getInst]
-  set input_net [[signal_input $inst] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr removed
-  if {$input_net ne "NULL"} {
-    lappend orphans [$input_net getName]
-  }
-}
+set removed [remove_unloaded_buffers [lsort -unique $orphans]]
 puts "scan order: $removed buffers without loads removed"

@@ -185,32 +185,8 @@ foreach load $loads {
 puts "scan stitch: $made scan enable buffers in $level levels"
 
 # Remove the buffers that drove scan enables before
-set removed 0
-while {[llength $old_nets] > 0} {
-  set old_nets [lassign $old_nets name]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver [net_driver $net]
-  set loads_left 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads_left
-    }
-  }
-  if {$loads_left > 0 || $driver eq "NULL" || ![is_pass_through [$driver getInst]]} {
-    continue
-  }
-  set inst [$driver getInst]
-  set input_net [[signal_input $inst] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr removed
-  if {$input_net ne "NULL" && $input_net ne $scan_enable_net} {
-    lappend old_nets [$input_net getName]
-  }
-}
+# The scan enable net itself has the port, so the walk stops there.
+set removed [remove_unloaded_buffers $old_nets]
 puts "scan stitch: $removed former scan enable buffers removed"
 global_connect
 

@@ -112,6 +112,38 @@ proc flops_fed_by {net} {
   return $found
 }
 
+# Remove buffers and inverters left without loads, walking back from the named nets
+proc remove_unloaded_buffers {names} {
+  global block
+  set removed 0
+  while {[llength $names] > 0} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    set loads_left 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads_left
+      }
+    }
+    if {$loads_left > 0 || $driver eq "NULL" || ![is_pass_through [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input_net [[signal_input $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend names [$input_net getName]
+    }
+  }
+  return $removed
+}
+
 proc prefix_of {name} {
   set cut [string last . $name]
   return [expr {$cut < 0 ? "" : [string range $name 0 [expr {$cut - 1}]]}]
