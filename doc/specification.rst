@@ -466,6 +466,36 @@ The corner west of the bank row is kept free of macros so that the ring node and
 ring pins. The placer puts the ring node beside the register bridge instead, about 50 um north of the corner, and the
 ring paths still meet their budget in the placed timing.
 
+The picture shows the routed layout of the closure run (run 8 of the layout runs) with each unit in its own colour,
+as ``make picture-units`` draws it. Synthesis keeps hierarchical names on the registers only, so every other logic cell
+is given the unit of the registers that it is wired to, over nets of up to 12 pins. The clock tree, the scan enable
+tree and the hold and repair buffers stay grey, and fill is not drawn. You can follow the data from the write pins on
+the west edge through the scatter network and the switch table down to the banks, and back up through the gather
+network in the east arm to the data slots and the read data along the notch edges.
+
+.. image:: images/brunig_lcm_units.png
+   :width: 480
+
+======  ================================  ======  ==================================================================
+colour  unit                              cells   instances
+======  ================================  ======  ==================================================================
+blue    ports and address units           10,159  ``u_write_port``, ``u_read_port``, ``u_write_address``,
+                                                  ``u_read_address``
+cyan    scatter network                    5,704  ``u_scatter``
+purple  switch and descriptor tables      16,192  ``u_switch_table``, ``u_descriptor_table``
+brown   banks and bank control             5,005  ``g_bank[*]`` (the macros in a pale shade), ``u_bank_control``
+orange  gather network                     5,868  ``u_gather``
+red     scoreboard control                 4,737  ``u_scoreboard`` without the data slots
+pink    read entries' data slots           8,755  ``u_scoreboard.g_entry[*]``
+olive   read data                          2,028  ``u_read_data``
+green   ring, register bridge, BIST          745  ``u_ring_node``, ``u_register_bridge``, ``u_mbist``,
+                                                  ``u_ring_reset``, ``u_ring_clock_mux``
+grey    other logic, clock tree, buffers   9,387  ``u_control``, ``u_core_reset``, clock and scan enable trees,
+                                                  hold and repair buffers
+======  ================================  ======  ==================================================================
+
+The cells are counted without taps and fill, and the banks count as cells.
+
 Pins
 ~~~~
 
@@ -506,17 +536,20 @@ The grid runs from the M1 rails up to an M8 and M9 mesh under the bumps.
 layer         role                                   width (um)   pitch (um)  direction
 ============  =====================================  ===========  ==========  ============
 M1            rails along the cell rows              0.018        row edges   horizontal
+M2            rails over the M1 rails                0.018        row edges   horizontal
 M5            straps                                 0.12         2.7         vertical
 M6            straps                                 0.288        5.4         horizontal
-M7            straps                                 0.544        10.8        vertical
-M8            mesh                                   1.5          5.0         horizontal
-M9            mesh under the bumps, supply pins      1.5          5.0         vertical
+M7            straps                                 0.544        5.4         vertical
+M8            mesh                                   0.46         1.0         horizontal
+M9            mesh under the bumps, supply pins      0.46         1.0         vertical
 M5 on banks   straps on the banks' M4 supply pins    0.12         2.0         vertical
 ============  =====================================  ===========  ==========  ============
 
-The M1 rails alternate between VDD and VSS from row to row, and every strap pitch holds one VDD and one VSS strap. The
-M5 straps stand twice as dense as in the platform's grid, because the M1 rails carry most of the local drop. They still
-leave about six in seven M5 tracks to signals.
+The pitch is that of one rail, and every pitch holds one VDD and one VSS strap. The rails alternate between VDD and VSS
+from row to row. The M5 straps stand twice as dense as in the platform's grid, because the M1 rails carry most of the
+local drop, and they still leave about six in seven M5 tracks to signals. Most of the drop builds in M5 to M9, where
+the current spreads out from twelve bumps. The M8 and M9 mesh is therefore made of narrow straps 0.04 um apart, which
+gives each rail 46% of the layer. Straps of 1 um and more would have to stand 1 um apart, which leaves less.
 
 Bumps
 ~~~~~
@@ -531,9 +564,8 @@ VDD   (25, 25), (25, 125), (75, 75), (75, 175), (125, 25), (175, 75)
 VSS   (25, 75), (25, 175), (75, 25), (75, 125), (125, 75), (175, 25)
 ====  ==============================================================
 
-The M9 straps of VDD lie 1.25 um and those of VSS 3.75 um past a multiple of 5 um from the outline's corner, so a 16 um
-square pad covers three whole straps of its rail. The drop analysis feeds each bump as twelve points, four along each of
-those straps. When the floorplan changes, run ``make sources`` to write the points into ``signoff/brunig_lcm.sources.toml`` again.
+A 16 um square pad covers 15 whole M9 straps of VDD or 16 of VSS. The drop analysis feeds each bump as four points
+along each of those straps, 360 points on VDD and 384 on VSS. When the floorplan changes, run ``make sources`` to write the points into ``signoff/brunig_lcm.sources.toml`` again.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -545,6 +577,12 @@ times the current. Each bank counts 3 mW when accessed every cycle. The power vi
 writes with complementary data and changes view and tensor on every access, so that every bank and every switch
 toggles. A project script also reports the drop with only the standard cells' switching and internal power scaled by
 1.25, next to the sign-off figure.
+
+The sign-off's power and drop analysis counts each bank at more than 3 mW. It takes the bank's own power from its
+Liberty view at the virus's activity and adds the 3 mW that the sign-off limits give each bank, so the eight banks
+drew about 48 mW in the sign-off run, about twice the 24 mW that 3 mW a bank gives. Its drop figure is conservative by
+that difference. The scaled-drop script (``make ir-scaled``) counts the banks the same way and scales only the standard
+cells' dynamic power.
 
 Timing budgets
 --------------
