@@ -10,23 +10,58 @@ and the outline, power grid and budgets are derived in the Brunig-LCM specificat
 Views
 -----
 
-Each hand-off view is listed with the Makefile target that builds it. Views that are not built yet are marked so.
+Each hand-off view is listed with the Makefile target that builds it.
 
 =============================  ================================================  ==================================
 view                           file                                              state
 =============================  ================================================  ==================================
 netlist after synthesis        ``build/flow/synth/brunig_lcm.v``                 built by ``make synth``
 placed layout and netlist      ``build/flow/6_detail_place.def`` and ``.v``      built by ``make place``
-scan chain order               ``build/flow/5_scan_stitch.chains``               built by ``make gpl``
+scan chain order               ``build/flow/7_cts.chains``                       built by ``make cts``
 constraints, functional        ``constraints/func.sdc``                          in the repository
 constraints, scan shift        ``constraints/shift.sdc``                         in the repository
+constraints of the models      ``build/views/func_model.sdc``                    built by ``make views``
 routed layout                  ``build/flow/11_final.def`` and ``.odb``          built by ``make final``
 GDS                            ``build/flow/11_final.gds``                       built by ``make final``
 routed netlist                 ``build/flow/11_final.v``                         built by ``make final``
-LEF abstract                                                                     not built yet
-Liberty, SS, FF and TT                                                           not built yet
-SPEF, SS, FF and TT            ``build/signoff/brunig_lcm/parasitics/``          extracted by ``make signoff``
+routed netlist, all cells      ``build/views/brunig_lcm.physical.v``             built by ``make views``
+routed netlist, no fill, taps  ``build/views/brunig_lcm.v``                      built by ``make views``
+LEF abstract                   ``views/brunig_lcm.lef``                          in the repository, ``make views``
+pin order                      ``views/brunig_lcm.pins.csv``                     in the repository, ``make views``
+Liberty, SS, FF and TT         ``build/views/brunig_lcm_ss.lib`` (``_ff``,       built by ``make views``
+                               ``_tt``)
+SPEF, SS, FF and TT            ``build/views/brunig_lcm_ss.spef`` (``_ff``,      built by ``make views``
+                               ``_tt``)
 =============================  ================================================  ==================================
+
+All views under ``build/views`` come from one routed database, ``build/flow/11_final`` unless you
+set ``VIEWS_STAGE``, and ``make views-commit`` copies the abstract and the pin order into
+``views/``. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
+the northeast notch free, and the supply pins ``VDD`` and ``VSS`` carry both the M8 and the M9
+mesh straps. The pin order lists every signal pin by edge, numbered south to north and west to
+east. Each Liberty model is written in a session that loads its corner alone, on the wires
+extracted for that corner (the platform's extraction rules hold one model, so the three SPEF
+files agree). The models are written from ``build/views/func_model.sdc``, which is
+``constraints/func.sdc`` without the driving cell on ``clk`` and ``ring_clk``. A model's delay
+arcs come without the on-chip variation derates, so time it under your own ``set_timing_derate``
+as you time your own cells. Its setup and hold checks already hold the block's derated paths.
+The arcs count from the clock ports and include the block's clock insertion delay, which the
+models of the closure run give as clock tree paths, at the smallest input slew:
+
+========  ============  ============  ============
+clock     SS (ps)       TT (ps)       FF (ps)
+========  ============  ============  ============
+clk       289 to 343    204 to 244    155 to 190
+ring_clk  155 to 166    107 to 116    80 to 88
+========  ============  ============  ============
+
+Because of that, a bound with ``-ignore_clock_latency`` does not read on a model as it does on
+the block. This concerns ``rst_n``, ``ring_rst_n``, ``scan_in``, ``scan_out`` and the scan pins of
+chain 15, which cross between ``clk`` and ``ring_clk``. These pins are static or asynchronous in
+the functional mode, so they do not limit the chip. ``make check-views`` compares the abstract
+with the routed DEF and times every port through the SS and FF models against the flat routed
+netlist with the same SPEF. It fails where a port's setup or hold slack, or an output's latest or
+earliest arrival, differs by more than 5 ps or 2%.
 
 The routed layout and GDS paths are the ones that the sign-off configuration reads. Both constraint files source the
 sign-off installation's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets each port budget
@@ -89,8 +124,8 @@ the switch table, and software must program the tensors again before the tensor 
 either reset may come in the first cycle in which the ready is high.
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip must balance ``clk`` between
-the block's registers and the tensor core's. The block's clock insertion delay will come with the Liberty views, which
-are not built yet.
+the block's registers and the tensor core's. The block's clock insertion delay at each corner is in the Liberty models
+and in the table under Views.
 
 Scan
 ~~~~
@@ -133,8 +168,33 @@ VDD   (25, 25), (25, 125), (75, 75), (75, 175), (125, 25), (175, 75)
 VSS   (25, 75), (25, 175), (75, 25), (75, 125), (125, 75), (175, 25)
 ====  ==============================================================
 
-Under each pad lie three M9 straps of its rail, and the block's drop analysis feeds the bump on them. Each SRAM is
-counted at 3 mW when accessed every cycle.
+Under each pad lie 15 M9 straps of VDD or 16 of VSS, and the block's drop analysis feeds the bump as four points on
+each of them. The abstract gives the M8 and M9 mesh as the supply pins.
+
+The specification counts each SRAM at 3 mW when accessed every cycle. The sign-off's power and drop analysis counts
+more: each bank's own power from its Liberty view at the virus's activity, plus the 3 mW that the sign-off limits add
+to every bank. The eight banks drew about 48 mW in the sign-off run against the 24 mW that 3 mW a bank gives, so the
+drop figures below are conservative by that difference. The scaled-drop script (``make ir-scaled``) counts the banks
+the same way and scales only the standard cells' dynamic power by 1.25.
+
+In the sign-off run of the closure run (run 8 of the layout runs) the power virus gave a worst static drop of 11.08 mV
+(1.58% of 0.7 V) on VDD and 7.25 mV (1.04%) on VSS, against 16.8 mV (2.4%) allowed at unscaled activity. The mean over
+all cells is 2.1 mV on VDD and 1.8 mV on VSS. Both worst points lie in the bank row, at a bank's own supply node. On
+VDD it is bank 7 at (202.9, 23.3) um, at the east end of the row, 59 um from the nearest VDD bump at (175, 75). On VSS
+it is bank 4 at (132.8, 22.9) um, under the VDD bump at (125, 25) and 42 um from the VSS bump at (175, 25). The worst
+standard cells are in the bank row as well, 9.7 mV on VDD at (192.1, 2.4) um and 6.0 mV on VSS at (144.3, 5.9) um.
+With only the standard cells' dynamic power scaled by 1.25, the scaled-drop script read 1.60% on VDD and 1.06% on VSS
+on the same database, against 3%. If the
+chip gives the block a smaller share of the drop, the east end of the bank row is where it runs out first.
+
+``make ir-maps`` draws both rails from that run on one colour scale, with the bumps and banks marked. Each bank is
+drawn in the colour of its single supply node.
+
+.. image:: images/ir_vdd.png
+   :width: 330
+
+.. image:: images/ir_vss.png
+   :width: 330
 
 IR drop share
 ~~~~~~~~~~~~~
@@ -147,7 +207,11 @@ smaller share and have it signed off again against that share.
 Sign-off status
 ---------------
 
-The routed layout ``build/flow/10_final`` passed the whole sign-off (SIGNOFF PASS, ``runs/05_signoff_pass.rst``) and the
-project's own checks. The SRAM's timing rests on its typical view derated by 10%, and its power on 3 mW a bank, so
-figures that involve the banks are estimates. The LEF abstract and the Liberty views of the block are not built yet,
-so a chip top cannot yet be timed against this block's own views.
+``make signoff`` from a clean checkout at commit ``95133e8`` rebuilt the routed layout ``build/flow/11_final`` and the
+views above, and the whole sign-off passed (SIGNOFF PASS, ``runs/07_closure.rst``), with the project's own checks on the
+same database. That database with its views is release 1.0 of the block. The SRAM's timing rests on its typical view
+derated by 10%, and its power on the assumed figures above, so figures that involve the banks are estimates. Antenna
+rules are not checked, because the kit's technology LEF has none, and the sign-off marks that check as not applicable.
+
+At FF the block's own hold slack at sign-off is +11.3 ps in both modes, so that its registers keep some margin when the
+chip times the block flat. A block's hold reads a few ps worse there than alone.

@@ -17,4 +17,6 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 4     whole sign-off            +31.7        0      +6.9      0         0         1.51%   17,782      04_signoff.rst
 5     GDS, input nets kept      +38.2        0      +7.9      0         0         --      17,935      04_signoff.rst
 6     whole sign-off, PASS      +44.6        0      +6.8      0         0         1.58%   17,631      05_signoff_pass.rst
+7     GDS, sign-off in part     +20.1        0      +16.0     0         0         1.59%   17,458      06_hold_margin.rst
+8     clean checkout, PASS      +33.8        0      +12.3     0         0         1.58%   17,321      07_closure.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
