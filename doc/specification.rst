@@ -391,8 +391,12 @@ share ``clk`` in this mode, are timed as well. Every port has 3.0 ns outside the
 
 The sixteen chains are stitched by location after the first global placement, and no chain crosses between the
 domains. The ring domain has a chain of its own (chain 15, 72 flops in the current layout), and the other fifteen hold
-1,120 or 1,121 core flops each. You find their order in ``build/flow/5_scan_stitch.chains`` after ``make gpl``. The data inverts
-at every stage, because each SDFH flop's QN output feeds the next scan input.
+1,120 or 1,121 core flops each. Once the clock tree is built, each chain keeps its flops, its ports and its last flop,
+but its flops are grouped by the leaf that clocks them and the leaves follow the tree depth first, the one that the
+clock reaches last first at every branch. A link between flops of one leaf then needs no hold buffer, and a link
+between leaves launches no earlier than it captures, on a short unshared part of the tree. You find the final order in
+``build/flow/7_cts.chains`` after ``make cts``. The data inverts at every stage, because each SDFH flop's QN output
+feeds the next scan input.
 
 Floorplan
 ---------
