@@ -7,16 +7,16 @@ brunig_lcm,bench_virus_end_ns,9497
 brunig_lcm,bench_virus_start_ns,7099
 brunig_lcm,bench_workload_window_end_ns,6590
 brunig_lcm,bench_workload_window_start_ns,3590
-brunig_lcm,cell_area_um2,12013
+brunig_lcm,cell_area_um2,11569.7
 brunig_lcm,core_area_um2,43706.5
 brunig_lcm,die_area_um2,45582.2
 brunig_lcm,excepted_endpoints,128
 brunig_lcm,exceptions,13
-brunig_lcm,hold_slack_ns,0.006772
+brunig_lcm,hold_slack_ns,0.011255
 brunig_lcm,max_delays_ns,1
 brunig_lcm,period_ns,1
-brunig_lcm,power_mw,71.4055
-brunig_lcm,setup_slack_ns,0.044619
+brunig_lcm,power_mw,71.5876
+brunig_lcm,setup_slack_ns,0.041433
 brunig_lcm,synth_cells,60244
 brunig_lcm,timed_endpoints,86798
-brunig_lcm,wire_length_um,665180
+brunig_lcm,wire_length_um,713899
