@@ -249,14 +249,15 @@ VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(call lower,$(c
 
 .PHONY: views views-commit check-views check-views-fails
 
-# Constraints of both modes as the flow reads them
-$(VIEWS)/func.sdc: $(SDC)
-	@mkdir -p $(dir $@)
-	cp $< $@
+# Hand-off constraints of both modes, the port budgets resolved on the routed layout
+$(VIEW_STAMPS)/sdc: flow/views_sdc.tcl $(VIEWS_STAGE).odb $(SDC) $(SHIFT_SDC) $(LOAD) $(SETTINGS) tools/tools.mk FORCE
+	$(stamp)
 
-$(VIEWS)/shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(VIEWS)/func.sdc: export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
+$(VIEWS)/func.sdc: $(VIEW_STAMPS)/sdc
+	$(call run_views,constraints,flow/views_sdc.tcl,$(VIEWS_STAGE).odb,$(VIEWS)/sdc,,$(SDC))
+
+$(VIEWS)/shift.sdc: $(VIEWS)/func.sdc
 
 # Constraints of the models, without a driving cell on the clock ports
 # A model writer may count the clock driver into every arc, so the models never see it. The
@@ -307,11 +308,13 @@ views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.csv
 # Check the views against the routed layout, the models at SS and FF
 CHECK_VIEWS_OPTIONS = --def $(VIEWS_STAGE).def --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --sdc $(MODEL_SDC) \
   $(foreach corner,SS FF,--corner $(corner) $(addprefix $(VIEWS)/$(TOP)_$(call lower,$(corner)),.lib .spef))
+CHECK_SDC_OPTIONS = --db $(VIEWS_STAGE).odb --sdc-pair func $(SDC) $(VIEWS)/func.sdc \
+  --sdc-pair shift $(SHIFT_SDC) $(VIEWS)/shift.sdc
 check-views: views
-	$(call run_check_views,$(CHECK_VIEWS_OPTIONS) --work $(VIEWS)/check)
+	$(call run_check_views,--parts abstract$(comma)timing$(comma)sdc $(CHECK_VIEWS_OPTIONS) $(CHECK_SDC_OPTIONS) --work $(VIEWS)/check)
 
-# Run check-views on the typical model in place of the slow one and on an abstract with one pin
-# moved; each run must fail
+# Run check-views on the typical model in place of the slow one, on an abstract with one pin
+# moved and on hand-off constraints that count from another register; each run must fail
 check-views-fails: views
 	$(call run_check_views_fails,$(VIEWS_STAGE).def $(VIEWS) $(VIEWS)/bad)
 

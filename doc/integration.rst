@@ -18,8 +18,10 @@ view                           file                                             
 netlist after synthesis        ``build/flow/synth/brunig_lcm.v``                 built by ``make synth``
 placed layout and netlist      ``build/flow/6_detail_place.def`` and ``.v``      built by ``make place``
 scan chain order               ``build/flow/7_cts.chains``                       built by ``make cts``
-constraints, functional        ``constraints/func.sdc``                          in the repository
-constraints, scan shift        ``constraints/shift.sdc``                         in the repository
+flow constraints, functional   ``constraints/func.sdc``                          in the repository
+flow constraints, scan shift   ``constraints/shift.sdc``                         in the repository
+hand-off constraints, both     ``build/views/func.sdc``, ``shift.sdc``           built by ``make views``
+modes
 constraints of the models      ``build/views/func_model.sdc``                    built by ``make views``
 routed layout                  ``build/flow/11_final.def`` and ``.odb``          built by ``make final``
 GDS                            ``build/flow/11_final.gds``                       built by ``make final``
@@ -63,11 +65,43 @@ with the routed DEF and times every port through the SS and FF models against th
 netlist with the same SPEF. It fails where a port's setup or hold slack, or an output's latest or
 earliest arrival, differs by more than 5 ps or 2%.
 
-The routed layout and GDS paths are the ones that the sign-off configuration reads. Both constraint files source the
-sign-off installation's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets each port budget
-against the register clock pin nearest the mean clock arrival. A chip-level timer that reads the block's SDC needs the
-same file. When you simulate a netlist, use the SRAM model ``sim/fakeram_256x64.v``. The platform's model ORs new data
-into the word, so a write that clears bits is lost and memory BIST fails.
+The routed layout and GDS paths are the ones that the sign-off configuration reads. When you simulate a netlist, use
+the SRAM model ``sim/fakeram_256x64.v``. The platform's model ORs new data into the word, so a write that clears bits is
+lost and memory BIST fails.
+
+Constraints
+~~~~~~~~~~~
+
+Read the hand-off constraints ``build/views/func.sdc`` and ``shift.sdc`` when you time the block at the chip level. The
+flow's own files in ``constraints/`` pick, each time they are read, the register clock pin nearest the mean clock
+arrival and count every port budget from it, with procedures of the sign-off installation. That pick moves with the
+corners loaded and with the netlist, so the flow's files give other budgets in another timer. ``make views`` evaluates
+them on the routed database with every corner and both modes loaded, as the flow's last stage read them, and writes
+each mode's file with the result in place. Every ``set_input_delay`` and ``set_output_delay`` then names its clock and
+a fixed ``-reference_pin``, ``set_propagated_clock`` stands where the procedures propagated the clocks, and the files
+source nothing. On the closure run's layout both modes count ``clk`` budgets from ``u_gather.r2[30]$_DFF_P_/CLK`` and
+the functional mode counts ``ring_clk`` budgets from ``u_ring_node.out_data_reg[5]$_DFFE_PP_/CLK``.
+
+``make check-views`` times the routed block with the flow's constraints and with the hand-off constraints, every corner
+and both modes loaded, and fails where any port's setup or hold slack in the SS, FF, shift SS or shift FF scene differs
+by more than 0.001 ps. It also reads each pair one corner and one mode at a time, as the sign-off does. The flow's
+files then pick their register again at that corner alone, and the difference that this makes is printed but not
+judged. On the closure run's layout the hand-off files came out equal to the flow's reading in every port slack. Against
+the single-corner reading, port slacks differed by up to 2.7 ps setup and 6.5 ps hold at SS and 1.3 ps setup and 3.7 ps
+hold at FF in the functional mode, and by up to 35 ps in shift, against 3 ns budgets. The flow's pick serves both modes
+at every corner at once, and the scan mode's mean arrival includes the ring domain's registers, so the register that it
+picks lies a few ps from the functional mean at a single corner.
+
+What your timer must give the block:
+
+* ``clk`` at the block's clock port with the source latency that your clock tree gives it. The port budgets count from
+  a register inside the block, so the tensor core's and the fabric's clock must arrive at their registers balanced
+  against that register, whose insertion delay is in the table above.
+* ``ring_clk`` likewise, balanced between neighbouring instances as described under Register ring.
+* Your own clock uncertainty. The hand-off files carry the block's 30 ps setup and 8 ps hold on ``clk`` and 120 ps
+  setup and 8 ps hold on ``ring_clk``, and your jitter and skew must fit in them.
+* Your own derates. The files set 5% early and late derates on cells and nets, and 10% on the SRAM macro, which you can
+  keep or replace by the chip's.
 
 Placement on the die
 --------------------

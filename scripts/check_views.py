@@ -344,6 +344,119 @@ def check_timing(args, corner, model_lib, spef):
     return rows
 
 
+# Hand-off constraints against the flow's
+
+def run_sdc_timer(timer, label, environment, log):
+    """Port slacks {(port, scene): (setup, hold)} and the registers that the budget procedures picked."""
+    say("constraints: %s (log %s)" % (label, log))
+    command = shlex.split(timer) + ["-exit", os.path.join(ROOT, "scripts", "check_sdc.tcl")]
+    with open(log, "w") as out:
+        status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT,
+                                 env=dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"), **environment))
+    lines = [line.rstrip() for line in open(log) if line.startswith("check-sdc:")]
+    if status != 0 or not any("port slacks written" in line for line in lines):
+        fail("constraints: %s ended with status %d (log %s)" % (label, status, log))
+    picked = [line.split("check-sdc: ", 1)[1] for line in lines if " picks " in line]
+    slacks = {}
+    for number, line in enumerate(open(environment["CHECK_OUT"]), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5:
+            fail("%s line %d: cannot read it" % (environment["CHECK_OUT"], number))
+        slacks[(fields[0], fields[2])] = (number_or_none(fields[3]), number_or_none(fields[4]))
+    if not slacks:
+        fail("constraints: %s gave no port slack" % label)
+    return slacks, picked
+
+
+def number_or_none(text):
+    return None if text == "-" else number(text)
+
+
+def compare_slacks(flow, handoff):
+    """[(difference, port, scene, check, flow, hand-off)] of every slack that either run has."""
+    if set(flow) != set(handoff):
+        fail("constraints: the runs timed different ports or scenes: %s" % sorted(set(flow) ^ set(handoff))[:5])
+    rows = []
+    for key in sorted(flow):
+        for index, check in enumerate(("setup", "hold")):
+            first, second = flow[key][index], handoff[key][index]
+            if first is None and second is None:
+                continue
+            if first is None or second is None:
+                rows.append((float("inf"), key[0], key[1], check, first, second))
+            else:
+                rows.append((abs(first - second), key[0], key[1], check, first, second))
+    return rows
+
+
+def print_slacks(rows, count):
+    print("%-22s %-9s %-6s %10s %10s %10s" % ("port", "scene", "check", "flow", "hand-off", "difference"))
+    for difference, port, scene, check, first, second in sorted(rows, reverse=True)[:count]:
+        values = ["%.2f" % value if isinstance(value, float) else "-" for value in (first, second, difference)]
+        print("%-22s %-9s %-6s %10s %10s %10s" % (port, scene, check, *values))
+
+
+def check_sdc(args):
+    """Time the routed block with the flow's and the hand-off constraints and compare every port."""
+    work = os.path.join(args.work, "sdc")
+    os.makedirs(work, exist_ok=True)
+    pairs = dict((mode, (flow, handoff)) for mode, flow, handoff in args.sdc_pair)
+    if set(pairs) != {"func", "shift"}:
+        fail("constraints: give --sdc-pair for func and shift")
+    for path in [args.db] + [path for pair in pairs.values() for path in pair]:
+        if not os.path.isfile(path):
+            fail("constraints: missing %s" % path)
+    problems = []
+
+    # Time as the flow does, every corner and both modes in one session
+    # This is the reading that the hand-off constraints must reproduce exactly.
+    scenes = "ss ff shift_ss shift_ff"
+    results = {}
+    for label, index in (("flow", 0), ("hand-off", 1)):
+        table = os.path.join(work, "%s_all.tsv" % label)
+        environment = {"STAGE_INPUT": os.path.abspath(args.db), "CHECK_CORNER": "all", "CHECK_SCENES": scenes,
+                       "SDC_FILE": os.path.abspath(pairs["func"][index]),
+                       "SHIFT_SDC_FILE": os.path.abspath(pairs["shift"][index]),
+                       "CHECK_THREADS": "0", "CHECK_OUT": os.path.abspath(table)}
+        results[label] = run_sdc_timer(args.timer, "%s constraints, scenes %s" % (label, scenes), environment,
+                                       os.path.join(work, "%s_all.log" % label))
+    for line in results["flow"][1]:
+        say("constraints: the flow's reading: %s" % line)
+    rows = compare_slacks(results["flow"][0], results["hand-off"][0])
+    over = [row for row in rows if row[0] > args.sdc_limit_ps]
+    worst = max(rows)
+    say("constraints: %d slacks of %d ports in scenes %s compared, worst difference %.3f ps (%s %s %s), "
+        "%d over %.3f ps" % (len(rows), len({row[1] for row in rows}), scenes, worst[0], worst[1], worst[2],
+                             worst[3], len(over), args.sdc_limit_ps))
+    print_slacks(rows, args.table)
+    if over:
+        problems.append("constraints: %d port slacks differ from the flow's by more than %.3f ps" % (
+            len(over), args.sdc_limit_ps))
+
+    # Time one corner and one mode at a time, as the sign-off reads the flow's constraints
+    # The flow's budget procedures then pick their register again at that corner alone, so the
+    # differences are reported and not judged.
+    if not args.signoff_corners:
+        say("constraints: no single-corner reading asked for")
+    for corner in filter(None, args.signoff_corners.split(",")):
+        for mode in ("func", "shift"):
+            single = {}
+            for label, index in (("flow", 0), ("hand-off", 1)):
+                table = os.path.join(work, "%s_%s_%s.tsv" % (label, corner.lower(), mode))
+                environment = {"STAGE_INPUT": os.path.abspath(args.db), "CHECK_CORNER": corner,
+                               "CHECK_SCENES": "default", "SDC_FILE": os.path.abspath(pairs[mode][index]),
+                               "CHECK_THREADS": "8", "CHECK_OUT": os.path.abspath(table)}
+                single[label] = run_sdc_timer(args.timer, "%s constraints, %s %s alone" % (label, corner, mode),
+                                              environment, os.path.join(work, "%s_%s_%s.log" % (
+                                                  label, corner.lower(), mode)))
+            rows = compare_slacks(single["flow"][0], single["hand-off"][0])
+            worst = max(rows)
+            say("constraints: %s %s alone: the flow's constraints pick %s; hand-off against them, worst "
+                "difference %.2f ps (%s %s), reported only" % (
+                    corner, mode, "; ".join(single["flow"][1]) or "no register", worst[0], worst[1], worst[3]))
+    return problems
+
+
 def print_table(rows, count):
     say("worst differences, model against flat block (ps), by share of the limit")
     header = ("corner", "port", "check", "clock", "flat", "model", "difference", "limit")
@@ -363,6 +476,10 @@ def main():
     parser.add_argument("--sdc", help="constraints the models were written from")
     parser.add_argument("--corner", nargs=3, action="append", default=[], metavar=("NAME", "LIBERTY", "SPEF"))
     parser.add_argument("--parts", default="abstract,timing")
+    parser.add_argument("--db", help="routed database, for the constraints part")
+    parser.add_argument("--sdc-pair", nargs=3, action="append", default=[], metavar=("MODE", "FLOW", "HANDOFF"))
+    parser.add_argument("--sdc-limit-ps", type=float, default=0.001)
+    parser.add_argument("--signoff-corners", default="SS,FF")
     parser.add_argument("--top", default="brunig_lcm")
     parser.add_argument("--timer", default="sta -no_splash", help="timer command, run with -exit SCRIPT")
     parser.add_argument("--limit-ps", type=float, default=5.0)
@@ -372,7 +489,7 @@ def main():
     args = parser.parse_args()
 
     parts = set(args.parts.split(","))
-    if not parts or parts - {"abstract", "timing"}:
+    if not parts or parts - {"abstract", "timing", "sdc"}:
         fail("unknown parts %s" % args.parts)
     for path in (args.def_path, args.lef):
         if not os.path.isfile(path):
@@ -397,6 +514,11 @@ def main():
             if over:
                 problems.append("timing: %s: %d values differ by more than %.0f ps or %.0f%%" % (
                     corner, len(over), args.limit_ps, 100 * args.limit_share))
+
+    if "sdc" in parts:
+        if not args.db or not args.sdc_pair:
+            fail("sdc needs --db and --sdc-pair")
+        problems += check_sdc(args)
 
     for problem in problems:
         say(problem)

@@ -17,7 +17,7 @@ expect_failure() {
   echo "check-views-fails: $label (log $work/$label.log)"
   python3 scripts/check_views.py --timer "$timer" "$@" > "$work/$label.log" 2>&1
   local status=$?
-  grep -E '^check-views: (timing: [A-Z]+: [0-9]+ values|abstract: pin|.*differ|FAIL|PASS)' "$work/$label.log" | head -12
+  grep -E '^check-views: (timing: [A-Z]+: [0-9]+ values|abstract: pin|constraints: [0-9]+ slacks|.*differ|FAIL|PASS)' "$work/$label.log" | head -12
   if [ $status -eq 0 ]; then
     echo "check-views-fails: $label: the check passed on a broken view"
     passed=$((passed + 1))
@@ -38,8 +38,19 @@ awk '$1 == "PIN" && $2 == "rd_valid" { inside = 1 }
   || { echo "check-views-fails: no rd_valid pin to move"; exit 1; }
 expect_failure moved_pin --parts abstract --def "$def" --lef "$work/${top}_moved_pin.lef" --work "$work/moved_pin"
 
+# Count the hand-off port budgets from another register of the core clock
+sed 's/-reference_pin \[get_pins {u_gather\.r2\\\[30\\\]$_DFF_P_\/CLK}\]/-reference_pin [get_pins {u_control.error_kind\\[0\\]$_SDFF_PP0_\/CLK}]/' \
+  "$views/func.sdc" > "$work/func_moved_reference.sdc"
+if cmp -s "$views/func.sdc" "$work/func_moved_reference.sdc"; then
+  echo "check-views-fails: no reference pin to move in $views/func.sdc"
+  exit 1
+fi
+expect_failure moved_reference --parts sdc --def "$def" --lef "$views/$top.lef" --db "${def%.def}.odb" \
+  --sdc-pair func constraints/func.sdc "$work/func_moved_reference.sdc" \
+  --sdc-pair shift constraints/shift.sdc "$views/shift.sdc" --signoff-corners "" --work "$work/moved_reference"
+
 if [ $passed -ne 0 ]; then
   echo "check-views-fails: FAIL, $passed broken views passed"
   exit 1
 fi
-echo "check-views-fails: PASS, both broken views refused"
+echo "check-views-fails: PASS, all three broken views refused"
