@@ -322,3 +322,4 @@ check-views-fails: views
 .PHONY: model
 model:
 	$(MAKE) -C model
+include eco/eco.mk
