@@ -213,12 +213,15 @@ address                   access  contents
                                   A write of any value clears ERROR_KIND and ERROR_TENSOR.
 0x0003 ERROR_TENSOR       rc      bit 7 valid, bits 2:0 tensor of the first error since the clear
 0x0004 BIST_FAIL          r       bit b set when bank b failed the last BIST
+0x0005 ERROR_COUNT        r       requests recorded with an error since the error registers were last
+                                  cleared, saturating at 255. New in release 1.1.
 0x0100 + 16t + i          rw      descriptor t (0 to 7), byte i. Written only in the configuration state.
 0x1000 + 32e + i          rw      table entry e (0 to 15), byte i. Written only in the configuration state.
 ========================  ======  =========================================================================
 
 All addresses inside the descriptor block (0x0100 to 0x017F) and the table block (0x1000 to 0x11FF) are mapped, as
-are 0x0000 to 0x0004. A byte written takes effect at once.
+are 0x0000 to 0x0005 (0x0000 to 0x0004 before release 1.1). A byte written takes effect at once. A write to a
+read-only register is answered as done and has no effect.
 
 =====  ========  ==============  ==============================================================
 byte   bits      field           meaning
@@ -413,7 +416,14 @@ bit  kind            cause
      - ERROR_KIND holds both kinds and both port bits. When both name the same tensor, ERROR_TENSOR holds it. The
        registers do not show which kind came from which port.
    * - A write to ERROR_KIND
-     - Clears ERROR_KIND and ERROR_TENSOR.
+     - Clears ERROR_KIND and ERROR_TENSOR, and ERROR_COUNT from release 1.1.
+   * - Any error, from release 1.1
+     - ERROR_COUNT rises by one, or by two when a read and a write record errors in the same cycle. It stays at 255
+       once it gets there.
+   * - An error recorded in the cycle of a write that clears the error registers, from release 1.1
+     - ERROR_COUNT restarts from that cycle's errors (1 or 2), as ERROR_KIND and ERROR_TENSOR keep theirs.
+   * - A write to ERROR_COUNT
+     - Answered as done, with no effect.
 
 Ring
 ~~~~

@@ -225,6 +225,11 @@ The kind is ORed into ERROR_KIND together with the port when the address unit's 
 write's bank stage (cycle 4 when nothing contends). ERROR_TENSOR keeps the tensor of the first error so recorded since the
 registers were cleared. When a read and a write record errors in the same cycle, the read's tensor is kept. A write to
 either register clears both, and an error recorded in the same cycle as the clear is kept. Reading does not clear them.
+
+ERROR_COUNT (new in release 1.1) counts the requests recorded with an error since the error registers were last cleared.
+It is eight bits wide and saturates at 255. A read and a write that record errors in the same cycle count two. Every
+write that clears ERROR_KIND and ERROR_TENSOR clears ERROR_COUNT too, and the errors recorded in the cycle of the clear
+are counted after it. ``rst_n`` clears it.
 The unprogrammed check for view 3 looks at the descriptor only, since no table entry is named.
 
 Register ring
@@ -289,6 +294,8 @@ address                       access  contents
                                       registers
 0x0003 ERROR_TENSOR           rw      bit 7 valid, bits 2:0 tensor of the first error since the clear
 0x0004 BIST_FAIL              r       bit b: bank b failed the last BIST
+0x0005 ERROR_COUNT            r       requests recorded with an error since the clear, saturating at 255 (new in
+                                      release 1.1)
 0x0100 + 16t + i              rw      descriptor t (0..7), byte i, below. Writes only in the configuration state
 0x1000 + 32e + i              rw      table entry e (0..15), byte i, below. Writes only in the configuration state
 ============================  ======  ======================================================================
@@ -303,7 +310,8 @@ Table entry bytes: 0 to 17 the switch settings, byte i holding bits ``[8i+7:8i]`
 A byte written takes effect at once. A write to a read-only register or byte inside a mapped block is answered as done and has
 no effect. The state checks of a write are made on the state before it. A CONTROL write with ``bist_start`` = 1 outside
 the idle state is refused whole. One with both bits written while idle starts BIST and sets ``configure`` to bit 0, so
-with bit 0 clear the readies rise when BIST ends. Addresses inside the descriptor and table blocks are mapped, as are 0x0000 to 0x0004.
+with bit 0 clear the readies rise when BIST ends. Addresses inside the descriptor and table blocks are mapped, as are 0x0000 to 0x0005 (0x0000 to 0x0004 before
+release 1.1).
 Every other address is refused.
 
 Configuration state
