@@ -156,7 +156,7 @@ equivalence: $(BUILD)/5_scan_stitch.odb
 # The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off run. The targets
 # in SIGNOFF_SCRIPTS run after it.
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # --record renews runs/signoff.csv from the run's figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare check-views
@@ -164,6 +164,7 @@ SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compa
 signoff: final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
+	$(MAKE) eco-signoff
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -194,9 +195,10 @@ scan-shift:
 
 # Control outputs known after reset, on the RTL and on the layout netlist
 XCHECK_WORK ?= $(SCRIPTS_WORK)/xcheck
+XCHECK_RTL ?= $(RTL)
 xcheck:
 	python3 scripts/xcheck.py files --work=$(XCHECK_WORK) --netlist=$(LAYOUT_NETLIST) \
-	  $(if $(XCHECK_WITHOUT_RESET),--unit-without-reset=$(XCHECK_WITHOUT_RESET)) $(RTL)
+	  $(if $(XCHECK_WITHOUT_RESET),--unit-without-reset=$(XCHECK_WITHOUT_RESET)) $(XCHECK_RTL)
 	$(call run_xcheck,$(XCHECK_WORK)/rtl.f,$(XCHECK_WORK)/rtl.log)
 	$(call run_xcheck,$(XCHECK_WORK)/netlist.f,$(XCHECK_WORK)/netlist.log)
 	python3 scripts/xcheck.py verdict $(XCHECK_WORK)/rtl.log $(XCHECK_WORK)/netlist.log
@@ -220,9 +222,10 @@ IR_LIMIT_PCT ?= 3
 # Standard-cell power of the power virus against the workload, each from a sign-off power run
 POWER_HIGHER ?= test=virus
 POWER_LOWER ?= test=workload
+POWER_OUT ?= build/signoff
 power-compare:
-	python3 scripts/power_compare.py --config=signoff/$(TOP).toml --higher=$(POWER_HIGHER) --lower=$(POWER_LOWER) \
-	  --out=build/signoff --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
+	python3 scripts/power_compare.py --config=$(SIGNOFF_CONFIG) --higher=$(POWER_HIGHER) --lower=$(POWER_LOWER) \
+	  --out=$(POWER_OUT) --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
 
 # Hold buffers of a layout by the endpoints that they serve
 HOLD_DEF ?= $(LAYOUT_DEF)
