@@ -7,7 +7,7 @@ ECO_TB_PATCH := eco/tb.patch
 ECO_PATCHES := $(wildcard $(ECO_RTL_PATCH) $(ECO_TB_PATCH))
 ECO_SOURCES := $(RTL) $(wildcard tb/* tests/cases/*) design.json
 
-.PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-repair eco-final eco-frozen eco-views eco-signoff ci-eco-signoff
+.PHONY: eco-src eco-synth eco-cones eco-place eco-route eco-repair eco-final eco-frozen eco-views eco-signoff ci-eco-signoff eco-cones-fails
 
 # Patched copy of the RTL, testbench and test cases
 # The committed rtl/ and tb/ stay the release 1.0 design, so the patches go onto a copy.
@@ -145,3 +145,18 @@ eco-signoff: eco-views
 # Bench of the patched copy, for CI
 ci-eco-signoff: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
+
+# Run the edit list on a patch that decodes address 0x0009 in place of 0x0005; it must be refused
+eco-cones-fails: $(ECO)/cones/edits.tcl
+	@echo "eco-cones-fails: address bits 2 and 3 swapped in the patch (log $(ECO)/bad/cones.log)"
+	@mkdir -p $(ECO)/bad
+	sed 's/core_address\[2\]/core_address[@]/g; s/core_address\[3\]/core_address[2]/g; s/core_address\[@\]/core_address[3]/g' \
+	  eco/read_patch.v > $(ECO)/bad/read_patch.v
+	@! cmp -s eco/read_patch.v $(ECO)/bad/read_patch.v || { echo "eco-cones-fails: the patch was not changed"; exit 1; }
+	@python3 eco/cones.py --old $(BUILD)/synth/$(TOP).v --new $(ECO)/synth/$(TOP).v --lef $(ECO_LEFS) \
+	  --liberty $(SS_LIBS) --endpoints '$(ECO_NEW_REGISTERS)' --patch $(ECO)/bad/read_patch.v \
+	  --clock-from '$(ECO_CLOCK_FROM)' --output $(ECO)/bad/edits.json > $(ECO)/bad/cones.log 2>&1; \
+	status=$$?; tail -2 $(ECO)/bad/cones.log; \
+	if [ $$status -eq 0 ]; then echo "eco-cones-fails: FAIL, a wrong patch was accepted"; exit 1; fi; \
+	grep -q "differs from the new netlist" $(ECO)/bad/cones.log || { echo "eco-cones-fails: FAIL, refused for another reason"; exit 1; }; \
+	echo "eco-cones-fails: PASS, the patch of address 0x0009 was refused"
