@@ -241,9 +241,10 @@ smaller share and have it signed off again against that share.
 Sign-off status
 ---------------
 
-``make signoff`` from a clean checkout at commit ``95133e8`` rebuilt the routed layout ``build/flow/11_final`` and the
-views above, and the whole sign-off passed (SIGNOFF PASS, ``runs/07_closure.rst``), with the project's own checks on the
-same database. That database with its views is release 1.0 of the block. The SRAM's timing rests on its typical view
+Release 1.0 is the routed layout ``build/flow/11_final`` with the views above. ``make signoff`` from a clean checkout at
+commit ``c562f76`` rebuilt it and passed the whole sign-off (SIGNOFF PASS) with the project's own checks on the same
+database, and the release run of the sign-off (``signoff run --release``) passed on it too (``runs/08_release.rst``).
+The closure run at commit ``95133e8`` gave the same figures. The SRAM's timing rests on its typical view
 derated by 10%, and its power on the assumed figures above, so figures that involve the banks are estimates. Antenna
 rules are not checked, because the kit's technology LEF has none, and the sign-off marks that check as not applicable.
 
