@@ -86,17 +86,21 @@ final: $(BUILD)/11_final.gds $(BUILD)/$(TOP)_routed.png
 # The technology file names its LEFs relative to the DEF, so the stream runs in the DEF's folder.
 # The platform has no layout of the SRAM macro, which stays an empty cell.
 setting = $(shell echo 'source $(SETTINGS); puts [join [list $(1)]]' | tclsh)
-$(BUILD)/11_final.gds: $(BUILD)/11_final.odb
-	@echo "gds: $(BUILD)/11_final.def -> $@ (log $(BUILD)/gds.log)"
+define stream_gds
+	@echo "gds: $(1)/$(2).def -> $(1)/$(2).gds (log $(1)/gds.log)"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(call setting,$$platform_dir)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --use-relative-paths \
+	  --output $(1)/klayout.lyt --reference-dir $(1) --use-relative-paths \
 	  --lef-files $(call setting,$$tech_lef {*}$$cell_lefs $$macro_lef)
-	@cd $(BUILD) && GDS_ALLOW_EMPTY='$(call setting,$$macro_master)' klayout -zz -rd design_name=$(TOP) \
-	  -rd in_def=11_final.def -rd in_files="$(call setting,{*}$$cell_gds)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=11_final.new.gds -rd tech_file=klayout.lyt \
+	@cd $(1) && GDS_ALLOW_EMPTY='$(call setting,$$macro_master)' klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(2).def -rd in_files="$(call setting,{*}$$cell_gds)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(2).new.gds -rd tech_file=klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	@mv $(BUILD)/11_final.new.gds $@
-	@grep -E 'ERROR|LEF Cell|orphan' $(BUILD)/gds.log || true
+	@mv $(1)/$(2).new.gds $(1)/$(2).gds
+	@grep -E 'ERROR|LEF Cell|orphan' $(1)/gds.log || true
+endef
+
+$(BUILD)/11_final.gds: $(BUILD)/11_final.odb
+	$(call stream_gds,$(BUILD),11_final)
 
 # Picture of the placed design
 $(BUILD)/$(TOP)_placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl

@@ -287,16 +287,22 @@ class Prover:
                 if master.startswith("TIEHI"):
                     lines.append("1")
             else:
-                order = sorted(p for p in pins if netlist.directions[master][p] != "output")
-                sources = [self.cone(netlist, pins[p], prefix, lines, seen, inputs) for p in order]
-                key = (master, driver[1])
-                if key not in self.tables:
-                    self.tables[key] = truth_table(self.functions[master][driver[1]], order)
-                name = label
-                lines.append(".names %s %s" % (" ".join(sources), name))
-                lines.extend("%s 1" % row for row in self.tables[key])
+                name = self.gate(netlist, driver, label, lines,
+                                 lambda net: self.cone(netlist, net, prefix, lines, seen, inputs))
         seen[label] = name
         return name
+
+    def gate(self, netlist, driver, label, lines, source):
+        """A BLIF cover of one gate's output, its inputs named by source."""
+        master, pins = netlist.instances[driver[0]]
+        order = sorted(p for p in pins if netlist.directions[master][p] != "output")
+        sources = [source(pins[p]) for p in order]
+        key = (master, driver[1])
+        if key not in self.tables:
+            self.tables[key] = truth_table(self.functions[master][driver[1]], order)
+        lines.append(".names %s %s" % (" ".join(sources), label))
+        lines.extend("%s 1" % row for row in self.tables[key])
+        return label
 
     def patch_cone(self, patch, net, old, old_ends, lines, seen, inputs):
         """The patch netlist's net, with its inputs taken to the old netlist's cones or register leaves."""
@@ -314,15 +320,8 @@ class Prover:
                 name = "reg_%s_%s" % tuple(net.rsplit("/", 1))
                 inputs.add(name)
         else:
-            master, pins = patch.instances[driver[0]]
-            order = sorted(p for p in pins if patch.directions[master][p] != "output")
-            sources = [self.patch_cone(patch, pins[p], old, old_ends, lines, seen, inputs) for p in order]
-            key = (master, driver[1])
-            if key not in self.tables:
-                self.tables[key] = truth_table(self.functions[master][driver[1]], order)
-            name = label
-            lines.append(".names %s %s" % (" ".join(sources), name))
-            lines.extend("%s 1" % row for row in self.tables[key])
+            name = self.gate(patch, driver, label, lines,
+                             lambda net: self.patch_cone(patch, net, old, old_ends, lines, seen, inputs))
         seen[label] = name
         return name
 

@@ -105,16 +105,7 @@ $(ECO_FINAL).odb: $(ECO_STAMPS)/4_eco_repair | $(ECO_ROUTE).odb
 
 # GDS of the changed layout, streamed as the release's
 $(ECO_FINAL).gds: $(ECO_FINAL).odb
-	@echo "gds: $(ECO_FINAL).def -> $@ (log $(ECO)/gds.log)"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(call setting,$$platform_dir)/KLayout/asap7.lyt \
-	  --output $(ECO)/klayout.lyt --reference-dir $(ECO) --use-relative-paths \
-	  --lef-files $(call setting,$$tech_lef {*}$$cell_lefs $$macro_lef)
-	@cd $(ECO) && GDS_ALLOW_EMPTY='$(call setting,$$macro_master)' klayout -zz -rd design_name=$(TOP) \
-	  -rd in_def=4_eco_repair.def -rd in_files="$(call setting,{*}$$cell_gds)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=4_eco_repair.new.gds -rd tech_file=klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	@mv $(ECO)/4_eco_repair.new.gds $@
-	@grep -E 'ERROR|LEF Cell|orphan' $(ECO)/gds.log || true
+	$(call stream_gds,$(ECO),4_eco_repair)
 
 eco-place: $(ECO_PLACE).odb
 eco-route: $(ECO_ROUTE).odb
