@@ -11,6 +11,11 @@ source $::env(ECO_EDITS)
 # Keep the release cells, their places and the pins of every net
 lassign [snapshot] before pins_before
 
+# Escape the brackets of a name, as the database holds the names that it read from Verilog
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Find the net of each reference
 # db:INSTANCE/PIN is the net on that pin of the release database, read before any edit, and
 # new:NAME a net of the change.
@@ -30,7 +35,7 @@ proc reference_net {ref} {
     }
     set net [$iterm getNet]
   } elseif {$kind eq "new"} {
-    set net_name eco.[string map {/ .} $name]
+    set net_name [database_name eco.[string map {/ .} $name]]
     set net [odb::dbNet_create $block $net_name]
     if {$net eq "NULL"} {
       error "eco: cannot create the net $net_name"
@@ -69,7 +74,7 @@ foreach group {instances registers} {
     if {[$block findInst $name] ne "NULL"} {
       error "eco: $name is in the release database already"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [database_name $name]]
     dict for {pin ref} [dict get $item pins] {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} {
