@@ -244,7 +244,9 @@ Sign-off status
 Release 1.0 is the routed layout ``build/flow/11_final`` with the views above. ``make signoff`` from a clean checkout at
 commit ``c562f76`` rebuilt it and passed the whole sign-off (SIGNOFF PASS) with the project's own checks on the same
 database, and the release run of the sign-off (``signoff run --release``) passed on it too (``runs/08_release.rst``).
-The closure run at commit ``95133e8`` gave the same figures. The SRAM's timing rests on its typical view
+The closure run at commit ``95133e8`` gave the same figures. Release 1.1 adds ERROR_COUNT as an ECO on that database
+(``build/eco/4_eco_repair``, ``runs/09_eco_error_count.rst``), with the same pins, pin order, outline and abstract. Its
+own sign-off passed, and its release run has not run yet. The SRAM's timing rests on its typical view
 derated by 10%, and its power on the assumed figures above, so figures that involve the banks are estimates. Antenna
 rules are not checked, because the kit's technology LEF has none, and the sign-off marks that check as not applicable.
 

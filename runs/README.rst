@@ -20,4 +20,5 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 7     GDS, sign-off in part     +20.1        0      +16.0     0         0         1.59%   17,458      06_hold_margin.rst
 8     clean checkout, PASS      +33.8        0      +12.3     0         0         1.58%   17,321      07_closure.rst
 9     release 1.0, PASS twice   +33.8        0      +12.3     0         0         1.58%   17,321      08_release.rst
+10    ECO 1.1, sign-off PASS    +6.0         0      +12.3     0         0         1.58%   17,331      09_eco_error_count.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
