@@ -13,7 +13,7 @@ The two verdicts::
    make signoff:          SIGNOFF PASS brunig_lcm: 30 passed; not applicable: frozen, antenna, levels, faults
    signoff run --release: SIGNOFF PASS brunig_lcm: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release run's report marks itself as a release run with no check left out. Its record check compared 23 figures
+The release run's report (excerpt in ``signoff/report_excerpt_release.txt``) marks itself as a release run with no check left out. Its record check compared 23 figures
 with ``runs/signoff.csv`` and passed. The flow and views took about 15 minutes, the plain sign-off about 46, the
 scripts 46 (``make signoff`` ended after 6,402 s) and the release run 53, beside the scripts.
 

@@ -50,7 +50,7 @@ Verilog, and its sign-off failed parasitics on 19 nets and stopped in power and 
 Sign-off
 --------
 
-``signoff run signoff/brunig_lcm_eco.toml --record`` gave::
+``signoff run signoff/brunig_lcm_eco.toml --record`` gave (excerpt in ``signoff/report_excerpt_eco.txt``)::
 
    SIGNOFF PASS brunig_lcm_eco: 30 passed; not applicable: antenna, levels, faults, record
 
