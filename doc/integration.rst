@@ -38,7 +38,9 @@ SPEF, SS, FF and TT            ``build/views/brunig_lcm_ss.spef`` (``_ff``,     
 
 All views under ``build/views`` come from one routed database, ``build/flow/11_final`` unless you
 set ``VIEWS_STAGE``, and ``make views-commit`` copies the abstract and the pin order into
-``views/``. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
+``views/``. For release 1.1, ``make eco-views`` writes the same set from the ECO's database,
+``build/eco/4_eco_repair``, into ``build/eco/views``, and its GDS is ``build/eco/4_eco_repair.gds``. The ECO moves no
+pin, so the committed abstract and pin order serve both releases. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
 the northeast notch free, and the supply pins ``VDD`` and ``VSS`` carry both the M8 and the M9
 mesh straps. The pin order lists every signal pin by edge, numbered south to north and west to
 east. Each Liberty model is written in a session that loads its corner alone, on the wires
@@ -245,8 +247,10 @@ Release 1.0 is the routed layout ``build/flow/11_final`` with the views above. `
 commit ``c562f76`` rebuilt it and passed the whole sign-off (SIGNOFF PASS) with the project's own checks on the same
 database, and the release run of the sign-off (``signoff run --release``) passed on it too (``runs/08_release.rst``).
 The closure run at commit ``95133e8`` gave the same figures. Release 1.1 adds ERROR_COUNT as an ECO on that database
-(``build/eco/4_eco_repair``, ``runs/09_eco_error_count.rst``), with the same pins, pin order, outline and abstract. Its
-own sign-off passed, and its release run has not run yet. The SRAM's timing rests on its typical view
+(``build/eco/4_eco_repair``, ``runs/09_eco_error_count.rst``), with the same pins, pin order, outline and abstract.
+``make signoff`` from a clean checkout at commit ``cd4f067`` passed the whole sign-off of both releases with the
+project's own checks on both databases, and the release run of the ECO's sign-off passed too
+(``runs/10_release_1_1.rst``). The SRAM's timing rests on its typical view
 derated by 10%, and its power on the assumed figures above, so figures that involve the banks are estimates. Antenna
 rules are not checked, because the kit's technology LEF has none, and the sign-off marks that check as not applicable.
 

@@ -101,5 +101,6 @@ mutants, all and control         96.7/100%     96.7/100%     patched bench
 Not run
 -------
 
-``signoff run --release`` on the ECO configuration was not run, and ``make signoff`` has not run the release and the
-ECO together from a clean checkout. The DRT-1231 recovery did not run, since the router finished in its first attempt.
+``signoff run --release`` on the ECO configuration, and ``make signoff`` of the release and the ECO together from a
+clean checkout, were not part of this run. Both ran later and passed (``runs/10_release_1_1.rst``). The DRT-1231
+recovery did not run, since the router finished in its first attempt.

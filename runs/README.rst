@@ -21,4 +21,5 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 8     clean checkout, PASS      +33.8        0      +12.3     0         0         1.58%   17,321      07_closure.rst
 9     release 1.0, PASS twice   +33.8        0      +12.3     0         0         1.58%   17,321      08_release.rst
 10    ECO 1.1, sign-off PASS    +6.0         0      +12.3     0         0         1.58%   17,331      09_eco_error_count.rst
+11    release 1.1, PASS         +6.0         0      +12.3     0         0         1.58%   17,331      10_release_1_1.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
