@@ -38,6 +38,11 @@ max = 0
 figure = "cells_added"
 max = 200
 
+# The read patch keeps every release cone, so no release cell is removed
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "nets_rerouted"
 
