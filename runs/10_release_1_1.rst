@@ -10,16 +10,28 @@ onto a copy of that database, wrote its views and ran the ECO's sign-off and the
 beside the ECO's scripts. The commit changes no RTL, patch, constraint or flow stage since the ECO run of
 ``runs/09_eco_error_count.rst``.
 
-The three verdicts::
+The verdicts::
 
    make signoff, 1.0:     SIGNOFF PASS brunig_lcm: 30 passed; not applicable: frozen, antenna, levels, faults
    make signoff, 1.1:     SIGNOFF PASS brunig_lcm_eco: 31 passed; not applicable: antenna, levels, faults
    signoff run --release: SIGNOFF PASS brunig_lcm_eco: 31 passed; not applicable: antenna, levels, faults
+   again at 867ded7:      SIGNOFF PASS brunig_lcm_eco: 31 passed; not applicable: antenna, levels, faults
 
-``make signoff`` ended with exit status 0 after 12,764 s (3 hours 33 minutes). The release run's report (excerpt in
-``signoff/report_excerpt_eco_release.txt``) marks itself as a release run with no check left out. Its record check
-compared 23 figures with ``runs/signoff.csv`` and passed, and so did the plain ECO run's, which the first ECO run had
-left not applicable because it wrote those rows.
+``make signoff`` ended with exit status 0 after 12,764 s (3 hours 33 minutes). The release run's report marks itself
+as a release run with no check left out. Its record check compared 23 figures with ``runs/signoff.csv`` and passed.
+The plain ECO run's record check passed too. In the first ECO run it was not applicable, because that run wrote the
+rows.
+
+The ECO's goals then bounded the cells moved and added, but not the cells removed. Commit ``867ded7`` adds the goal
+``cells_removed`` at most 0, since the read patch keeps every release cone and the ECO sweeps no gate, and changes
+nothing else. The release run was repeated with it in the same checkout, pulled to that commit, on the same database
+(``signoff run signoff/brunig_lcm_eco.toml --release --out build/signoff/eco_release2``, 54 minutes), and passed with
+the goal reading 0 (excerpt in ``signoff/report_excerpt_eco_release.txt``)::
+
+   PASS  goals        7 of 7 items passed, 0 s
+
+``make signoff`` itself was not repeated for that commit, because the goal reads a figure of the frozen check and
+changes no build step.
 
 Time
 ----
@@ -64,22 +76,22 @@ Every sign-off figure of both releases came out equal to the earlier runs (``run
 ``runs/09_eco_error_count.rst`` for 1.1), the simulation's run time aside. The flow and the ECO stages repeat exactly
 at a fixed thread count.
 
-===============================  ============  ============  ============
-Figure                           1.0           1.1           1.1 release
-===============================  ============  ============  ============
-setup slack, func, SS            +41.4 ps      +18.2 ps      +18.2 ps
-hold slack, FF, both modes       +11.3 ps      +11.3 ps      +11.3 ps
-clock skew (sign-off)            31.1 ps       31.1 ps       31.1 ps
-IR drop, VDD                     1.58%         1.58%         1.58%
-power                            71.6 mW       71.6 mW       71.6 mW
-logic cells                      60,139        59,609        59,609
-placed standard cells            68,572        68,648        68,648
-standard-cell area               11,569.7 um2  11,579.1 um2  11,579.1 um2
-ECO: cells added, moved          --            76, 0         76, 0
-ECO: nets rerouted               --            128           128
-===============================  ============  ============  ============
+================================  ============  ============  ============
+Figure                            1.0           1.1           1.1 release
+================================  ============  ============  ============
+setup slack, func, SS             +41.4 ps      +18.2 ps      +18.2 ps
+hold slack, FF, both modes        +11.3 ps      +11.3 ps      +11.3 ps
+clock skew (sign-off)             31.1 ps       31.1 ps       31.1 ps
+IR drop, VDD                      1.58%         1.58%         1.58%
+power                             71.6 mW       71.6 mW       71.6 mW
+logic cells                       60,139        59,609        59,609
+placed standard cells             68,572        68,648        68,648
+standard-cell area                11,569.7 um2  11,579.1 um2  11,579.1 um2
+ECO: cells added, removed, moved  --            76, 0, 0      76, 0, 0
+ECO: nets rerouted                --            128           128
+================================  ============  ============  ============
 
-The frozen check passed in both ECO runs, with no release cell moved and the ports, pins, pin order, outline and clock
+The frozen check passed in every ECO run, with no release cell moved and the ports, pins, pin order, outline and clock
 tree of release 1.0 kept, the eight new registers excepted. The rebuilt check passed against the committed abstract
 and pin order.
 
