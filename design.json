@@ -64,7 +64,7 @@
       "+test=latency",
       "+test=ordering",
       "+test=views",
-      "+test=errors",
+      "+test=errors,error_count",
       "+test=aliasing",
       "+test=ring",
       "+test=config +sram_coupling_fault=C59A",

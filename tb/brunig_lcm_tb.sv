@@ -100,6 +100,7 @@ package lcm_bench;
     localparam bit [14:0] ERROR_KIND = 15'h0002;
     localparam bit [14:0] ERROR_TENSOR = 15'h0003;
     localparam bit [14:0] BIST_FAIL = 15'h0004;
+    localparam bit [14:0] ERROR_COUNT = 15'h0005;
 
     localparam int RESPONSE_DONE = 0;
     localparam int RESPONSE_REFUSED = 1;
@@ -937,7 +938,7 @@ package lcm_bench;
       if (table_write) begin
         model.write_table_byte((address - 15'h1000) / 32, (address - 15'h1000) % 32, data);
       end
-      if (address == ERROR_KIND) begin
+      if (address == ERROR_KIND || address == ERROR_TENSOR) begin
         model.clear_errors();
       end
       if (address == CONTROL) begin
@@ -979,6 +980,8 @@ package lcm_bench;
     task automatic reg_check(bit [14:0] address, string what = "");
       bit [7:0] value;
       bit [7:0] expected;
+      bit [7:0] settled;
+      settled = model.error_count_settled();
       reg_read(address, value);
       expected = model.register_value(address);
       if (address == ERROR_TENSOR) begin
@@ -988,6 +991,11 @@ package lcm_bench;
           end
         end else if (!value[7] || value[6:3] != 0 || !model.first_error_tensors()[value[2:0]]) begin
           fail($sformatf("ERROR_TENSOR %h, expected valid with a tensor of %b", value, model.first_error_tensors()));
+        end
+      end else if (address == ERROR_COUNT) begin
+        // Errors still in the pipeline may be recorded before or after the read
+        if (value < settled || value > expected) begin
+          fail($sformatf("ERROR_COUNT %s read %0d, expected %0d to %0d", what, value, settled, expected));
         end
       end else if (value != expected) begin
         fail($sformatf("register %h %s read %h, expected %h", address, what, value, expected));

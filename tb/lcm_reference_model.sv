@@ -872,7 +872,7 @@ package lcm_reference;
 
     // Register map
     function bit mapped(bit [14:0] address);
-      return address <= 15'h0004 || (address >= 15'h0100 && address <= 15'h017F) ||
+      return address <= 15'h0005 || (address >= 15'h0100 && address <= 15'h017F) ||
              (address >= 15'h1000 && address <= 15'h11FF);
     endfunction
 
@@ -914,6 +914,23 @@ package lcm_reference;
 
     function void clear_errors();
       errors.delete();
+    endfunction
+
+    // Errors since the clear as ERROR_COUNT holds them, saturating at 255
+    function bit [7:0] error_count();
+      return (errors.size() > 255) ? 8'hFF : 8'(errors.size());
+    endfunction
+
+    // Errors that must have been recorded by now, the least that ERROR_COUNT may show
+    function bit [7:0] error_count_settled();
+      int count;
+      count = 0;
+      foreach (errors[i]) begin
+        if (errors[i].latest < cycle) begin
+          count++;
+        end
+      end
+      return (count > 255) ? 8'hFF : 8'(count);
     endfunction
 
     function bit [7:0] descriptor_byte(int t, int i);
@@ -994,7 +1011,7 @@ package lcm_reference;
       return {3'b000, error_kind() != 0, bist_fail, bist_done, bist_busy, idle()};
     endfunction
 
-    // Expected value of a register read; STATUS and ERROR_TENSOR need the caller's care
+    // Expected value of a register read; STATUS, ERROR_TENSOR and ERROR_COUNT need the caller's care
     function bit [7:0] register_value(bit [14:0] address);
       if (address == 15'h0000) begin
         return {7'b0000000, configure};
@@ -1010,6 +1027,9 @@ package lcm_reference;
       end
       if (address == 15'h0004) begin
         return bist_banks;
+      end
+      if (address == 15'h0005) begin
+        return error_count();
       end
       if (address >= 15'h0100 && address <= 15'h017F) begin
         return descriptor_byte((address - 15'h0100) / 16, (address - 15'h0100) % 16);
