@@ -168,7 +168,6 @@ SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compa
 signoff: final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
-	$(MAKE) eco-signoff
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -329,4 +328,3 @@ check-views-fails: views
 .PHONY: model
 model:
 	$(MAKE) -C model
-include eco/eco.mk

@@ -1,4 +1,4 @@
-# Release 1.1 ECO: edits, placement and repair on the routed release 1.0 database
+# ECO: edits, placement and repair on a routed release database
 
 set timing_scenes 1
 set ::clock_tree_built 1

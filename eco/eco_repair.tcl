@@ -1,4 +1,4 @@
-# Release 1.1 ECO: timing repair of the change on the routed layout
+# ECO: timing repair of the change on the routed layout
 
 set timing_scenes 1
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# Release 1.1 ECO: routing of the changed nets
+# ECO: routing of the changed nets
 
 set timing_scenes 1
 set ::clock_tree_built 1
