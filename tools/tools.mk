@@ -52,7 +52,8 @@ define run_picture
 	@$(IMAGE_RESIZE) $(2).large.png -resize 480x480 -colors 32 $(2) && rm -f $(2).large.png
 endef
 
-# Equivalence of a layout netlist with the RTL: $(1) netlist, $(2) real path of the work folder
+# Equivalence of a netlist with the RTL: $(1) netlist, $(2) real path of the work folder, $(3) RTL
+# files when not the head's, with no synthesis hints then
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. The scan outputs come off both designs, scan_en is
 # held at 0, and the two clocks turn the pulse guards off.
@@ -60,11 +61,11 @@ EQCHECK_BUDGET_S := 3600
 EQCHECK_LIBS = $(SS_LIBS)
 define run_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/reference $(2)/netlist
-	@echo "eqcheck: reference of $(TOP) from the RTL, scan outputs removed"
+	@echo "eqcheck: reference of $(TOP) from $(if $(3),$(firstword $(3)) and the rest of its RTL,the RTL), scan outputs removed"
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
-	  -o $(2)/reference/$(TOP).v $(RTL) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	  -o $(2)/reference/$(TOP).v $(if $(3),$(3),$(RTL)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	@python3 scripts/remove_ports.py scan_out $(1) $(2)/netlist/$(TOP).v
-	@cp -r $(BUILD)/synth/stages $(2)/stages
+	@$(if $(3),true,cp -r $(BUILD)/synth/stages $(2)/stages)
 	@{ echo "input_paths:"; \
 	   echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
 	   echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
@@ -77,7 +78,7 @@ define run_equivalence
 	   echo "clock: ['clk', 'ring_clk']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
-	   echo "hints: ['stages']"; \
+	   $(if $(3),,echo "hints: ['stages']";) \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
 	   echo "report_json: 'report.json'"; \
