@@ -275,6 +275,7 @@ module brunig_lcm #(
     lcm_write_port u_write_port (
         .clk          (clk),
         .reset        (reset),
+        .test_enable  (scan_en),
         .ready_allow  (ready_allow),
         .wr_valid     (wr_valid),
         .wr_ready     (wr_ready),
@@ -312,6 +313,8 @@ module brunig_lcm #(
     );
 
     // Write address unit
+    // Its stage loads wait for the bank arbiter's issue, which is too late for a clock gate's
+    // enable, so its registers keep their load enables and stay ungated.
     wire [1:0] write_stage_load;
     wire write_address_busy;
 
@@ -321,6 +324,7 @@ module brunig_lcm #(
     ) u_write_address (
         .clk          (clk),
         .reset        (reset),
+        .test_enable  (scan_en),
         .in_valid     (write_head_valid),
         .in_ready     (write_head_take),
         .in_tag       (1'b0),
@@ -413,10 +417,12 @@ module brunig_lcm #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     lcm_address_unit #(
-        .TAG_WIDTH (5)
+        .TAG_WIDTH (5),
+        .GATED     (1)
     ) u_read_address (
         .clk          (clk),
         .reset        (reset),
+        .test_enable  (scan_en),
         .in_valid     (read_in_valid),
         .in_ready     (),
         .in_tag       (read_in_tag),

@@ -1,9 +1,11 @@
 // Brunig-LCM address unit
 module lcm_address_unit #(
-    parameter TAG_WIDTH = 5
+    parameter TAG_WIDTH = 5,
+    parameter GATED = 0
 ) (
     input                  clk,
     input                  reset,
+    input                  test_enable,
     input                  in_valid,
     output                 in_ready,
     input  [TAG_WIDTH-1:0] in_tag,
@@ -123,7 +125,32 @@ module lcm_address_unit #(
     reg                 s1_undefined;
     reg                 s1_misaligned;
 
-    always @(posedge clk) begin
+    // Clock the stage registers through gates where the loads are early enough
+    wire s1_clock;
+    wire s2_clock;
+
+    generate
+        if (GATED) begin : g_gated
+            lcm_clock_gate u_s1_gate (
+                .clk         (clk),
+                .enable      (s1_load),
+                .test_enable (test_enable),
+                .gated_clk   (s1_clock)
+            );
+
+            lcm_clock_gate u_s2_gate (
+                .clk         (clk),
+                .enable      (s2_load),
+                .test_enable (test_enable),
+                .gated_clk   (s2_clock)
+            );
+        end else begin : g_free
+            assign s1_clock = clk;
+            assign s2_clock = clk;
+        end
+    endgenerate
+
+    always @(posedge s1_clock) begin
         if (s1_load) begin
             s1_tag <= in_tag;
             s1_tensor <= in_tensor;
@@ -229,7 +256,7 @@ module lcm_address_unit #(
     reg                 s2_pattern_repeats;
     reg [2:0]           s2_early_error;
 
-    always @(posedge clk) begin
+    always @(posedge s2_clock) begin
         if (s2_load) begin
             s2_tag <= s1_tag;
             s2_tensor <= s1_tensor;

@@ -105,6 +105,7 @@ module lcm_scoreboard #(
 
             wire [7:0] lead;
             wire [7:0] row_equal;
+            wire entry_clock;
             wire slot_enable;
             wire slot_clock;
             reg [511:0] slot;
@@ -112,6 +113,21 @@ module lcm_scoreboard #(
             // Decode the next free entry and the address unit's write
             assign lead_start[entry] = alloc_free & (alloc_pointer == INDEX);
             assign entry_write[entry] = entry_valid & (entry_index == INDEX);
+
+            // Store the address unit's result, clocked only when it arrives
+            lcm_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_write[entry]),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                rows[64*entry +: 64] <= entry_rows;
+                b0[3*entry +: 3] <= entry_b0;
+                table_entry[4*entry +: 4] <= entry_table;
+                error_flag[entry] <= |entry_error;
+            end
 
             // Read the order against the head write from the lead's sign
             assign lead = write_lead[8*entry+7:8*entry];
@@ -265,18 +281,6 @@ module lcm_scoreboard #(
                 write_lead[8*index +: 8] <= issue_write ? start_lead_after_write : start_lead;
             end else if (issue_write) begin
                 write_lead[8*index +: 8] <= write_lead[8*index +: 8] + 8'd1;
-            end
-        end
-    end
-
-    // Store the address unit's result
-    always @(posedge clk) begin
-        for (index = 0; index < READ_ENTRIES; index = index + 1) begin
-            if (entry_write[index]) begin
-                rows[64*index +: 64] <= entry_rows;
-                b0[3*index +: 3] <= entry_b0;
-                table_entry[4*index +: 4] <= entry_table;
-                error_flag[index] <= |entry_error;
             end
         end
     end

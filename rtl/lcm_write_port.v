@@ -3,6 +3,7 @@
 module lcm_write_port (
     input          clk,
     input          reset,
+    input          test_enable,
     input          ready_allow,
 
     input          wr_valid,
@@ -84,14 +85,29 @@ module lcm_write_port (
     // Capture the port into the free slot that the next write will use
     wire capture0 = ~write_pointer & ~valid0;
     wire capture1 = write_pointer & ~valid1;
+    wire slot0_clock;
+    wire slot1_clock;
 
-    always @(posedge clk) begin
-        if (capture0) begin
-            slot0 <= request;
-        end
-        if (capture1) begin
-            slot1 <= request;
-        end
+    lcm_clock_gate u_slot0_gate (
+        .clk         (clk),
+        .enable      (capture0),
+        .test_enable (test_enable),
+        .gated_clk   (slot0_clock)
+    );
+
+    lcm_clock_gate u_slot1_gate (
+        .clk         (clk),
+        .enable      (capture1),
+        .test_enable (test_enable),
+        .gated_clk   (slot1_clock)
+    );
+
+    always @(posedge slot0_clock) begin
+        slot0 <= request;
+    end
+
+    always @(posedge slot1_clock) begin
+        slot1 <= request;
     end
 
     // Raise the ready while the skid will hold at most one write
