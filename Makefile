@@ -156,6 +156,20 @@ ci-gpl: check-gpl
 equivalence: $(BUILD)/5_scan_stitch.odb
 	$(call run_equivalence,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/equivalence)
 
+# Equivalence of the synthesized netlist with an earlier release's RTL
+# Release 1.2 keeps release 1.1's function, so its synthesis must equal the RTL of the commit that
+# folded 1.1's change into rtl/. RELEASE_RTL_COMMIT=c562f76 (release 1.0) must fail.
+RELEASE_RTL_COMMIT ?= b6a3975
+RELEASE_RTL_DIR = build/release_rtl/$(RELEASE_RTL_COMMIT)
+
+$(RELEASE_RTL_DIR)/rtl:
+	@rm -rf $(RELEASE_RTL_DIR) && mkdir -p $(RELEASE_RTL_DIR)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
+
+.PHONY: equivalence-release
+equivalence-release: $(BUILD)/synth/$(TOP).v | $(RELEASE_RTL_DIR)/rtl
+	$(call run_equivalence,$(BUILD)/synth/$(TOP).v,$(realpath build)/release_rtl/equivalence_$(RELEASE_RTL_COMMIT),$(sort $(wildcard $(RELEASE_RTL_DIR)/rtl/*.v)))
+
 # Sign-off
 # The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off run. The targets
 # in SIGNOFF_SCRIPTS run after it.
@@ -163,7 +177,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # --record renews runs/signoff.csv from the run's figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare check-views
+SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare check-views equivalence-release
 
 signoff: final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -223,11 +237,16 @@ ir-scaled:
 IR_LIMIT_PCT ?= 3
 
 # Standard-cell power of the power virus against the workload, each from a sign-off power run
+# The workload's run also judges its power goal, and the virus's power is the sign-off run's own.
 POWER_HIGHER ?= test=virus
 POWER_LOWER ?= test=workload
+POWER_LOWER_CONFIG ?= signoff/$(TOP)_workload.toml
+POWER_LOWER_CHECKS ?= bench,placement,power,goals
 POWER_OUT ?= build/signoff
 power-compare:
 	python3 scripts/power_compare.py --config=$(SIGNOFF_CONFIG) --higher=$(POWER_HIGHER) --lower=$(POWER_LOWER) \
+	  --lower-config=$(POWER_LOWER_CONFIG) --lower-checks=$(POWER_LOWER_CHECKS) \
+	  $(if $(wildcard $(SIGNOFF_REPORT_DIR)/report.json),--higher-report=$(SIGNOFF_REPORT_DIR)) \
 	  --out=$(POWER_OUT) --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
 
 # Hold buffers of a layout by the endpoints that they serve

@@ -25,11 +25,11 @@ def run_name(run):
     return match.group(1)
 
 
-def cell_power(config, run, out, work, reuse):
+def cell_power(config, run, out, work, reuse, checks="power"):
     """Total, macro and standard-cell power in mW of one run's power check."""
     if not reuse:
         log = os.path.join(work, "%s.log" % run_name(run))
-        command = ["signoff", "run", config, "--only", "power", "--out", out, "-D", "power_run=%s" % run]
+        command = ["signoff", "run", config, "--only", checks, "--out", out, "-D", "power_run=%s" % run]
         print("power-compare: %s (log %s)" % (" ".join(command), log))
         start = time.time()
         with open(log, "w") as output:
@@ -40,6 +40,12 @@ def cell_power(config, run, out, work, reuse):
     if not os.path.isfile(report_path):
         fail("%s: no report %s" % (run, report_path))
     report = json.load(open(report_path))
+    for name in checks.split(","):
+        status = report.get("checks", {}).get(name, {}).get("status")
+        if status != "pass":
+            fail("%s: the check %s of %s did not pass (%s)" % (run, name, report_path, status))
+    for goal in report.get("checks", {}).get("goals", {}).get("items", []):
+        print("power-compare: %s: goal %s: %s, %s" % (run, goal.get("name"), goal.get("status"), goal.get("text")))
     check = report.get("checks", {}).get("power")
     if not check or check.get("status") != "pass":
         fail("%s: the power check did not pass (%s)" % (run, check and check.get("status")))
@@ -60,6 +66,9 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--higher", default="test=virus", help="the run that must draw more")
     parser.add_argument("--lower", default="test=workload")
+    parser.add_argument("--lower-config", help="configuration of the lower run, by default --config")
+    parser.add_argument("--lower-checks", default="power", help="checks of the lower run, all of which must pass")
+    parser.add_argument("--higher-report", help="sign-off report folder whose power check is the higher run's")
     parser.add_argument("--out", required=True, help="folder of the runs' power_NAME reports")
     parser.add_argument("--work", required=True)
     parser.add_argument("--reuse", action="store_true", help="read the runs' last reports")
@@ -68,10 +77,18 @@ def main():
     if not os.path.isfile(args.config):
         fail("missing configuration %s" % args.config)
     os.makedirs(args.work, exist_ok=True)
+    lower_config = args.lower_config or args.config
+    if not os.path.isfile(lower_config):
+        fail("missing configuration %s" % lower_config)
     powers = {}
-    for run in (args.lower, args.higher):
-        out = os.path.join(args.out, "power_%s" % run_name(run))
-        powers[run] = cell_power(args.config, run, out, args.work, args.reuse)
+    out = os.path.join(args.out, "power_%s" % run_name(args.lower))
+    powers[args.lower] = cell_power(lower_config, args.lower, out, args.work, args.reuse, args.lower_checks)
+    if args.higher_report:
+        print("power-compare: %s: taken from the sign-off run in %s" % (args.higher, args.higher_report))
+        powers[args.higher] = cell_power(args.config, args.higher, args.higher_report, args.work, True)
+    else:
+        out = os.path.join(args.out, "power_%s" % run_name(args.higher))
+        powers[args.higher] = cell_power(args.config, args.higher, out, args.work, args.reuse)
 
     ratio = powers[args.higher] / powers[args.lower] if powers[args.lower] > 0 else float("inf")
     print("power-compare: %s draws %.3f mW, %s %.3f mW in standard cells (%.2f times)" % (

@@ -93,3 +93,21 @@ reason = "in shift the tester drives the resets against clk and the chains run t
 [[mutants.keep]]
 module = "lcm_clock_gate"
 reason = "a wrapper of the kit's ICG cell with no logic of its own"
+
+# Release 1.2 margins: setup at SS and hold at FF in both modes at least 10 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+# Standard-cell power of the virus, recorded; make power-compare holds it above the workload's
+[[goal]]
+figure = "virus_cell_power_mw"
+value = "power_mw - macro_power_mw"
