@@ -7,37 +7,17 @@ brunig_lcm,bench_virus_end_ns,9497
 brunig_lcm,bench_virus_start_ns,7099
 brunig_lcm,bench_workload_window_end_ns,6590
 brunig_lcm,bench_workload_window_start_ns,3590
-brunig_lcm,cell_area_um2,11569.7
+brunig_lcm,cell_area_um2,11368.2
 brunig_lcm,core_area_um2,43706.5
 brunig_lcm,die_area_um2,45582.2
 brunig_lcm,excepted_endpoints,128
 brunig_lcm,exceptions,13
-brunig_lcm,hold_slack_ns,0.011255
+brunig_lcm,hold_slack_ns,0.013349
 brunig_lcm,max_delays_ns,1
 brunig_lcm,period_ns,1
-brunig_lcm,power_mw,71.5876
-brunig_lcm,setup_slack_ns,0.041433
-brunig_lcm,synth_cells,60244
-brunig_lcm,timed_endpoints,86798
-brunig_lcm,wire_length_um,713899
-brunig_lcm_eco,bench_power_window_end_ns,9497
-brunig_lcm_eco,bench_power_window_start_ns,7099
-brunig_lcm_eco,bench_read_latency_cycles,10
-brunig_lcm_eco,bench_sustained_vectors_per_kcycle,1000
-brunig_lcm_eco,bench_virus_end_ns,9497
-brunig_lcm_eco,bench_virus_start_ns,7099
-brunig_lcm_eco,bench_workload_window_end_ns,6590
-brunig_lcm_eco,bench_workload_window_start_ns,3590
-brunig_lcm_eco,cell_area_um2,11579.1
-brunig_lcm_eco,core_area_um2,43706.5
-brunig_lcm_eco,die_area_um2,45582.2
-brunig_lcm_eco,excepted_endpoints,128
-brunig_lcm_eco,exceptions,13
-brunig_lcm_eco,hold_slack_ns,0.011253
-brunig_lcm_eco,max_delays_ns,1
-brunig_lcm_eco,period_ns,1
-brunig_lcm_eco,power_mw,71.6004
-brunig_lcm_eco,setup_slack_ns,0.018184
-brunig_lcm_eco,synth_cells,59730
-brunig_lcm_eco,timed_endpoints,86838
-brunig_lcm_eco,wire_length_um,714370
+brunig_lcm,power_mw,69.3451
+brunig_lcm,setup_slack_ns,0.029335
+brunig_lcm,synth_cells,56442
+brunig_lcm,timed_endpoints,86886
+brunig_lcm,virus_cell_power_mw,21.7661
+brunig_lcm,wire_length_um,705429
