@@ -143,7 +143,9 @@ set scan_fanout 24
 # The platform's clock wire estimate is 51 ohm/um, where M5 has 19, so the tree is sized on M5.
 set clock_wire_layer M5
 set clock_max_skew 50
-set clock_max_slew 45
+# Leaves are sized to a 65 ps slew at SS, which reads about 45 ps at TT. A 45 ps target there took
+# up to two more levels and 31 more buffers, for 0.33 mW more clock power on the workload.
+set clock_max_slew 65
 set bank_clock_pin clk
 # Hold is repaired to 14 ps at the tree and global route and to 12 ps on the routed design, so
 # that sign-off reads at least 10 ps at FF. A block's hold reads a few ps worse in the chip's
