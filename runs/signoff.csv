@@ -7,17 +7,17 @@ brunig_lcm,bench_virus_end_ns,9497
 brunig_lcm,bench_virus_start_ns,7099
 brunig_lcm,bench_workload_window_end_ns,6590
 brunig_lcm,bench_workload_window_start_ns,3590
-brunig_lcm,cell_area_um2,11368.2
+brunig_lcm,cell_area_um2,11307.8
 brunig_lcm,core_area_um2,43706.5
 brunig_lcm,die_area_um2,45582.2
 brunig_lcm,excepted_endpoints,128
 brunig_lcm,exceptions,13
-brunig_lcm,hold_slack_ns,0.013349
+brunig_lcm,hold_slack_ns,0.013702
 brunig_lcm,max_delays_ns,1
 brunig_lcm,period_ns,1
-brunig_lcm,power_mw,69.3451
-brunig_lcm,setup_slack_ns,0.029335
+brunig_lcm,power_mw,68.9347
+brunig_lcm,setup_slack_ns,0.0371
 brunig_lcm,synth_cells,56442
 brunig_lcm,timed_endpoints,86886
-brunig_lcm,virus_cell_power_mw,21.7661
-brunig_lcm,wire_length_um,705429
+brunig_lcm,virus_cell_power_mw,21.3444
+brunig_lcm,wire_length_um,706701
