@@ -38,9 +38,8 @@ SPEF, SS, FF and TT            ``build/views/brunig_lcm_ss.spef`` (``_ff``,     
 
 All views under ``build/views`` come from one routed database, ``build/flow/11_final`` unless you
 set ``VIEWS_STAGE``, and ``make views-commit`` copies the abstract and the pin order into
-``views/``. For release 1.1, ``make eco-views`` writes the same set from the ECO's database,
-``build/eco/4_eco_repair``, into ``build/eco/views``, and its GDS is ``build/eco/4_eco_repair.gds``. The ECO moves no
-pin, so the committed abstract and pin order serve both releases. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
+``views/``. Releases 1.0, 1.1 and 1.2 share the abstract, the pins and the pin order, and only the
+netlists, Liberty models and SPEF differ. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
 the northeast notch free, and the supply pins ``VDD`` and ``VSS`` carry both the M8 and the M9
 mesh straps. The pin order lists every signal pin by edge, numbered south to north and west to
 east. Each Liberty model is written in a session that loads its corner alone, on the wires
@@ -50,13 +49,13 @@ files agree). The models are written from ``build/views/func_model.sdc``, which 
 arcs come without the on-chip variation derates, so time it under your own ``set_timing_derate``
 as you time your own cells. Its setup and hold checks already hold the block's derated paths.
 The arcs count from the clock ports and include the block's clock insertion delay, which the
-models of the closure run give as clock tree paths, at the smallest input slew:
+models of release 1.2 give as clock tree paths, at the smallest input slew:
 
 ========  ============  ============  ============
 clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-clk       289 to 343    204 to 244    155 to 190
-ring_clk  155 to 166    107 to 116    80 to 88
+clk       294 to 353    208 to 248    159 to 193
+ring_clk  148 to 168    105 to 118    79 to 89
 ========  ============  ============  ============
 
 Because of that, a bound with ``-ignore_clock_latency`` does not read on a model as it does on
@@ -81,8 +80,10 @@ corners loaded and with the netlist, so the flow's files give other budgets in a
 them on the routed database with every corner and both modes loaded, as the flow's last stage read them, and writes
 each mode's file with the result in place. Every ``set_input_delay`` and ``set_output_delay`` then names its clock and
 a fixed ``-reference_pin``, ``set_propagated_clock`` stands where the procedures propagated the clocks, and the files
-source nothing. On the closure run's layout both modes count ``clk`` budgets from ``u_gather.r2[30]$_DFF_P_/CLK`` and
-the functional mode counts ``ring_clk`` budgets from ``u_ring_node.out_data_reg[5]$_DFFE_PP_/CLK``.
+source nothing. On release 1.2's layout the functional mode counts ``clk`` budgets from
+``u_switch_table.g_entry[13].settings[12]$_SDFFE_PP0P_/CLK`` and ``ring_clk`` budgets from
+``u_ring_node.response_data[0]$_DFFE_PP_/CLK``, and the shift mode counts ``clk`` budgets from
+``u_scoreboard.slot_valid[11]$_SDFF_PP0_/CLK``.
 
 ``make check-views`` times the routed block with the flow's constraints and with the hand-off constraints, every corner
 and both modes loaded, and fails where any port's setup or hold slack in the SS, FF, shift SS or shift FF scene differs
@@ -220,8 +221,9 @@ VDD it is bank 7 at (202.9, 23.3) um, at the east end of the row, 59 um from the
 it is bank 4 at (132.8, 22.9) um, under the VDD bump at (125, 25) and 42 um from the VSS bump at (175, 25). The worst
 standard cells are in the bank row as well, 9.7 mV on VDD at (192.1, 2.4) um and 6.0 mV on VSS at (144.3, 5.9) um.
 With only the standard cells' dynamic power scaled by 1.25, the scaled-drop script read 1.60% on VDD and 1.06% on VSS
-on the same database, against 3%. If the
-chip gives the block a smaller share of the drop, the east end of the bank row is where it runs out first.
+on the same database, against 3%. Release 1.2's sign-off run read 11.1 mV (1.58%) on VDD and 7.24 mV (1.03%) on VSS
+at the same two banks, and the scaled-drop script 1.60% and 1.06%. If the chip gives the block a smaller share of the
+drop, the east end of the bank row is where it runs out first.
 
 ``make ir-maps`` draws both rails from that run on one colour scale, with the bumps and banks marked. Each bank is
 drawn in the colour of its single supply node.
@@ -243,16 +245,18 @@ smaller share and have it signed off again against that share.
 Sign-off status
 ---------------
 
-Release 1.0 is the routed layout ``build/flow/11_final`` with the views above. ``make signoff`` from a clean checkout at
-commit ``c562f76`` rebuilt it and passed the whole sign-off (SIGNOFF PASS) with the project's own checks on the same
-database, and the release run of the sign-off (``signoff run --release``) passed on it too (``runs/08_release.rst``).
-The closure run at commit ``95133e8`` gave the same figures. Release 1.1 adds ERROR_COUNT as an ECO on that database
-(``build/eco/4_eco_repair``, ``runs/09_eco_error_count.rst``), with the same pins, pin order, outline and abstract.
-``make signoff`` from a clean checkout at commit ``cd4f067`` passed the whole sign-off of both releases with the
-project's own checks on both databases, and the release run of the ECO's sign-off passed too
-(``runs/10_release_1_1.rst``). The SRAM's timing rests on its typical view
-derated by 10%, and its power on the assumed figures above, so figures that involve the banks are estimates. Antenna
-rules are not checked, because the kit's technology LEF has none, and the sign-off marks that check as not applicable.
+Release 1.2 is the routed layout ``build/flow/11_final`` with the views above. It carries release 1.1's function
+(the ERROR_COUNT register) on a new implementation with more clock gating and a clock tree of fewer levels, within the
+same outline, pins and abstract. ``make signoff`` from a clean checkout at commit ``d583861`` rebuilt it and passed the
+whole sign-off (SIGNOFF PASS) with the project's own checks on the same database, and the release run of the sign-off
+(``signoff run --release``) passed on it at commit ``6db9267`` (``runs/12_release_1_2.rst``). Its standard cells draw 18.53 mW on the sustained workload and 21.34 mW on the power
+virus, against 21.39 and 23.97 mW at release 1.1. Its synthesized netlist is proved equal to release 1.1's RTL.
 
-At FF the block's own hold slack at sign-off is +11.3 ps in both modes, so that its registers keep some margin when the
-chip times the block flat. A block's hold reads a few ps worse there than alone.
+Release 1.0 was signed off from commit ``c562f76`` (``runs/08_release.rst``) and release 1.1, an ECO on release 1.0's
+database, from commit ``cd4f067`` (``runs/10_release_1_1.rst``). Rebuild an earlier release's views from its own
+commit, as the README says. The SRAM's timing rests on its typical view derated by 10%, and its power on the assumed
+figures above, so figures that involve the banks are estimates. Antenna rules are not checked, because the kit's
+technology LEF has none, and the sign-off marks that check as not applicable.
+
+At FF the block's own hold slack at sign-off is +13.7 ps in both modes at release 1.2, so that its registers keep
+some margin when the chip times the block flat. A block's hold reads a few ps worse there than alone.

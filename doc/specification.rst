@@ -379,18 +379,24 @@ synchronizer and the ring side of the register bridge through ``lcm_clock_mux``,
 
 Every clock gate is an ``lcm_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_R``. Its enable comes from the logic
 and its test enable from ``scan_en``, so that in shift every gated register is clocked and the chains move. At
-``READ_ENTRIES`` = 12 there are 44 gates:
+``READ_ENTRIES`` = 12 there are 60 gates:
 
-=============================  =====  ==============================================
-gated registers                gates  enabled when
-=============================  =====  ==============================================
-data slot of each read entry   12     the read's data returns from the banks
-Benes pipeline registers       6      the stage loads, three per network
-descriptors                    8      a ring write names the descriptor, or reset
-switch-table entries           16     a ring write names the entry, or reset
-bank write data                1      a clean write waits in the bank stage
-read data output register      1      the output register loads
-=============================  =====  ==============================================
+=====================================  =====  ==============================================
+gated registers                        gates  enabled when
+=====================================  =====  ==============================================
+data slot of each read entry           12     the read's data returns from the banks
+rows, b0 and table of each read entry  12     the address unit's result for the entry arrives
+write skid slots                       2      the port captures a write into the slot
+read address unit, stages 1 and 2      2      the stage loads
+Benes pipeline registers               6      the stage loads, three per network
+descriptors                            8      a ring write names the descriptor, or reset
+switch-table entries                   16     a ring write names the entry, or reset
+bank write data                        1      a clean write waits in the bank stage
+read data output register              1      the output register loads
+=====================================  =====  ==============================================
+
+The write address unit's stages stay ungated. Their loads wait for the bank arbiter's issue, which settles too late in
+the cycle for a gate's enable.
 
 In the functional mode both test pins are held at 0, and the timer cuts the mux's test input. In the shift mode
 ``scan_mode`` is held at 1 and ``scan_en`` is left free, so one 10 ns clock times the shift paths through the flops'

@@ -22,4 +22,13 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 9     release 1.0, PASS twice   +33.8        0      +12.3     0         0         1.58%   17,321      08_release.rst
 10    ECO 1.1, sign-off PASS    +6.0         0      +12.3     0         0         1.58%   17,331      09_eco_error_count.rst
 11    release 1.1, PASS         +6.0         0      +12.3     0         0         1.58%   17,331      10_release_1_1.rst
+12    1.2 first, PASS twice     +24.2        0      +13.7     1         0         1.59%   17,120      12_release_1_2.rst
+13    GDS, slot inputs held     +12.2        0      +14.0     1         0         --      17,161      12_release_1_2.rst
+14    GDS, 65 ps clock leaves   +31.0        0      +15.1     2         0         --      17,059      12_release_1_2.rst
+15    release 1.2, PASS twice   +31.0        0      +15.1     2         0         1.58%   17,059      12_release_1_2.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
+
+Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
+trial of the clock tree built to 65 ps leaves, and 15 the release. The power breakdown of release 1.1
+(``11_power_breakdown.rst``) ran on run 11's database and is not a layout run. The overflow in runs 12 to 15 is
+global routing's count of gcell edges short of a track, which detailed routing resolved with no violation.
