@@ -61,7 +61,7 @@ EQCHECK_BUDGET_S := 3600
 EQCHECK_LIBS = $(SS_LIBS)
 define run_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/reference $(2)/netlist
-	@echo "eqcheck: reference of $(TOP) from $(if $(3),$(firstword $(3)) and the rest of its RTL,the RTL), scan outputs removed"
+	@echo "equivalence: reference of $(TOP) from $(if $(3),$(firstword $(3)) and the rest of its RTL,the RTL), scan outputs removed"
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  -o $(2)/reference/$(TOP).v $(if $(3),$(3),$(RTL)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	@python3 scripts/remove_ports.py scan_out $(1) $(2)/netlist/$(TOP).v
@@ -85,7 +85,7 @@ define run_equivalence
 	   echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml
 	@start=$$(date +%s); \
 	cd $(2) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	tail -5 run.log; echo "eqcheck: exit $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CURDIR)/$(BUILD)/runtimes.txt; \
+	tail -5 run.log; echo "equivalence: exit $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CURDIR)/$(BUILD)/runtimes.txt; \
 	exit $$status
 endef
 
