@@ -42,7 +42,7 @@ committed (``7fe0483``), the release run followed on the same database::
    signoff run --release: SIGNOFF PASS brunig_lcm: 30 passed; not applicable: frozen, antenna, levels, faults
    power-compare: test=workload: goal workload_cell_power_mw: pass, 18.95 (at most 19.25)
    power-compare: test=virus draws 21.766 mW, test=workload 18.950 mW in standard cells (1.15 times)
-   eqcheck: exit 0 in 16 s
+   equivalence: exit 0 in 16 s
 
 Setup at SS read +29.3 ps, hold at FF +13.3 ps in both modes, and the clock skew 62.5 ps at SS against 36.0 ps at
 release 1.1, between ``u_bank_control.access_index[0]`` at 316.7 ps and bank 4's clock pin at 379.2 ps.
@@ -157,7 +157,7 @@ The project's scripts read::
    check-views: timing: SS: 3425 values of 1183 ports compared, worst difference 3.6 ps (ring_in_data[2] setup slack), 0 over the limit
    check-views: timing: FF: 3425 values of 1183 ports compared, worst difference 1.3 ps (ring_in_data[3] setup slack), 0 over the limit
    check-views: PASS
-   eqcheck: exit 0 in 21 s
+   equivalence: exit 0 in 21 s
 
 The sign-off's ``rebuilt`` check found the committed abstract and pin order equal to the rebuilt ones, so the outline,
 the pins and their order are those of release 1.1. Its goals read setup +37.1 ps and hold +13.7 ps in both modes, and
