@@ -142,8 +142,15 @@ proc register_beyond {inst direction} {
         continue
       }
       set net [$iterm getNet]
+
+      # Stop only at a port that starts or ends the path. An output port's net can feed logic
+      # back inside the block (the ring node's out_data registers hold through ring_out_data),
+      # and that path starts at the register behind the port, not at the port.
       foreach bterm [$net getBTerms] {
-        return [list port [$bterm getName]]
+        set input_port [expr {[$bterm getIoType] eq "INPUT"}]
+        if {$input_port == ($direction eq "backward")} {
+          return [list port [$bterm getName]]
+        }
       }
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
