@@ -100,8 +100,9 @@ a load multiplexer had a quiet D pin, while behind a gate its D pin follows its 
 input bus, the address unit's result). The write port's logic fell by 0.33 mW for the same reason, as its 1,122
 multiplexers are gone. The hold buffers rose from 2,095 to 2,892 and from 0.369 to 0.605 mW: the write port's inputs
 lost those multiplexers' delay and need more buffers to meet the boundary's minimum input delay, and the bank inputs
-need more as well. The breakdown sorts 2 of the 2,892 buffers into other classes than the hold buffer script (``input
-port ring_`` and ``register path within ring_clk``, 7 and 8 against 9 and 6), which moves no visible power.
+need more as well. The breakdown sorted 2 of the 2,892 buffers into other classes than the hold buffer script (``input
+port ring_`` and ``register path within ring_clk``, 7 and 8 against 9 and 6), which moves no visible power. The hold
+buffer script was wrong there, and both now agree (see `Hold buffer classes`_).
 
 Clock tree
 ----------
@@ -196,6 +197,71 @@ both address units. The synthesized netlists of both 1.2 layouts are identical, 
 undecided depends on the routed netlist that it compares. Release 1.2 does not change how the products are written, so
 the points were not brought down.
 
+Hold buffer classes
+-------------------
+
+The power breakdown sorts the hold buffers again with the rules of ``make hold-buffers``, which walks from each buffer
+through logic to the first register or input port on either side. The two differed on 2 of the first layout's 2,892
+buffers and on 4 of the release layout's 2,876. All of them stand in front of the D pin of a ring node output register,
+``u_ring_node.out_data_reg[1]`` to ``[3]``. Such a register holds its value through its own output. The inverter
+behind it drives the port ``ring_out_data[n]``, and the same net feeds the AO cell in front of the hold buffers.
+
+============  ====================================================  ===========================
+layout        hold buffers                                          register
+============  ====================================================  ===========================
+first         ``hold10663``, ``hold12824`` (a chain)                 ``out_data_reg[1]``
+release       ``hold12552``, ``hold14879`` (a chain)                 ``out_data_reg[1]``
+release       ``hold14898``                                          ``out_data_reg[2]``
+release       ``hold14889``                                          ``out_data_reg[3]``
+============  ====================================================  ===========================
+
+On the way back the hold buffer script stopped at any port on a net, so it took ``ring_out_data[n]`` for the start of
+the path and counted these buffers as ``input port ring_``. The breakdown stops only at a net that an input port
+drives, walks on through the inverter to the register and counts them as ``register path within ring_clk``. An output
+port launches nothing and the path starts at the register, which makes the breakdown's class the right one. Commit
+``1365e38`` makes the hold buffer script stop backward only at input ports and forward only at the other ports.
+
+You run the hold buffer script with ``make hold-buffers HOLD_DEF=... SCRIPTS_WORK=...`` and the breakdown with the
+commands of "Power breakdown of release 1.1", section Commands, without ``--clock-pins``. Both ran on each layout's
+routed DEF and netlist, with the workload and virus power runs of its sign-off, before and after the change. On the
+first layout the run before the change took the previous script with the environment of the make target. On the
+release layout the breakdown read, before and after::
+
+   power-breakdown: hold classes differ from the hold buffer script in 4 buffers
+   power-breakdown: hold classes differ from the hold buffer script in 0 buffers
+
+On the first layout the same line read 2 buffers before and 0 after.
+
+On the release layout, by class:
+
+====================================  ============  ============  ============  ============
+class                                 hold buffer script          power breakdown
+------------------------------------  --------------------------  --------------------------
+\                                     before        after         before        after
+====================================  ============  ============  ============  ============
+input port wr\_                              2,090         2,090         2,090         2,090
+register path within clk                       386           386           386           386
+scan link between leaves                       197           197           197           197
+output port                                     81            81            81            81
+bank input                                      76            76            76            76
+register path within ring_clk                    8            12            12            12
+input port ring\_                               13             9             9             9
+scan input port                                  8             8             8             8
+register path from clk to ring_clk               7             7             7             7
+input port rq\_                                  6             6             6             6
+input port rst\_                                 3             3             3             3
+register path from ring_clk to clk               1             1             1             1
+all classes                                  2,876         2,876         2,876         2,876
+====================================  ============  ============  ============  ============
+
+On the first layout the hold buffer script now gives 7 in ``input port ring_`` and 8 in ``register path within
+ring_clk``, as the breakdown does, and every other class is unchanged. A comparison buffer by buffer found both scripts
+in the same class for every buffer of both layouts. The buffers draw less than 0.001 mW, so no power figure moves.
+
+The project's checks on broken inputs (``make scripts-fails``) have no case for the hold buffer script, and none was
+added. The changed script still ends with an error on a DEF that does not exist and on one without hold buffers,
+which was run by hand. The breakdown's clock-pin runs and the sign-off were not run again.
+
 Ideas judged and not taken
 --------------------------
 
@@ -228,6 +294,5 @@ Open items
 * The 33 compare points on random cycles were not brought down.
 * The specification's flop budget assumes a 40 ps clock slew at SS, where the leaves now reach 65 ps. The sign-off's
   setup slack holds the difference, and the budget table was not redone.
-* The power breakdown sorts 2 of the first layout's 2,892 hold buffers into other classes than the hold buffer script.
 * The open items of release 1.0 stand: the SRAM's figures rest on its typical view and assumed power, antenna rules
   are not checked, the DRT-1231 recovery has not run on a real stop, and no chip-level timing was run.
