@@ -166,7 +166,7 @@ report_scenes
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -94,7 +94,7 @@ if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0 && $load
   if {$setup_worst < 0} {
     repair_timing -setup
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 
   # Place only the new and resized cells
   set locked {}

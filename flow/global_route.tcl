@@ -18,7 +18,7 @@ report_scenes
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUTPUT).congestion_repair.rpt
 

@@ -63,6 +63,16 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
+# Repair hold with the kit's delay cells as well
+# The dont-use list bars every *xp* cell, which takes the HB delay cells out too. Hold repair alone
+# may use them, since one HB4 gives as much delay as two or three small buffers.
+proc repair_hold {margin} {
+  global hold_delay_cells
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
+
 # Save the stage's database, its DEF and its netlist
 proc save_stage {} {
   write_db $::env(STAGE_OUTPUT).odb

@@ -152,6 +152,7 @@ set bank_clock_pin clk
 # flat timing than alone.
 set hold_margin 14
 set eco_hold_margin 12
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
