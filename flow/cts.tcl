@@ -136,6 +136,127 @@ foreach mode {func shift} {
 }
 set_mode func
 
+# Clock the write skid slots ahead of the registers' mean arrival
+# The wr_ inputs have no minimum delay outside the block, counted from the registers' mean clock
+# arrival. The tree builder puts each slot's gate on a leaf and two levels below it, so the 1,122
+# slot flops were clocked after the mean, and hold repair gave every wr_ input three or four
+# buffers. Each slot gate therefore gets a clock buffer of its own on the net one level up, sized
+# so that its flops arrive nearest the target offset at FF while staying within the bound at SS.
+# A whole level up was 29 ps early at FF but 53 ps at SS, beyond the sign-off's 50 ps for port
+# registers.
+proc clock_arrival_at {pin_name scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 [get_pins $pin_name]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no clock arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc gated_flops {gate} {
+  set flops {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend flops "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+proc slot_offsets {gate_name flops} {
+  set offsets {}
+  foreach scene {ff ss} {
+    set total 0.0
+    foreach pin $flops {
+      set total [expr {$total + [clock_arrival_at $pin $scene]}]
+    }
+    lappend offsets [expr {$total / [llength $flops] - [mean_clock_arrival clk $scene]}]
+  }
+  return $offsets
+}
+
+set index 0
+foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_icg} {
+  set gate [$block findInst $gate_name]
+  set flops [gated_flops $gate]
+  lassign [slot_offsets $gate_name $flops] late(ff) late(ss)
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+  foreach scene {ff ss} {
+    set before($scene) [clock_arrival_at "$gate_name/CLK" $scene]
+  }
+
+  # Put the gate on a buffer of its own beside its old leaf driver
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $slot_clock_buffers 0]] "slot_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "slot_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+
+  # Size it for the target
+  set best ""
+  foreach master_name $slot_clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    foreach scene {ff ss} {
+      set offset($scene) [expr {$late($scene) + [clock_arrival_at "$gate_name/CLK" $scene] - $before($scene)}]
+    }
+    puts [format "clock tree: %s behind %s would be %.1f ps from the mean at FF and %.1f at SS" \
+      $gate_name $master_name $offset(ff) $offset(ss)]
+    if {abs($offset(ss)) <= $slot_clock_bound && \
+        ($best eq "" || abs($offset(ff) - $slot_clock_offset) < abs($best_offset - $slot_clock_offset))} {
+      set best $master_name
+      set best_offset $offset(ff)
+    }
+  }
+  if {$best eq ""} {
+    $clock_pin disconnect
+    $clock_pin connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts [format "clock tree: %s stays on %s, %.1f ps from the mean at FF and %.1f at SS" \
+      $gate_name [$old_net getName] $late(ff) $late(ss)]
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    puts [format "clock tree: %s moved from %s behind %s on %s, from %.1f to %.1f ps off the mean at FF" \
+      $gate_name [$old_net getName] $best [$parent_net getName] $late(ff) $best_offset]
+  }
+  incr index
+}
+detailed_placement
+
+# Read the constraints once more, since the mean arrival moved
+estimate_parasitics -placement
+read_constraints
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_icg} {
+  lassign [slot_offsets $gate_name [gated_flops [$block findInst $gate_name]]] offset_ff offset_ss
+  puts [format "clock tree: %s flops %.1f ps from the mean at FF and %.1f at SS" $gate_name $offset_ff $offset_ss]
+}
+
 # Order the scan chains along the leaves
 source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement

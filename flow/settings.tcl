@@ -147,6 +147,12 @@ set clock_max_skew 50
 # up to two more levels and 31 more buffers, for 0.33 mW more clock power on the workload.
 set clock_max_slew 65
 set bank_clock_pin clk
+# The write skid slots are clocked this far from the registers' mean arrival at FF, which takes
+# the place of hold buffers on every wr_ input, and never further than the bound at SS, which
+# keeps them inside the sign-off's 50 ps for port registers.
+set slot_clock_offset -20
+set slot_clock_bound 35
+set slot_clock_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 # Hold is repaired to 14 ps at the tree and global route and to 12 ps on the routed design, so
 # that sign-off reads at least 10 ps at FF. A block's hold reads a few ps worse in the chip's
 # flat timing than alone.
