@@ -177,7 +177,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # --record renews runs/signoff.csv from the run's figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare check-views equivalence-release
+SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views equivalence-release
 
 signoff: final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -250,11 +250,15 @@ power-compare:
 	  --out=$(POWER_OUT) --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
 
 # Hold buffers of a layout by the endpoints that they serve
+# Release 1.3's goals: half of release 1.2's 2,090 buffers on the wr_ inputs, and fewer than its
+# 2,876 in all.
 HOLD_DEF ?= $(LAYOUT_DEF)
+HOLD_WR_MAX ?= 1045
+HOLD_ALL_MAX ?= 2875
 hold-buffers:
 	@echo "hold buffers: $(HOLD_DEF) (log $(SCRIPTS_WORK)/hold_buffers.log)"
 	@mkdir -p $(SCRIPTS_WORK)
-	@FLOW_DIR=$(CURDIR)/flow HOLD_DEF=$(HOLD_DEF) HOLD_PREFIX=hold $(OPENROAD) -exit scripts/hold_buffers.tcl \
+	@FLOW_DIR=$(CURDIR)/flow HOLD_DEF=$(HOLD_DEF) HOLD_PREFIX=hold HOLD_WR_MAX=$(HOLD_WR_MAX) HOLD_ALL_MAX=$(HOLD_ALL_MAX) $(OPENROAD) -exit scripts/hold_buffers.tcl \
 	  > $(SCRIPTS_WORK)/hold_buffers.log 2>&1; status=$$?; grep '^hold' $(SCRIPTS_WORK)/hold_buffers.log; exit $$status
 
 # Run the own scripts on broken inputs; every run must fail

@@ -243,3 +243,15 @@ if {$counted == 0} {
   puts "hold buffers: none found"
   exit 1
 }
+
+# Hold the counts to the release's goals
+set failed 0
+set wr_count [expr {[dict exists $classes "input port wr_"] ? [dict get $classes "input port wr_"] : 0}]
+foreach {name count limit} [list "input port wr_" $wr_count $::env(HOLD_WR_MAX) "all classes" $counted $::env(HOLD_ALL_MAX)] {
+  set verdict [expr {$count <= $limit ? "pass" : "fail"}]
+  puts [format "hold goal: %s %d (at most %d): %s" $name $count $limit $verdict]
+  if {$verdict eq "fail"} {
+    set failed 1
+  }
+}
+exit $failed
