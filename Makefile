@@ -61,7 +61,8 @@ $(eval $(call layout_stage,2_floorplan,floorplan,synth,$(wildcard flow/floorplan
 $(eval $(call layout_stage,3_scan_swap,scan_swap,2_floorplan,,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_global_place,global_place,3_scan_swap,,$(BUILD)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,4_global_place,flow/scan_units.tcl,$(BUILD)/4_global_place.odb))
-$(eval $(call layout_stage,6_detail_place,detail_place,5_scan_stitch,,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,5_spares,spares,5_scan_stitch,,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,6_detail_place,detail_place,5_spares,,$(BUILD)/5_spares.odb))
 
 # From the clock tree on every stage times both modes at every corner
 TIMED := flow/report_timing.tcl $(SHIFT_SDC)

@@ -162,3 +162,23 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Spare cells
+# One island: type, master and count. Each island ties every spare input to its own tie cell.
+set spare_mix {
+  inv   INVx1_ASAP7_75t_R   3
+  nand2 NAND2x1_ASAP7_75t_R 4
+  nor2  NOR2x1_ASAP7_75t_R  3
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 2
+  flop  SDFHx1_ASAP7_75t_R  1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock_net clk
+# Islands stand on a staggered lattice of 70 rows by 350 sites, in two rows of at most 3.3 um
+set spare_pitch 18.9
+set spare_island_width 3.3
+set spare_shift_limit 4.7
+set spare_clearance 1.0
+set spare_benes_registers {u_scatter.r2* u_gather.r2*}
+set spare_islands 67
