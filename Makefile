@@ -178,7 +178,8 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 # --record renews runs/signoff.csv from the run's figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views equivalence-release
+SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views \
+  equivalence-release spare-reach
 
 signoff: final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -204,7 +205,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DEF:.def=.v)) $(call last_sta
 SCAN_CHAINS ?= $(BUILD)/7_cts.chains
 SIGNOFF_REPORT_DIR ?= build/signoff/$(TOP)
 
-.PHONY: scan-shift xcheck slvt-share clock-skew ir-scaled power-compare scripts-fails hold-buffers
+.PHONY: scan-shift xcheck slvt-share clock-skew ir-scaled power-compare scripts-fails hold-buffers spare-reach
 
 # Shift a pattern through every chain of the layout netlist
 scan-shift:
@@ -249,6 +250,16 @@ power-compare:
 	  --lower-config=$(POWER_LOWER_CONFIG) --lower-checks=$(POWER_LOWER_CHECKS) \
 	  $(if $(wildcard $(SIGNOFF_REPORT_DIR)/report.json),--higher-report=$(SIGNOFF_REPORT_DIR)) \
 	  --out=$(POWER_OUT) --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
+
+# Spare cells of a layout against the plan, and their reach
+# The banks' pin channels stay free of islands, so their reach has a limit of its own.
+SPARE_REACH_UM ?= 30
+SPARE_CHANNEL_REACH_UM ?= 60
+SPARE_PATCH_ISLANDS ?= 8
+SPARE_PATCH_UM ?= 100
+spare-reach:
+	python3 scripts/spare_reach.py --def=$(LAYOUT_DEF) --reach-um=$(SPARE_REACH_UM) \
+	  --channel-reach-um=$(SPARE_CHANNEL_REACH_UM) --patch-islands=$(SPARE_PATCH_ISLANDS) --patch-um=$(SPARE_PATCH_UM)
 
 # Hold buffers of a layout by the endpoints that they serve
 # Release 1.3's goals: half of release 1.2's 2,090 buffers on the wr_ inputs, and fewer than its

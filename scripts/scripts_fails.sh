@@ -55,6 +55,10 @@ expect_failure ir-scaled "ir-scaled: V[DS]* drops" ir-scaled LAYOUT_DEF="$def" I
 expect_failure power-compare "does not draw more" power-compare POWER_REUSE=1 \
     POWER_HIGHER=test=virus POWER_LOWER=test=virus SCRIPTS_WORK="$out/work"
 
+# Take one spare island out of the layout
+sed '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_5_/d}' "$def" > "$out/no_island.def"
+expect_failure spare-reach "66 islands found, the plan has 67" spare-reach LAYOUT_DEF="$out/no_island.def"
+
 echo "scripts on broken inputs: $good failed as they should, $bad did not"
 if [ "$bad" -ne 0 ]; then
     echo "scripts-fails: FAIL"
