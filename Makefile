@@ -19,7 +19,7 @@ SS_LIBS = $(shell echo 'source $(SETTINGS); puts [corner_libs SS]' | tclsh)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan gpl place cts grt route eco final signoff picture picture-routed picture-units ir-maps outline sources equivalence \
+.PHONY: all synth floorplan gpl place cts grt route eco final signoff picture picture-routed picture-units picture-spares ir-maps outline sources equivalence \
         check-gpl check-gpl-fails check-floorplan check-floorplan-fails ci-gpl ci-signoff ci-early clean-flow FORCE
 all: final
 
@@ -120,6 +120,10 @@ PICTURES_WORK := build/pictures
 UNITS_DEF ?= $(LAYOUT_DEF)
 picture-units:
 	python3 scripts/picture_units.py --def=$(UNITS_DEF) --output=doc/images/$(TOP)_units.png --work=$(PICTURES_WORK)
+
+# Spare islands over the routed layout
+picture-spares:
+	python3 scripts/picture_spares.py --def=$(LAYOUT_DEF) --output=doc/images/$(TOP)_spares.png --work=$(PICTURES_WORK)
 
 # Static drop of VDD and VSS from the sign-off's drop analysis, on the layout that it analysed
 ir-maps:
