@@ -545,6 +545,107 @@ Routing layers
 Signals are routed on M2 to M7 and the clock trees on M4 to M7. M1 carries the cells' own wiring and the supply rails.
 M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 on, the layout carries spare cells, so that a later fix can be made in metal alone. The spares are
+the only logic that such a fix can add, and they are placed in islands of equal content over the whole
+standard-cell area.
+
+The mix follows release 1.1's ERROR_COUNT patch, the one functional change that the block has had. Its edit list was
+rebuilt from commit ``867ded7`` (``make eco-cones``, 27 s), and it holds 68 gates of 29 masters (18 functions over
+three Vt flavours) and 8 ``SDFHx1_ASAP7_75t_R`` flops. Synthesis then mapped the patch's gates again with only a few
+masters allowed, all RVT at x1 (a buffer has to be offered but was not used):
+
+===========================================  =====  =====  =====  =====  =====  =====  =====  =====
+masters allowed                              gates  INV    NAND2  NOR2   AOI21  OAI21  AO22   XOR2
+===========================================  =====  =====  =====  =====  =====  =====  =====  =====
+INV, NAND2, NOR2                             127    24     51     52     --     --     --     --
+INV, NAND2, NOR2, AOI21, OAI21               100    22     32     20     10     16     --     --
+same, with AO22 and XOR2                     103    29     29     19     9      13     4      0
+===========================================  =====  =====  =====  =====  =====  =====  =====  =====
+
+The five inverting types map the patch into the fewest gates, and XOR2 and AO22 brought nothing, so an island holds
+those five and a scan flop. Each type is the x1 RVT cell, which release 1.2's layout already uses (``AOI21x1`` 41 times,
+the others over a hundred times each), since the flow's dont-use list keeps the ``xp`` and ``x1p`` sizes out:
+
+=====  =======================  ==========  =============================  ============
+type   master                   per island  in 8 islands (patch mapped)    in the layout
+=====  =======================  ==========  =============================  ============
+inv    ``INVx1_ASAP7_75t_R``    3           24 (22)                        201
+nand2  ``NAND2x1_ASAP7_75t_R``  4           32 (32)                        268
+nor2   ``NOR2x1_ASAP7_75t_R``   3           24 (20)                        201
+aoi21  ``AOI21x1_ASAP7_75t_R``  2           16 (10)                        134
+oai21  ``OAI21x1_ASAP7_75t_R``  2           16 (16)                        134
+flop   ``SDFHx1_ASAP7_75t_R``   1           8 (8)                          67
+tie    ``TIELOx1_ASAP7_75t_R``  1           --                             67
+=====  =======================  ==========  =============================  ============
+
+Eight islands thus hold a patch of release 1.1's size. An island's 16 cells stand in two rows, 3.19 by 0.54 um, with
+1.62 um2 of cells. The islands stand on a staggered lattice of 18.9 um, which is 70 rows by 350 sites, every other
+lattice row shifted by half a pitch. At each lattice point the island takes the nearest free place within 4.7 um,
+and a point without one gets no island. An island stays 1 um clear of:
+
+* the banks with their 1 um halo,
+* the pin channel between the two banks of each pair, up to the banks' top, which the banks' input wiring and hold
+  buffers need,
+* the box of each Benes network's middle-stage registers (``u_scatter.r2`` at 40.0 to 72.9 um by 147.4 to 177.7 um,
+  ``u_gather.r2`` at 108.9 to 156.8 um by 57.8 to 84.2 um), 512-bit registers whose switch wiring enters and leaves on
+  both sides,
+* every tap cell.
+
+The current layout holds 67 islands with 1,072 cells and 108.4 um2, which is 1.63% of its 65,798 standard cells and
+0.95% of their 11,416 um2, taps and fill not counted. ``make spare-reach`` measures the reach, the Manhattan distance from
+each point of a 0.5 um grid over the rows, banks excluded, to the nearest spare of a type:
+
+=====  =================  ====================  =====================
+type   open area (um)     banks' pin channels   mean, open area (um)
+=====  =================  ====================  =====================
+inv    28.5               55.9                  9.9
+nand2  27.6               55.5                  9.6
+nor2   27.9               55.7                  9.8
+aoi21  26.7               54.8                  9.0
+oai21  27.9               56.2                  9.9
+flop   28.0               56.4                  10.1
+=====  =================  ====================  =====================
+
+The limits are 30 um in the open area and 60 um in the pin channels, which hold no island. The worst open points lie
+in the middle of the gather network's middle stage and at the top of the notch's vertical edge. Eight whole islands lie
+within 42.7 um of half the open points, 61.4 um of 95% of them and 94.0 um of all, the last at the southwest corner of
+the core, where the banks leave islands on one side only. The limit on that radius is 100 um. The figures come from
+``make spare-reach`` on ``build/flow/11_final.def`` of the spare cell run (run 16 of the layout runs).
+
+Every input of a spare, the flop's D, SI and SE among them, is tied to the island's own ``TIELOx1_ASAP7_75t_R``, and
+every output is left open. A tie cell keeps the gates' inputs off the supply rails, and with the tie net inside the
+island a fix lifts one pin off a short net. No spare needs a 1, because ``SDFHx1`` has neither reset nor set and a low
+SE selects D, so no ``TIEHI`` is placed. The tie cell drives 32 pins within 3.2 um.
+
+The spare flop takes its clock pin from ``clk`` before the clock tree is built, so the tree builder balances it with
+the registers (16,955 sinks against 16,888 without spares) and a fix needs no clock wire. With D low it holds 0 from
+the first clock edge on. It has no reset and needs none. SI and SE are low, so it shifts nothing, and it is in no scan
+chain, because the islands are placed after stitching and the chain order after the tree only moves chain members. A
+fix that turns a spare flop into a register stitches it into a chain by moving SI and SE, as release 1.1's ECO did
+with its eight new flops.
+
+The gates, the tie cells and the tie nets are dont_touch, so that no repair resizes, buffers or removes them. The
+flops are not, because a dont_touch sink stops the tree builder. Every island cell is placed FIXED on legal sites,
+which every later stage, fill included, keeps.
+
+======================================  ===========================================
+object                                  name
+======================================  ===========================================
+spare gate or flop                      ``spare_<island>_<type>_<n>`` (``spare_12_nand2_3``)
+tie cell                                ``spare_<island>_tie``
+tie net                                 ``spare_<island>_low``
+======================================  ===========================================
+
+Islands are numbered from 0, row by row from the south, and ``build/flow/5_spares.islands`` lists each island's
+southwest corner. The picture shows the islands of the spare cell run over its routed layout, as ``make
+picture-spares`` draws it.
+
+.. image:: images/brunig_lcm_spares.png
+   :width: 480
+
 Power grid
 ----------
 
