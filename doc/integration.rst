@@ -192,6 +192,38 @@ The ring ports have 2.0 ns outside the block in each direction, with a minimum o
 For hold, the delay of that wire must exceed the time by which ``ring_clk`` reaches the receiving instance later than the
 sending one.
 
+Spare cells
+-----------
+
+From release 1.3 on, the block carries 67 islands of spare cells for fixes in metal alone. Each island holds three
+``INVx1``, four ``NAND2x1``, three ``NOR2x1``, two ``AOI21x1``, two ``OAI21x1`` and one ``SDFHx1`` scan flop, all RVT,
+and one ``TIELOx1`` that ties every spare input of the island low. The Brunig-LCM specification, section Floorplan,
+derives the mix and gives where the islands stand and how far any point is from a spare of each type.
+
+The spares are in the routed netlists (``build/flow/11_final.v``, ``build/views/brunig_lcm.v`` and
+``brunig_lcm.physical.v``), the routed DEF and the GDS, with their outputs unconnected. They add no port and no pin,
+so the abstract, the pin order and the port timing of the Liberty models are those of a block without them. The spare
+flops are sinks of the block's clock tree and count in its insertion delay.
+
+================  ===============================  ================================================
+object            name                             state
+================  ===============================  ================================================
+spare gate        ``spare_<island>_<type>_<n>``    inputs on the tie net, output open, dont_touch
+spare flop        ``spare_<island>_flop_0``        clock on a leaf of the ``clk`` tree, D, SI and SE
+                                                   on the tie net, output open
+tie cell          ``spare_<island>_tie``           drives the tie net, dont_touch
+tie net           ``spare_<island>_low``           dont_touch
+================  ===============================  ================================================
+
+The type is ``inv``, ``nand2``, ``nor2``, ``aoi21``, ``oai21`` or ``flop``. Every island cell is placed FIXED.
+
+A fix of the block that keeps its base layers may use the spare gates for new logic, by moving their inputs off the
+tie net and wiring their outputs, and the spare flops as new registers on ``clk``, which already reach them through
+the tree. A spare flop that becomes a register is stitched into a scan chain by its SI and SE, and the chain file
+changes with it. Keep every spare cell, tie cell and tie net through any optimization at the chip level. Do not remove,
+resize, re-tie or buffer them, and do not remove the spare flops as unloaded registers, because a later fix in metal
+needs them where they stand.
+
 Power
 -----
 
