@@ -26,6 +26,7 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 13    GDS, slot inputs held     +12.2        0      +14.0     1         0         --      17,161      12_release_1_2.rst
 14    GDS, 65 ps clock leaves   +31.0        0      +15.1     2         0         --      17,059      12_release_1_2.rst
 15    release 1.2, PASS twice   +31.0        0      +15.1     2         0         1.58%   17,059      12_release_1_2.rst
+16    GDS, spare cells          +34.4        0      +14.7     1         0         --      17,168      13_spare_cells.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
