@@ -162,9 +162,9 @@ equivalence: $(BUILD)/5_scan_stitch.odb
 	$(call run_equivalence,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/equivalence)
 
 # Equivalence of the synthesized netlist with an earlier release's RTL
-# Release 1.2 keeps release 1.1's function, so its synthesis must equal the RTL of the commit that
-# folded 1.1's change into rtl/. RELEASE_RTL_COMMIT=c562f76 (release 1.0) must fail.
-RELEASE_RTL_COMMIT ?= b6a3975
+# Release 1.3 keeps release 1.2's function, so its synthesis must equal the RTL of the commit that
+# release 1.2 was built from. RELEASE_RTL_COMMIT=c562f76 (release 1.0) must fail.
+RELEASE_RTL_COMMIT ?= d583861
 RELEASE_RTL_DIR = build/release_rtl/$(RELEASE_RTL_COMMIT)
 
 $(RELEASE_RTL_DIR)/rtl:

@@ -94,7 +94,7 @@ reason = "in shift the tester drives the resets against clk and the chains run t
 module = "lcm_clock_gate"
 reason = "a wrapper of the kit's ICG cell with no logic of its own"
 
-# Release 1.2 margins: setup at SS and hold at FF in both modes at least 10 ps
+# Release 1.2 and 1.3 margins: setup at SS and hold at FF in both modes at least 10 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010

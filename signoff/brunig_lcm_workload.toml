@@ -37,8 +37,8 @@ workload = "$power_run"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
 
-# Release 1.2: standard-cell power at least 10% under release 1.1's 21.39 mW
+# Release 1.3: standard-cell power at most 1% over release 1.2's 18.533 mW, spare cells included
 [[goal]]
 figure = "workload_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 19.25
+max = 18.72
