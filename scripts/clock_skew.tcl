@@ -62,3 +62,24 @@ foreach pin $sinks {
 puts "clock-skew: $corner: earliest [lindex $earliest 0] at [lindex $earliest 1]"
 puts "clock-skew: $corner: latest [lindex $latest 0] at [lindex $latest 1]"
 puts "clock-skew: $corner: sinks [llength $sinks] untimed $unknown skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]"
+
+# Report the slew at the register clock pins
+set total 0.0
+set counted 0
+set worst {}
+foreach pin $sinks {
+  if {[lsearch -exact $macro_pins $pin] >= 0} {
+    continue
+  }
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew]} {
+    continue
+  }
+  set total [expr {$total + $slew}]
+  incr counted
+  if {$worst eq "" || $slew > [lindex $worst 0]} {
+    set worst [list $slew [get_full_name $pin]]
+  }
+}
+puts [format "clock-skew: %s: clock slew at %d register clock pins, mean %.1f ps, worst %.1f ps at %s" \
+  $corner $counted [expr {$total / $counted}] [lindex $worst 0] [lindex $worst 1]]
