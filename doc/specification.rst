@@ -398,6 +398,17 @@ read data output register              1      the output register loads
 The write address unit's stages stay ungated. Their loads wait for the bank arbiter's issue, which settles too late in
 the cycle for a gate's enable.
 
+The two gates of the write skid slots each clock 561 flops that capture the ``wr_`` inputs, whose minimum delay
+outside the block is 0 from the registers' mean clock arrival. Every picosecond by which those flops are clocked after
+the mean must be paid as hold delay on all 561 inputs, and every picosecond before it comes out of the port skew, which
+the sign-off bounds at 50 ps from the mean at each corner. After the tree is built, each slot gate therefore takes its
+clock from a buffer of its own on the net one level above its leaf, and the flow picks the buffer size
+(``slot_clock_buffers`` in ``flow/settings.tcl``) that brings the slot flops nearest 20 ps before the mean at FF while
+keeping them within 35 ps of it at SS. A gate moved a whole level up would put its flops about 30 ps early at FF but
+over 50 ps early at SS, so the level is kept and only the last buffer is chosen. Hold repair may use the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``, RVT), which the dont-use list otherwise bars with every ``xp`` size. One ``HB4xp67``
+gives 35 to 42 ps at FF against 14 to 17 ps for a ``BUFx2``.
+
 In the functional mode both test pins are held at 0, and the timer cuts the mux's test input. In the shift mode
 ``scan_mode`` is held at 1 and ``scan_en`` is left free, so one 10 ns clock times the shift paths through the flops'
 scan inputs and the capture paths through their data inputs. The capture paths between the core and ring domains, which
@@ -707,20 +718,28 @@ Timing budgets
 --------------
 
 The register budget is read from the kit's Liberty at the SS corner (``asap7sc7p5t_SEQ_RVT_SS``, 0.63 V, 100 C) for
-``SDFHx1_ASAP7_75t_R``, the RVT scan flop that most registers become, with a 40 ps clock slew, a 40 ps data slew and a
-2.88 fF load:
+``SDFHx1_ASAP7_75t_R``, the RVT scan flop that most registers become, with a 40 ps data slew and a 2.88 fF load. The
+clock slew is the one that release 1.3's tree gives at SS: 51.7 ps on average over the 16,883 register clock pins of
+``clk`` and 62.5 ps at the worst, against the tree's 65 ps target. ``scripts/flop_budget.py`` reads the tables:
 
-===============================================================  ==========
-term                                                             ps
-===============================================================  ==========
-clock period                                                     1000
-setup uncertainty                                                -30
-clock OCV, 5% late and 5% early, an allowance                    -15
-clock to QN, 105.6 ps under the 5% late derate                   -111
-setup                                                            -33
-left for logic and wires under the 5% late derate                811
-logic and wires at library delay                                 about 770
-===============================================================  ==========
+===============================================================  ==========  ==========
+term                                                             51.7 ps     62.5 ps
+===============================================================  ==========  ==========
+clock period                                                     1000        1000
+setup uncertainty                                                -30         -30
+clock OCV, 5% late and 5% early, an allowance                    -15         -15
+clock to QN under the 5% late derate (108.7 and 111.6 ps)        -114        -117
+setup                                                            -31         -29
+left for logic and wires under the 5% late derate                810         808
+logic and wires at library delay                                 about 771   about 770
+===============================================================  ==========  ==========
+
+A slower clock edge lengthens clock to QN and shortens setup by nearly as much, so the 65 ps leaves cost a register path
+about 1 ps against the 40 ps slew of the first plan (811 ps). ``make clock-skew`` read the slews on the routed layout of
+release 1.3 with the sign-off's SS parasitics (run 19 of the layout runs), and the budget is run as::
+
+   python3 scripts/flop_budget.py --liberty $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+     --cell SDFHx1_ASAP7_75t_R --clock-slew 51.7
 
 The clock OCV allowance covers about 150 ps of clock path that the launching and capturing registers do not have in
 common, until the clock tree is built. Synthesis keeps the flops off SLVT, and SLVT must stay at or below 35% of the
