@@ -10,8 +10,9 @@ import time
 import numpy
 
 from layout_files import lef_macros, lef_paths, read_settings
-from picture_units import (EMPTY, INK, MARGIN, OUTSIDE, SIZE, SUPERSAMPLE, PictureError, draw_frame, draw_outline,
-                           drawing_scale, fail, hex_colour, l_mask, pixel_box, read_layout, write_png)
+from picture_units import (EMPTY, INK, MARGIN, OUTSIDE, SIZE, SUPERSAMPLE, PictureError, draw_frame, draw_legend,
+                           draw_outline, drawing_scale, fail, hex_colour, l_mask, picture_main, pixel_box, read_layout,
+                           write_png)
 from slvt_share import lef_classes
 
 CELLS = "#b4b4b4"
@@ -81,36 +82,15 @@ def draw(args):
         draw_frame(image, middle_y - 5, middle_y + 6, middle_x - 6, middle_x + 7, hex_colour(INK))
 
     # Legend in the notch and a scale bar of 50 um
-    notch_left = MARGIN + int(max(x for x, y in die if y == height) * scale)
-    annotations = [(notch_left + 14, MARGIN + 22, 15, "brunig_lcm spare islands")]
-    row = MARGIN + 40
-    for label, colour in [("spare gates", SPARE_GATES), ("spare flop", SPARE_FLOPS), ("placed cells", CELLS),
-                          ("banks", BANKS)]:
-        image[row:row + 14, notch_left + 14:notch_left + 28] = hex_colour(colour)
-        annotations.append((notch_left + 36, row + 12, 12, label))
-        row += 21
-    bar = int(round(50 * scale))
-    row += 12
-    image[row:row + 3, notch_left + 14:notch_left + 14 + bar] = hex_colour(INK)
-    annotations.append((notch_left + 20 + bar, row + 6, 12, "50 um"))
+    entries = [("spare gates", SPARE_GATES), ("spare flop", SPARE_FLOPS), ("placed cells", CELLS), ("banks", BANKS)]
+    annotations, notch_left, row = draw_legend(image, die, scale, height, "brunig_lcm spare islands", entries)
     annotations.append((notch_left + 14, row + 30, 12, "%d islands" % len(islands)))
     write_png(image, args.work, args.output, annotations, args.convert)
     print("picture-spares: wrote %s (%.0f s)" % (args.output, time.time() - start))
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--output", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--convert", default="convert")
-    args = parser.parse_args()
-    try:
-        draw(args)
-    except PictureError as error:
-        print("picture-spares: %s" % error)
-        print("picture-spares: FAIL")
-        sys.exit(1)
+    picture_main("picture-spares", draw, __doc__)
 
 
 if __name__ == "__main__":

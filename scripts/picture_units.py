@@ -256,6 +256,38 @@ def write_png(image, work, output, annotations, convert):
         fail("%s failed: %s" % (convert, result.stderr.strip()))
 
 
+def draw_legend(image, die, scale, height, title, entries):
+    """Title, colour keys and a 50 um scale bar in the notch; returns the annotations and the next free row."""
+    notch_left = MARGIN + int(max(x for x, y in die if y == height) * scale)
+    annotations = [(notch_left + 14, MARGIN + 22, 15, title)]
+    row = MARGIN + 40
+    for label, colour in entries:
+        image[row:row + 14, notch_left + 14:notch_left + 28] = hex_colour(colour)
+        annotations.append((notch_left + 36, row + 12, 12, label))
+        row += 21
+    bar = int(round(50 * scale))
+    row += 12
+    image[row:row + 3, notch_left + 14:notch_left + 14 + bar] = hex_colour(INK)
+    annotations.append((notch_left + 20 + bar, row + 6, 12, "50 um"))
+    return annotations, notch_left, row
+
+
+def picture_main(name, draw_picture, description):
+    """Command line of a layout picture: a DEF in, a PNG out."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--convert", default="convert")
+    args = parser.parse_args()
+    try:
+        draw_picture(args)
+    except PictureError as error:
+        print("%s: %s" % (name, error))
+        print("%s: FAIL" % name)
+        sys.exit(1)
+
+
 def draw(args):
     os.makedirs(args.work, exist_ok=True)
     start = time.time()
@@ -346,36 +378,14 @@ def draw(args):
         image[top:bottom, left:right] = bank_colour
         draw_frame(image, top, bottom, left, right, hex_colour(INK))
     draw_outline(image, die, scale, height, hex_colour(INK))
-    notch_left = MARGIN + int(max(x for x, y in die if y == height) * scale)
-    annotations = [(notch_left + 14, MARGIN + 22, 15, "brunig_lcm by unit")]
-    row = MARGIN + 40
-    for label, colour in [(label, colour) for label, colour, prefixes in UNITS] + [OTHER]:
-        image[row:row + 14, notch_left + 14:notch_left + 28] = hex_colour(colour)
-        annotations.append((notch_left + 36, row + 12, 12, label))
-        row += 21
-
-    # Scale bar of 50 um
-    bar = int(round(50 * scale))
-    row += 12
-    image[row:row + 3, notch_left + 14:notch_left + 14 + bar] = hex_colour(INK)
-    annotations.append((notch_left + 20 + bar, row + 6, 12, "50 um"))
+    entries = [(label, colour) for label, colour, prefixes in UNITS] + [OTHER]
+    annotations, _, _ = draw_legend(image, die, scale, height, "brunig_lcm by unit", entries)
     write_png(image, args.work, args.output, annotations, args.convert)
     print("picture-units: wrote %s (%.0f s)" % (args.output, time.time() - start))
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--output", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--convert", default="convert")
-    args = parser.parse_args()
-    try:
-        draw(args)
-    except PictureError as error:
-        print("picture-units: %s" % error)
-        print("picture-units: FAIL")
-        sys.exit(1)
+    picture_main("picture-units", draw, __doc__)
 
 
 if __name__ == "__main__":
