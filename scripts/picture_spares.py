@@ -1,16 +1,14 @@
 #!/usr/bin/env python3
 """Spare islands over the routed layout."""
 
-import argparse
 import os
 import re
-import sys
 import time
 
 import numpy
 
 from layout_files import lef_macros, lef_paths, read_settings
-from picture_units import (EMPTY, INK, MARGIN, OUTSIDE, SIZE, SUPERSAMPLE, PictureError, draw_frame, draw_legend,
+from picture_units import (EMPTY, INK, MARGIN, OUTSIDE, SIZE, SUPERSAMPLE, draw_frame, draw_legend,
                            draw_outline, drawing_scale, fail, hex_colour, l_mask, picture_main, pixel_box, read_layout,
                            write_png)
 from slvt_share import lef_classes
