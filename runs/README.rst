@@ -27,9 +27,14 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 14    GDS, 65 ps clock leaves   +31.0        0      +15.1     2         0         --      17,059      12_release_1_2.rst
 15    release 1.2, PASS twice   +31.0        0      +15.1     2         0         1.58%   17,059      12_release_1_2.rst
 16    GDS, spare cells          +34.4        0      +14.7     1         0         --      17,168      13_spare_cells.rst
+17    GDS, delay cells, slots   +29.6        0      +15.6     --        0         --      16,900      14_release_1_3.rst
+18    GDS, delay cells alone    +29.2        0      +15.9     3         0         --      16,925      14_release_1_3.rst
+19    release 1.3, PASS twice   +28.5        0      +14.1     4         0         1.58%   17,024      14_release_1_3.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
 trial of the clock tree built to 65 ps leaves, and 15 the release. The power breakdown of release 1.1
-(``11_power_breakdown.rst``) ran on run 11's database and is not a layout run. The overflow in runs 12 to 15 is
-global routing's count of gcell edges short of a track, which detailed routing resolved with no violation.
+(``11_power_breakdown.rst``) ran on run 11's database and is not a layout run. The overflow in runs 12 to 19 is
+global routing's count of gcell edges short of a track, which detailed routing resolved with no violation. Runs 17
+and 18 are trials of release 1.3's hold changes on run 15's netlist without spare cells, 18 at 4 threads, and run 19
+is release 1.3. The log of run 17's global routing was overwritten before its overflow was read.
