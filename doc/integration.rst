@@ -38,7 +38,7 @@ SPEF, SS, FF and TT            ``build/views/brunig_lcm_ss.spef`` (``_ff``,     
 
 All views under ``build/views`` come from one routed database, ``build/flow/11_final`` unless you
 set ``VIEWS_STAGE``, and ``make views-commit`` copies the abstract and the pin order into
-``views/``. Releases 1.0, 1.1 and 1.2 share the abstract, the pins and the pin order, and only the
+``views/``. Releases 1.0 to 1.3 share the abstract, the pins and the pin order, and only the
 netlists, Liberty models and SPEF differ. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
 the northeast notch free, and the supply pins ``VDD`` and ``VSS`` carry both the M8 and the M9
 mesh straps. The pin order lists every signal pin by edge, numbered south to north and west to
@@ -49,14 +49,17 @@ files agree). The models are written from ``build/views/func_model.sdc``, which 
 arcs come without the on-chip variation derates, so time it under your own ``set_timing_derate``
 as you time your own cells. Its setup and hold checks already hold the block's derated paths.
 The arcs count from the clock ports and include the block's clock insertion delay, which the
-models of release 1.2 give as clock tree paths, at the smallest input slew:
+models of release 1.3 give as clock tree paths for the rising edge, at the smallest input slew:
 
 ========  ============  ============  ============
 clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-clk       294 to 353    208 to 248    159 to 193
-ring_clk  148 to 168    105 to 118    79 to 89
+clk       297 to 342    208 to 243    157 to 189
+ring_clk  120 to 140    84 to 99      64 to 76
 ========  ============  ============  ============
+
+Release 1.2's models gave 294 to 353, 208 to 248 and 159 to 193 ps on ``clk``, and 148 to 168, 105 to 118 and 79 to
+89 ps on ``ring_clk``.
 
 Because of that, a bound with ``-ignore_clock_latency`` does not read on a model as it does on
 the block. This concerns ``rst_n``, ``ring_rst_n``, ``scan_in``, ``scan_out`` and the scan pins of
@@ -80,10 +83,10 @@ corners loaded and with the netlist, so the flow's files give other budgets in a
 them on the routed database with every corner and both modes loaded, as the flow's last stage read them, and writes
 each mode's file with the result in place. Every ``set_input_delay`` and ``set_output_delay`` then names its clock and
 a fixed ``-reference_pin``, ``set_propagated_clock`` stands where the procedures propagated the clocks, and the files
-source nothing. On release 1.2's layout the functional mode counts ``clk`` budgets from
-``u_switch_table.g_entry[13].settings[12]$_SDFFE_PP0P_/CLK`` and ``ring_clk`` budgets from
-``u_ring_node.response_data[0]$_DFFE_PP_/CLK``, and the shift mode counts ``clk`` budgets from
-``u_scoreboard.slot_valid[11]$_SDFF_PP0_/CLK``.
+source nothing. On release 1.3's layout the functional mode counts ``clk`` budgets from
+``u_switch_table.g_entry[8].settings[52]$_SDFFE_PP0P_/CLK`` and ``ring_clk`` budgets from
+``u_ring_node.out_data_reg[7]$_DFFE_PP_/CLK``, and the shift mode counts ``clk`` budgets from
+``u_switch_table.g_entry[8].settings[52]$_SDFFE_PP0P_/CLK``.
 
 ``make check-views`` times the routed block with the flow's constraints and with the hand-off constraints, every corner
 and both modes loaded, and fails where any port's setup or hold slack in the SS, FF, shift SS or shift FF scene differs
@@ -254,7 +257,8 @@ it is bank 4 at (132.8, 22.9) um, under the VDD bump at (125, 25) and 42 um from
 standard cells are in the bank row as well, 9.7 mV on VDD at (192.1, 2.4) um and 6.0 mV on VSS at (144.3, 5.9) um.
 With only the standard cells' dynamic power scaled by 1.25, the scaled-drop script read 1.60% on VDD and 1.06% on VSS
 on the same database, against 3%. Release 1.2's sign-off run read 11.1 mV (1.58%) on VDD and 7.24 mV (1.03%) on VSS
-at the same two banks, and the scaled-drop script 1.60% and 1.06%. If the chip gives the block a smaller share of the
+at the same two banks, and release 1.3's 11.1 mV (1.58%) and 7.23 mV (1.03%), with the scaled-drop script at 1.60%
+and 1.06% on both. If the chip gives the block a smaller share of the
 drop, the east end of the bank row is where it runs out first.
 
 ``make ir-maps`` draws both rails from that run on one colour scale, with the bumps and banks marked. Each bank is
@@ -277,18 +281,29 @@ smaller share and have it signed off again against that share.
 Sign-off status
 ---------------
 
-Release 1.2 is the routed layout ``build/flow/11_final`` with the views above. It carries release 1.1's function
-(the ERROR_COUNT register) on a new implementation with more clock gating and a clock tree of fewer levels, within the
-same outline, pins and abstract. ``make signoff`` from a clean checkout at commit ``d583861`` rebuilt it and passed the
-whole sign-off (SIGNOFF PASS) with the project's own checks on the same database, and the release run of the sign-off
-(``signoff run --release``) passed on it at commit ``6db9267`` (``runs/12_release_1_2.rst``). Its standard cells draw 18.53 mW on the sustained workload and 21.34 mW on the power
-virus, against 21.39 and 23.97 mW at release 1.1. Its synthesized netlist is proved equal to release 1.1's RTL.
+Release 1.3 is the routed layout ``build/flow/11_final`` with the views above. It carries release 1.2's function
+unchanged (its synthesized netlist is proved equal to the RTL of ``d583861``), within the same outline, pins, pin
+order and abstract, and adds the spare cells above. ``make signoff`` from a clean checkout at commit ``f069b52``
+rebuilt it and passed the whole sign-off (SIGNOFF PASS) with the project's own checks on the same database, and the
+release run of the sign-off (``signoff run --release``) passed on it at commit ``3b10486``
+(``runs/14_release_1_3.rst``). Its standard cells draw 18.26 mW on the sustained workload and 20.86 mW on the power
+virus, against 18.53 and 21.34 mW at release 1.2.
 
+Besides the spare cells, release 1.3 differs from release 1.2 inside the block only:
+
+* Hold repair uses the kit's RVT delay cells ``HB1xp67_ASAP7_75t_R`` to ``HB4xp67_ASAP7_75t_R``, so the netlists hold
+  about 1,300 of them and almost no hold buffer of the ``BUFx`` kind. Your netlist and LVS flows must accept these kit
+  cells, which the platform's dont-use list otherwise bars.
+* Two clock buffers, ``slot_clock_buffer_0`` and ``_1``, feed the clock gates of the write port's skid slots, and the
+  block's clock tree has 807 buffers in up to 8 levels. The insertion delay and skew at the ports are in the Liberty
+  models and stay within the limits that the ports' budgets assume.
+
+Release 1.2 was signed off from commit ``d583861``, with its release run at ``6db9267`` (``runs/12_release_1_2.rst``).
 Release 1.0 was signed off from commit ``c562f76`` (``runs/08_release.rst``) and release 1.1, an ECO on release 1.0's
 database, from commit ``cd4f067`` (``runs/10_release_1_1.rst``). Rebuild an earlier release's views from its own
 commit, as the README says. The SRAM's timing rests on its typical view derated by 10%, and its power on the assumed
 figures above, so figures that involve the banks are estimates. Antenna rules are not checked, because the kit's
 technology LEF has none, and the sign-off marks that check as not applicable.
 
-At FF the block's own hold slack at sign-off is +13.7 ps in both modes at release 1.2, so that its registers keep
+At FF the block's own hold slack at sign-off is +13.0 ps in both modes at release 1.3, so that its registers keep
 some margin when the chip times the block flat. A block's hold reads a few ps worse there than alone.
