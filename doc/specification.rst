@@ -605,8 +605,9 @@ and a point without one gets no island. An island stays 1 um clear of:
   both sides,
 * every tap cell.
 
-The current layout holds 67 islands with 1,072 cells and 108.4 um2, which is 1.63% of its 65,798 standard cells and
-0.95% of their 11,416 um2, taps and fill not counted. ``make spare-reach`` measures the reach, the Manhattan distance from
+The layout of release 1.3 (run 19 of the layout runs) holds 67 islands with 1,072 cells and 108.4 um2, which is 1.65%
+of its 64,863 standard cells and 0.96% of their 11,272 um2, taps and fill not counted (1.63% and 0.95% in the spare
+cell run, run 16, whose hold repair was release 1.2's). ``make spare-reach`` measures the reach, the Manhattan distance from
 each point of a 0.5 um grid over the rows, banks excluded, to the nearest spare of a type:
 
 =====  =================  ====================  =====================
@@ -624,7 +625,8 @@ The limits are 30 um in the open area and 60 um in the pin channels, which hold 
 in the middle of the gather network's middle stage and at the top of the notch's vertical edge. Eight whole islands lie
 within 42.7 um of half the open points, 61.4 um of 95% of them and 94.0 um of all, the last at the southwest corner of
 the core, where the banks leave islands on one side only. The limit on that radius is 100 um. The figures come from
-``make spare-reach`` on ``build/flow/11_final.def`` of the spare cell run (run 16 of the layout runs).
+``make spare-reach`` on ``build/flow/11_final.def`` of the spare cell run (run 16), and the release run (run 19) gave
+the same.
 
 Every input of a spare, the flop's D, SI and SE among them, is tied to the island's own ``TIELOx1_ASAP7_75t_R``, and
 every output is left open. A tie cell keeps the gates' inputs off the supply rails, and with the tie net inside the
