@@ -367,3 +367,6 @@ check-views-fails: views
 .PHONY: model
 model:
 	$(MAKE) -C model
+
+# Release 1.4 ECO
+include eco/eco.mk

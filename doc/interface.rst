@@ -215,12 +215,14 @@ address                   access  contents
 0x0004 BIST_FAIL          r       bit b set when bank b failed the last BIST
 0x0005 ERROR_COUNT        r       requests recorded with an error since the error registers were last
                                   cleared, saturating at 255. New in release 1.1.
+0x0006 ERROR_MASK         rw      bit k (k = 0 to 3) set keeps requests of error kind k out of the error
+                                  registers, bits 7:4 read 0 and ignore writes. New in release 1.4.
 0x0100 + 16t + i          rw      descriptor t (0 to 7), byte i. Written only in the configuration state.
 0x1000 + 32e + i          rw      table entry e (0 to 15), byte i. Written only in the configuration state.
 ========================  ======  =========================================================================
 
 All addresses inside the descriptor block (0x0100 to 0x017F) and the table block (0x1000 to 0x11FF) are mapped, as
-are 0x0000 to 0x0005 (0x0000 to 0x0004 before release 1.1). A byte written takes effect at once. A write to a
+are 0x0000 to 0x0006 (0x0000 to 0x0004 before release 1.1, 0x0000 to 0x0005 before release 1.4). A byte written takes effect at once. A write to a
 read-only register is answered as done and has no effect.
 
 =====  ========  ==============  ==============================================================
@@ -424,6 +426,18 @@ bit  kind            cause
      - ERROR_COUNT restarts from that cycle's errors (1 or 2), as ERROR_KIND and ERROR_TENSOR keep theirs.
    * - A write to ERROR_COUNT
      - Answered as done, with no effect.
+   * - A request whose kind is set in ERROR_MASK, from release 1.4
+     - Handled at its port as any error (a read returns zeros with ``rd_error`` high, a write is dropped), but not
+       recorded. ERROR_KIND, ERROR_TENSOR, ERROR_COUNT and STATUS ``error`` keep their values.
+   * - A read and a write that record errors in the same cycle, one of them masked, from release 1.4
+     - The other is recorded as if it were alone: its kind and port bit in ERROR_KIND, its tensor in ERROR_TENSOR if
+       that is not yet valid, and ERROR_COUNT rises by one.
+   * - A write to ERROR_MASK and an error taken by the error registers in the same core cycle, from release 1.4
+     - The error is judged by the mask before the write. An error taken in the next cycle or later is judged by the
+       written mask.
+   * - A write to ERROR_MASK, from release 1.4
+     - Answered as done in every state. It sets bits 3:0 and clears no error register. A write that clears the error
+       registers leaves ERROR_MASK as it is. ``rst_n`` clears ERROR_MASK.
 
 Ring
 ~~~~

@@ -232,6 +232,16 @@ write that clears ERROR_KIND and ERROR_TENSOR clears ERROR_COUNT too, and the er
 are counted after it. ``rst_n`` clears it.
 The unprogrammed check for view 3 looks at the descriptor only, since no table entry is named.
 
+ERROR_MASK (new in release 1.4) keeps error kinds that software expects out of the error registers. When bit k is set, a
+request of kind k is handled at the ports as above but is not recorded: it changes neither ERROR_KIND, ERROR_TENSOR,
+ERROR_COUNT nor STATUS bit 4. An error is judged by the mask as it stands in the cycle in which the error registers take
+it. A write to ERROR_MASK changes the mask at the end of the core cycle in which the write is performed, so an error
+taken in that same cycle is judged by the old mask and one taken in a later cycle by the new mask. When a read and a write
+record errors in the same cycle and only one of them is masked, the other is recorded exactly as if it were alone: its
+kind and port bit in ERROR_KIND, its tensor in ERROR_TENSOR if that is not yet valid, and one count in ERROR_COUNT.
+ERROR_MASK can be written in every state. A write to it is answered as done and clears nothing, and a write that clears
+the error registers leaves the mask as it is. ``rst_n`` clears it.
+
 Register ring
 -------------
 
@@ -296,6 +306,8 @@ address                       access  contents
 0x0004 BIST_FAIL              r       bit b: bank b failed the last BIST
 0x0005 ERROR_COUNT            r       requests recorded with an error since the clear, saturating at 255 (new in
                                       release 1.1)
+0x0006 ERROR_MASK             rw      bit k set keeps error kind k out of the error registers, bits 7:4 read 0 (new in
+                                      release 1.4)
 0x0100 + 16t + i              rw      descriptor t (0..7), byte i, below. Writes only in the configuration state
 0x1000 + 32e + i              rw      table entry e (0..15), byte i, below. Writes only in the configuration state
 ============================  ======  ======================================================================
@@ -310,9 +322,9 @@ Table entry bytes: 0 to 17 the switch settings, byte i holding bits ``[8i+7:8i]`
 A byte written takes effect at once. A write to a read-only register or byte inside a mapped block is answered as done and has
 no effect. The state checks of a write are made on the state before it. A CONTROL write with ``bist_start`` = 1 outside
 the idle state is refused whole. One with both bits written while idle starts BIST and sets ``configure`` to bit 0, so
-with bit 0 clear the readies rise when BIST ends. Addresses inside the descriptor and table blocks are mapped, as are 0x0000 to 0x0005 (0x0000 to 0x0004 before
-release 1.1).
-Every other address is refused.
+with bit 0 clear the readies rise when BIST ends. Addresses inside the descriptor and table blocks are mapped, as are
+0x0000 to 0x0006 (0x0000 to 0x0004 before release 1.1, and 0x0000 to 0x0005 before release 1.4). Every other address is
+refused.
 
 Configuration state
 ~~~~~~~~~~~~~~~~~~~

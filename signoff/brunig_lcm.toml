@@ -1,5 +1,5 @@
 # Brunig-LCM sign-off configuration
-include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml"]
+include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml", "signoff/brunig_lcm.common.toml"]
 design = "design.json"
 
 # Bench run whose activity gives power; -D power_run=test=workload selects another
@@ -11,14 +11,6 @@ synth = "build/flow/synth/brunig_lcm.v"
 def = "build/flow/11_final.def"
 gds = "build/flow/11_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Committed hand-off views, built again from the routed database by make views
 [[rebuilt]]
 committed = "views/brunig_lcm.lef"
@@ -27,72 +19,6 @@ built = "build/views/brunig_lcm.lef"
 [[rebuilt]]
 committed = "views/brunig_lcm.pins.csv"
 built = "build/views/brunig_lcm.pins.csv"
-
-# The kit's model ORs new data into the word; ours writes plainly
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-# Scan flops and chains are inserted after synthesis
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# Power is taken over the run's own window of traffic, which both the virus and the workload print
-[power]
-workload = "$power_run"
-from_ns = "power_window_start_ns"
-to_ns = "power_window_end_ns"
-
-# Crossings between clk and the ring clock
-# The ring domain's scan chain ends on scan_out[15], which is timed against clk but holds still in
-# functional mode, so the ring flop that ends the chain is no functional crossing.
-[[crossing]]
-scheme = "static"
-from = ["u_ring_node.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out moves only in shift; in functional mode the chain's last ring flop drives a static test pin"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_bridge.request*"]
-reason = "request of the four-phase handshake, two flops on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_bridge.acknowledge*", "u_core_reset.s3*"]
-reason = "acknowledge and the core's synchronized reset, two flops each on the ring clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.request_write*", "u_ring_node.request_address*", "u_ring_node.request_wdata*"]
-reason = "held by the ring node while the request is up; the core samples them only after its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_bridge.core_rdata*", "u_register_bridge.core_refused*"]
-reason = "held in core flops while the acknowledge is up; the ring side samples them only after its synchronized acknowledge"
-
-# Asynchronous inputs
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each into a three-flop reset synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the tester drives the resets against clk and the chains run through the reset synchronizers"
-
-# The clock gate wrapper holds only the kit's ICG cell, so it has nothing of its own to mutate
-[[mutants.keep]]
-module = "lcm_clock_gate"
-reason = "a wrapper of the kit's ICG cell with no logic of its own"
 
 # Release 1.2 and 1.3 margins: setup at SS and hold at FF in both modes at least 10 ps
 [[goal]]

@@ -1,7 +1,7 @@
 # Brunig-LCM sign-off of the sustained workload's power
 # make power-compare runs it with --only bench,placement,power,goals. The main configuration takes
 # its power from the virus, which the IR drop needs, so the workload's power goal stands here.
-include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml"]
+include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml", "signoff/brunig_lcm.common.toml"]
 name = "brunig_lcm-workload"
 design = "design.json"
 
@@ -12,30 +12,6 @@ power_run = "test=workload"
 synth = "build/flow/synth/brunig_lcm.v"
 def = "build/flow/11_final.def"
 gds = "build/flow/11_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# The workload's own window of traffic, as the main configuration takes the virus's
-[power]
-workload = "$power_run"
-from_ns = "power_window_start_ns"
-to_ns = "power_window_end_ns"
 
 # Release 1.3: standard-cell power at most 1% over release 1.2's 18.533 mW, spare cells included
 [[goal]]

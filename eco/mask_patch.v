@@ -1,0 +1,51 @@
+// Brunig-LCM release 1.4 patch: error mask at the release's register boundary
+
+module mask_patch (
+    input        clk,
+    input        reset,
+    input        valid_n,
+    input        write_n,
+    input [14:0] address_n,
+    input [3:0]  wdata_n,
+    input [3:0]  read_kind_n,
+    input [3:0]  write_kind_n,
+    input [3:0]  rdata_d_old,
+    input        refused_d_old,
+    output [3:0] read_kind_kept_n,
+    output [3:0] write_kind_kept_n,
+    output [3:0] rdata_d,
+    output       refused_d
+);
+
+    wire [3:0] read_kind_kept;
+    wire [3:0] write_kind_kept;
+    wire       mask_hit;
+    wire [3:0] mask_rdata;
+
+    // New unit of the patched RTL, on the release's register outputs
+    // The release's registers drive QN only, so every input but the reset comes inverted.
+    lcm_error_mask u_error_mask (
+        .clk              (clk),
+        .reset            (reset),
+        .reg_valid        (~valid_n),
+        .reg_write        (~write_n),
+        .reg_address      (~address_n),
+        .reg_wdata        (~wdata_n),
+        .read_error_kind  (~read_kind_n),
+        .write_error_kind (~write_kind_n),
+        .read_kind_kept   (read_kind_kept),
+        .write_kind_kept  (write_kind_kept),
+        .mask_hit         (mask_hit),
+        .mask_rdata       (mask_rdata)
+    );
+
+    assign read_kind_kept_n = ~read_kind_kept;
+    assign write_kind_kept_n = ~write_kind_kept;
+
+    // Join the read-back and the mapped address at the bridge's capture registers
+    // The bridge takes reg_rdata and reg_refused only while valid is high, and with the old
+    // decode address 0x0006 reads 0 and is refused, so an OR and an AND with valid suffice.
+    assign rdata_d = rdata_d_old | ({4{~valid_n}} & mask_rdata);
+    assign refused_d = refused_d_old & ~(~valid_n & mask_hit);
+
+endmodule
