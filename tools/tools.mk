@@ -123,3 +123,12 @@ endef
 define run_check_views_fails
 	VIEWS_TIMER="$(LAYPNR) -threads $(THREADS)" bash scripts/check_views_fails.sh $(1)
 endef
+
+# ECO patch synthesis on the spare masters: $(1) output folder, $(2) top, $(3) files, $(4) constraints
+define run_patch_synth
+	@mkdir -p $(1)
+	@echo "eco-patch: synthesis of $(2) on the spare masters (log $(1)/synth.log)"
+	@FLOW_SETTINGS=$(CURDIR)/$(SETTINGS) PATCH_DIR=$(CURDIR)/$(1) PATCH_TOP=$(2) PATCH_FILES="$(addprefix $(CURDIR)/,$(3))" PATCH_SDC=$(CURDIR)/$(4) \
+	$(GATESYN) tools/patch_synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+endef
