@@ -43,3 +43,98 @@ eco-synth: $(ECO)/synth/$(TOP).v
 # Bench of the patched copy, for CI
 ci-eco-signoff: $(ECO_SRC)/design.json
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+
+# Patch netlist on the spare masters
+# The new unit of the patched RTL with its joins to release 1.3's registers, mapped by synthesis
+# with every master but the spare cells' barred, against the release's timing at its boundary.
+ECO_PATCH := $(ECO)/patch
+ECO_PATCH_FILES = eco/mask_patch.v $(ECO_SRC)/rtl/lcm_error_mask.v
+
+$(ECO_STAMPS)/patch: eco/mask_patch.v eco/mask_patch.sdc $(ECO_STAMPS)/src $(SETTINGS) tools/patch_synth.tcl tools/tools.mk $(STAMPS)/tools FORCE
+	$(stamp)
+
+$(ECO_PATCH)/mask_patch.v: $(ECO_STAMPS)/patch | $(ECO_SRC)/design.json
+	$(call run_patch_synth,$(ECO_PATCH),mask_patch,$(ECO_PATCH_FILES),eco/mask_patch.sdc)
+
+# Spare assignment and the edit list
+# Each patch cell takes the free spare of its type that shortens its nets most, and the patch
+# flops join the nearest link of a core chain. The bridge's capture paths count ten times, since
+# the join adds two gates to paths that had under 100 ps of slack.
+ECO_CRITICAL := rdata_d_old[0],rdata_d_old[1],rdata_d_old[2],rdata_d_old[3],rdata_d[0],rdata_d[1],rdata_d[2],rdata_d[3]
+
+$(ECO_STAMPS)/assign: eco/patch_place.py eco/mask_patch.bind $(ECO_STAMPS)/patch $(STAMPS)/11_final FORCE
+	$(stamp)
+
+$(ECO_PATCH)/edits.tcl: $(ECO_STAMPS)/assign | $(ECO_PATCH)/mask_patch.v $(BUILD)/11_final.odb
+	python3 eco/patch_place.py --def $(BUILD)/11_final.def --patch $(ECO_PATCH)/mask_patch.v --binding eco/mask_patch.bind \
+	  --chains $(BUILD)/7_cts.chains --settings $(SETTINGS) --critical '$(ECO_CRITICAL)' --edits $@.new \
+	  --chains-out $(ECO_PATCH)/chains --report $(ECO_PATCH)/assignment.rpt
+	@mv $@.new $@
+
+# Connection on a copy of the routed release database
+ECO_CONNECT := $(ECO)/2_eco_connect
+
+$(ECO_STAMPS)/2_eco_connect: eco/eco_connect.tcl eco/eco_units.tcl $(LOAD) $(SETTINGS) tools/tools.mk $(ECO_STAMPS)/assign FORCE
+	$(stamp)
+
+$(ECO_CONNECT).odb: private BUILD := $(ECO)
+$(ECO_CONNECT).odb: export ECO_DIR = $(CURDIR)/eco
+$(ECO_CONNECT).odb: export ECO_EDITS = $(CURDIR)/$(ECO_PATCH)/edits.tcl
+$(ECO_CONNECT).odb: export ECO_NET_PREFIX = eco_mask_
+$(ECO_CONNECT).odb: $(ECO_STAMPS)/2_eco_connect | $(ECO_PATCH)/edits.tcl
+	$(call run_pnr,2_eco_connect,eco/eco_connect.tcl,build/flow/11_final.odb)
+
+.PHONY: eco-patch eco-connect
+eco-patch: $(ECO_PATCH)/edits.tcl
+eco-connect: $(ECO_CONNECT).odb
+
+# Routing of the changed nets, every other wire held
+ECO_ROUTE := $(ECO)/3_eco_route
+ECO_ROUTE_FILES := $(wildcard eco/eco_route*.tcl eco/*def*.py)
+
+$(ECO_STAMPS)/3_eco_route: $(ECO_ROUTE_FILES) eco/eco_units.tcl $(LOAD) $(SETTINGS) tools/tools.mk $(ECO_STAMPS)/2_eco_connect FORCE
+	$(stamp)
+
+$(ECO_ROUTE).odb: private BUILD := $(ECO)
+$(ECO_ROUTE).odb: export ECO_DIR = $(CURDIR)/eco
+$(ECO_ROUTE).odb: export ECO_TOUCHED = $(CURDIR)/$(ECO_CONNECT).touched
+$(ECO_ROUTE).odb: $(ECO_STAMPS)/3_eco_route | $(ECO_CONNECT).odb
+	$(call run_pnr,3_eco_route,eco/eco_route.tcl,$(ECO_CONNECT).odb)
+
+# Checks, timing and GDS of the ECO layout
+ECO_FINAL := $(ECO)/4_eco_final
+
+$(ECO_STAMPS)/4_eco_final: eco/eco_final.tcl eco/eco_units.tcl $(TIMED) $(LOAD) $(SETTINGS) $(SDC) tools/tools.mk \
+  $(ECO_STAMPS)/3_eco_route FORCE
+	$(stamp)
+
+$(ECO_FINAL).odb: private BUILD := $(ECO)
+$(ECO_FINAL).odb: export ECO_DIR = $(CURDIR)/eco
+$(ECO_FINAL).odb: export ECO_USED = $(CURDIR)/$(ECO_CONNECT).used
+$(ECO_FINAL).odb: $(ECO_STAMPS)/4_eco_final | $(ECO_ROUTE).odb
+	$(call run_pnr,4_eco_final,eco/eco_final.tcl,$(ECO_ROUTE).odb)
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb
+	$(call stream_gds,$(ECO),4_eco_final)
+
+.PHONY: eco-route eco-final eco-views eco-signoff
+eco-route: $(ECO_ROUTE).odb
+eco-final: $(ECO_FINAL).gds
+
+# Views of the ECO layout
+ECO_VIEWS := $(ECO)/views
+eco-views: $(ECO_FINAL).gds
+	$(MAKE) views VIEWS_STAGE=$(ECO_FINAL) VIEWS=$(ECO_VIEWS)
+
+# Sign-off of the ECO, and the own scripts on its layout
+# The release equivalence applies to release 1.3's synthesis alone, so it is not repeated here.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_SCRIPTS := $(filter-out equivalence-release,$(SIGNOFF_SCRIPTS))
+ECO_SCRIPT_SETTINGS = SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_REPORT_DIR=build/signoff/$(TOP)_eco \
+  LAYOUT_DEF=$(ECO_FINAL).def LAYOUT_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(ECO_PATCH)/chains \
+  SCRIPTS_WORK=$(ECO)/scripts XCHECK_RTL="$(ECO_RTL)" VIEWS_STAGE=$(ECO_FINAL) VIEWS=$(ECO_VIEWS) \
+  POWER_OUT=build/signoff/$(TOP)_eco_power POWER_LOWER_CONFIG=signoff/$(TOP)_eco_workload.toml
+
+eco-signoff: eco-views $(ECO)/synth/$(TOP).v
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
+	$(MAKE) $(ECO_SIGNOFF_SCRIPTS) $(ECO_SCRIPT_SETTINGS)

@@ -1,0 +1,19 @@
+# Ports of eco/mask_patch.v on release 1.3's routed database
+# port              kind   pin of the release database (# is the port's bit)
+# net: the net on the pin, or a copy of it behind buffers
+# loads: takes over every load of the pin's net but scan inputs
+# pin: drives the pin, which leaves its net
+clk                 clock  -
+reset               net    u_core_reset.s3$_DFF_P_/QN
+valid_n             net    u_register_bridge.valid$_SDFF_PP0_/QN
+write_n             net    u_register_bridge.core_write$_DFFE_PP_/QN
+address_n[0:14]     net    u_register_bridge.core_address[#]$_DFFE_PP_/QN
+wdata_n[0:3]        net    u_register_bridge.core_wdata[#]$_DFFE_PP_/QN
+read_kind_n[0:3]    net    u_bank_control.read_report_kind[#]$_DFF_P_/QN
+write_kind_n[0:3]   net    u_bank_control.write_report_kind[#]$_DFF_P_/QN
+rdata_d_old[0:3]    net    u_register_bridge.core_rdata[#]$_DFFE_PP_/D
+refused_d_old       net    u_register_bridge.core_refused$_DFFE_PP_/D
+read_kind_kept_n[0:3]   loads  u_bank_control.read_report_kind[#]$_DFF_P_/QN
+write_kind_kept_n[0:3]  loads  u_bank_control.write_report_kind[#]$_DFF_P_/QN
+rdata_d[0:3]        pin    u_register_bridge.core_rdata[#]$_DFFE_PP_/D
+refused_d           pin    u_register_bridge.core_refused$_DFFE_PP_/D
