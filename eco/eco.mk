@@ -44,6 +44,20 @@ eco-synth: $(ECO)/synth/$(TOP).v
 ci-eco-signoff: $(ECO_SRC)/design.json
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
+# Named mutants of the error mask, each a copy of the patched RTL with one edit
+# Every mutant must fail the run that holds the error_mask test, which must pass unmutated.
+VERILATOR ?= verilator
+ECO_MUTANT_RUN := +test=errors,error_count,error_mask
+ECO_MUTANT_JOBS ?= 4
+ECO_MUTANT_THREADS ?= 2
+ECO_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/design.json
+	python3 eco/mutants.py --design $(ECO_SRC)/design.json --run "$(ECO_MUTANT_RUN)" --work $(ECO)/mutants \
+	  --models sim/fakeram_256x64.v $(ECO_CELL_MODELS) --verilator "$(VERILATOR)" \
+	  --jobs $(ECO_MUTANT_JOBS) --threads $(ECO_MUTANT_THREADS)
+
 # Patch netlist on the spare masters
 # The new unit of the patched RTL with its joins to release 1.3's registers, mapped by synthesis
 # with every master but the spare cells' barred, against the release's timing at its boundary.
