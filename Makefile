@@ -256,7 +256,8 @@ power-compare:
 	  --out=$(POWER_OUT) --work=$(SCRIPTS_WORK)/power_compare $(if $(POWER_REUSE),--reuse)
 
 # Spare cells of a layout against the plan, and their reach
-# The banks' pin channels stay free of islands, so their reach has a limit of its own.
+# The banks' pin channels stay free of islands, so their reach has a limit of its own. On the layout
+# of a fix the used spares are listed, and the limits hold for the free ones.
 SPARE_REACH_UM ?= 30
 SPARE_CHANNEL_REACH_UM ?= 60
 SPARE_PATCH_ISLANDS ?= 8

@@ -640,6 +640,13 @@ the core, where the banks leave islands on one side only. The limit on that radi
 ``make spare-reach`` on ``build/flow/11_final.def`` of the spare cell run (run 16), and the release run (run 19) gave
 the same.
 
+A fix uses a spare by moving one of its inputs off the island's tie net or by wiring its output. ``make spare-reach``
+lists every such spare with its type, its island and the pins that left the plan. The reach and the patch radius are
+then measured over the spares that are still free and the islands with no spare used, because only those serve a later
+fix, and the limits above hold for them. The reach of all placed spares is printed beside the free set's. Each island
+holds a single flop, so the flops have the least margin. Using the flop of island 10 alone raises the free flops'
+reach in the pin channels from 56.4 to 66.1 um, over the limit.
+
 Every input of a spare, the flop's D, SI and SE among them, is tied to the island's own ``TIELOx1_ASAP7_75t_R``, and
 every output is left open. A tie cell keeps the gates' inputs off the supply rails, and with the tie net inside the
 island a fix lifts one pin off a short net. No spare needs a 1, because ``SDFHx1`` has neither reset nor set and a low

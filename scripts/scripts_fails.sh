@@ -59,6 +59,11 @@ expect_failure power-compare "does not draw more" power-compare POWER_REUSE=1 \
 sed '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_5_/d}' "$def" > "$out/no_island.def"
 expect_failure spare-reach "66 islands found, the plan has 67" spare-reach LAYOUT_DEF="$out/no_island.def"
 
+# Use the spare flops of islands 10 to 19 by moving their D pins onto the tie net of island 9
+used_pins=$(printf '( spare_1%d_flop_0 D ) ' 0 1 2 3 4 5 6 7 8 9)
+sed -E 's/ \( spare_1[0-9]_flop_0 D \)//' "$def" | sed "/^ *- spare_9_low /s/( spare_9_tie L ) /&$used_pins/" > "$out/used_flops.def"
+expect_failure spare-reach-used "free flop reach .* over" spare-reach LAYOUT_DEF="$out/used_flops.def"
+
 echo "scripts on broken inputs: $good failed as they should, $bad did not"
 if [ "$bad" -ne 0 ]; then
     echo "scripts-fails: FAIL"

@@ -21,7 +21,7 @@ class ReachError(Exception):
 
 
 def lef_pins(paths, wanted):
-    """Size and signal inputs of the wanted masters: {name: (width, height, {pin: use})}."""
+    """Size, signal inputs and outputs of the wanted masters: {name: (width, height, {pin: use}, [output])}."""
     masters = {}
     for path in paths:
         name = pin = None
@@ -50,7 +50,8 @@ def lef_pins(paths, wanted):
     if missing:
         raise ReachError("no LEF macro for %s" % ", ".join(sorted(missing)))
     return {name: (width, height, {pin: uses.get(pin, "SIGNAL") for pin, direction in directions.items()
-                                   if direction == "INPUT" and uses.get(pin, "SIGNAL") in ("SIGNAL", "CLOCK")})
+                                   if direction == "INPUT" and uses.get(pin, "SIGNAL") in ("SIGNAL", "CLOCK")},
+                   sorted(pin for pin, direction in directions.items() if direction == "OUTPUT"))
             for name, (width, height, uses, directions) in masters.items()}
 
 
@@ -160,15 +161,19 @@ def main():
     if len(islands) != planned_islands:
         faults.append("%d islands found, the plan has %d" % (len(islands), planned_islands))
     counts = {kind: 0 for kind, _, _ in mix}
+    placed = {kind: [] for kind, _, _ in mix}
     positions = {kind: [] for kind, _, _ in mix}
+    used = []
     centres = []
     for island, members in sorted(islands.items()):
         tie_name = "spare_%d_tie" % island
+        tie_net = "spare_%d_low" % island
         if tie_name not in members:
             faults.append("island %d has no tie cell" % island)
         elif members[tie_name][0] not in tie_masters:
             faults.append("%s is a %s" % (tie_name, members[tie_name][0]))
         boxes = []
+        whole = True
         for kind, master, count in mix:
             for n in range(count):
                 name = "spare_%d_%s_%d" % (island, kind, n)
@@ -179,23 +184,42 @@ def main():
                 if found != master:
                     faults.append("%s is a %s, the plan has %s" % (name, found, master))
                     continue
-                width, height, inputs = lefs[master]
+
+                # Tell a used spare by its pins: an input off the tie net or a wired output
+                width, height, inputs, outputs = lefs[master]
+                changes = []
                 for pin, use in inputs.items():
                     net = pins.get((name, pin))
                     if net is None:
                         faults.append("%s/%s is open" % (name, pin))
+                        changes.append("%s open" % pin)
                     elif use == "CLOCK":
                         if net not in drivers or drivers[net] is not None:
                             faults.append("%s/%s is on %s, which is no clock net" % (name, pin, net))
-                    elif drivers.get(net) != tie_name:
-                        faults.append("%s/%s is on %s, not tied in its own island" % (name, pin, net))
+                    elif net != tie_net or drivers.get(net) != tie_name:
+                        changes.append("%s on %s" % (pin, net))
+                changes += ["%s on %s" % (pin, pins[(name, pin)]) for pin in outputs if (name, pin) in pins]
                 centre = (x / units + width / 2, y / units + height / 2)
-                positions[kind].append(centre)
+                placed[kind].append(centre)
                 boxes.append(centre)
-                counts[kind] += 1
-        if boxes:
+                if changes:
+                    used.append((name, kind, island, changes))
+                    whole = False
+                else:
+                    positions[kind].append(centre)
+                    counts[kind] += 1
+        if boxes and whole:
             centres.append((sum(c[0] for c in boxes) / len(boxes), sum(c[1] for c in boxes) / len(boxes)))
-    print("spare-reach: %d islands, %s" % (len(islands), ", ".join("%d %s" % (counts[k], k) for k, _, _ in mix)))
+    print("spare-reach: %d islands, %s" % (len(islands), ", ".join("%d %s" % (len(placed[k]), k) for k, _, _ in mix)))
+
+    # List the used spares and the free set
+    total = sum(len(placed[kind]) for kind, _, _ in mix)
+    print("spare-reach: %d of %d spares used, %d islands with none used" % (len(used), total, len(centres)))
+    if used:
+        print("spare-reach: %-22s %-6s %6s  %s" % ("used spare", "type", "island", "pins off the plan"))
+        for name, kind, island, changes in used:
+            print("spare-reach: %-22s %-6s %6d  %s" % (name, kind, island, ", ".join(changes)))
+    print("spare-reach: free %s" % ", ".join("%d %s" % (counts[k], k) for k, _, _ in mix))
 
     # Grid over the rows, banks excluded
     x_max = max(row[2] for row in rows) / units
@@ -231,27 +255,35 @@ def main():
     zones = [("open", ~channel, args.reach_um), ("channel", channel, args.channel_reach_um)]
     print("spare-reach: %d points in the open area, %d in the banks' pin channels" % ((~channel).sum(), channel.sum()))
 
-    # Reach of each type: nearest spare from every point
+    # Reach of each type: nearest free spare from every point
+    # The limits hold for the free spares, the ones that a later fix can take. With spares used, the
+    # reach of all placed spares is given beside it, the plan's figure before any fix.
+    def reach(centres_of_kind):
+        nearest = numpy.full(len(points_x), numpy.inf)
+        for x, y in centres_of_kind:
+            numpy.minimum(nearest, numpy.abs(points_x - x) + numpy.abs(points_y - y), out=nearest)
+        return nearest
+
     for kind, master, count in mix:
         if not positions[kind]:
-            faults.append("no %s spare at all" % kind)
+            faults.append("no free %s spare at all" % kind)
             continue
-        nearest = numpy.full(len(points_x), numpy.inf)
-        for x, y in positions[kind]:
-            numpy.minimum(nearest, numpy.abs(points_x - x) + numpy.abs(points_y - y), out=nearest)
+        nearest = reach(positions[kind])
+        planned = reach(placed[kind]) if used else None
         for zone, mask, limit in zones:
             if not mask.any():
                 continue
             worst = int(numpy.flatnonzero(mask)[numpy.argmax(nearest[mask])])
             verdict = "over the limit" if nearest[worst] > limit else "within"
-            print("spare-reach: %-6s %4d of %-20s %-7s worst %5.1f um at (%.1f, %.1f), mean %4.1f um, %s %.1f um"
+            beside = ", all placed %.1f um" % planned[mask].max() if used else ""
+            print("spare-reach: %-6s %4d of %-20s %-7s worst %5.1f um at (%.1f, %.1f), mean %4.1f um, %s %.1f um%s"
                   % (kind, counts[kind], master, zone, nearest[worst], points_x[worst], points_y[worst],
-                     nearest[mask].mean(), verdict, limit))
+                     nearest[mask].mean(), verdict, limit, beside))
             if nearest[worst] > limit:
-                faults.append("%s reach %.1f um at (%.1f, %.1f) over %.1f um"
+                faults.append("free %s reach %.1f um at (%.1f, %.1f) over %.1f um"
                               % (kind, nearest[worst], points_x[worst], points_y[worst], limit))
 
-    # Radius that holds a patch's islands around every open point
+    # Radius that holds a patch's whole islands around every open point
     if len(centres) >= args.patch_islands:
         distances = numpy.stack([numpy.abs(points_x - x) + numpy.abs(points_y - y) for x, y in centres])
         kth = numpy.partition(distances, args.patch_islands - 1, axis=0)[args.patch_islands - 1]
