@@ -76,13 +76,13 @@ $(ECO_PATCH)/mask_patch.v: $(ECO_STAMPS)/patch | $(ECO_SRC)/design.json
 # the join adds two gates to paths that had under 100 ps of slack.
 ECO_CRITICAL := rdata_d_old[0],rdata_d_old[1],rdata_d_old[2],rdata_d_old[3],rdata_d[0],rdata_d[1],rdata_d[2],rdata_d[3]
 
-$(ECO_STAMPS)/assign: eco/patch_place.py eco/mask_patch.bind $(ECO_STAMPS)/patch $(STAMPS)/11_final FORCE
+$(ECO_STAMPS)/assign: eco/patch_place.py eco/mask_patch.bind eco/mask_patch.sdc $(ECO_STAMPS)/patch $(STAMPS)/11_final FORCE
 	$(stamp)
 
 $(ECO_PATCH)/edits.tcl: $(ECO_STAMPS)/assign | $(ECO_PATCH)/mask_patch.v $(BUILD)/11_final.odb
 	python3 eco/patch_place.py --def $(BUILD)/11_final.def --patch $(ECO_PATCH)/mask_patch.v --binding eco/mask_patch.bind \
 	  --chains $(BUILD)/7_cts.chains --settings $(SETTINGS) --critical '$(ECO_CRITICAL)' --edits $@.new \
-	  --chains-out $(ECO_PATCH)/chains --report $(ECO_PATCH)/assignment.rpt
+	  --budgets eco/mask_patch.sdc --chains-out $(ECO_PATCH)/chains --report $(ECO_PATCH)/assignment.rpt
 	@mv $@.new $@
 
 # Connection on a copy of the routed release database

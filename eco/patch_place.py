@@ -2,6 +2,9 @@
 """Spare cell assignment of an ECO patch on a routed database."""
 
 import argparse
+import fnmatch
+import math
+import random
 import re
 import subprocess
 import sys
@@ -14,10 +17,36 @@ CELL = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|\S+)\s*\($")
 CONNECTION = re.compile(r"\.(\w+)\(([^)]*)\)")
 SCAN_PINS = {"SI"}
 CLOCK_PINS = {"CLK"}
+FLOP_SETUP = 50.0
+SPARE_CLOCK_EARLY = 60.0
 
 # Timing-critical patch nets count more in the wire cost
 CRITICAL_WEIGHT = 10.0
 NEAREST_SPARES = 40
+
+# Delay model of the x1 spare cells at SS: intrinsic delay in ps and ps per fF of load
+# Fitted to the flow's timing of a first routed patch. Wires count 0.3 fF per um of half
+# perimeter and every pin 0.6 fF. A stage's output slew is twice its load delay, and a quarter of
+# the input slew adds to the delay.
+CELL_DELAY = {"inv": (12.0, 5.5), "nand2": (15.0, 6.5), "nor2": (18.0, 8.5),
+              "aoi21": (20.0, 8.5), "oai21": (20.0, 8.0), "flop": (140.0, 6.0)}
+WIRE_FF_PER_UM = 0.3
+PIN_FF = 0.6
+SLEW_PER_PS = 2.0
+SLEW_SHARE = 0.25
+OUTPUT_PINS = {"Y", "QN"}
+
+# Annealing of the assignment
+ANNEAL_SEED = 1
+ANNEAL_STEPS = 30000
+ANNEAL_REACH = 12
+ANNEAL_START = 200.0
+ANNEAL_END = 0.5
+ANNEAL_COOLING = 0.9997
+
+# Slack that the assignment aims to keep at every endpoint of the model, and its price in um of wire
+TARGET_SLACK = 60.0
+SLACK_PRICE = 20.0
 
 
 def say(message):
@@ -128,6 +157,23 @@ def read_binding(path):
     return binding
 
 
+def read_budgets(path):
+    """Input delays and output delays of the patch constraints, as (kind, pattern, ps), and the period."""
+    budgets = []
+    period = None
+    for line in open(path):
+        match = re.match(r"^\s*create_clock .*-period\s+(\S+)", line)
+        if match:
+            period = float(match.group(1))
+        match = re.match(r"^\s*set_(input|output)_delay\s+(\S+)\s.*get_ports\s+\{?([^}\]]+)\}?\]", line)
+        if match:
+            for pattern in match.group(3).split():
+                budgets.append((match.group(1), pattern, float(match.group(2))))
+    if period is None:
+        fail("%s has no clock period" % path)
+    return budgets, period
+
+
 def read_chains(path):
     """Chains in shift order: number to (domain, flops)."""
     chains = {}
@@ -150,6 +196,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain file of the release")
     parser.add_argument("--settings", required=True, help="flow settings, for the spare mix and the scan flops")
     parser.add_argument("--critical", default="", help="patch ports whose nets count more")
+    parser.add_argument("--budgets", required=True, help="constraints of the patch boundary")
     parser.add_argument("--prefix", default="eco_mask_")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--chains-out", required=True)
@@ -274,22 +321,21 @@ def main():
             if pin not in CLOCK_PINS:
                 members[net].append(index)
 
+    anchor_points = {}
+
     def fixed_points(net, centre):
         """Release pins that the net must reach, for a patch net whose cells sit around centre."""
         if net not in anchors:
             return []
         anchor = anchors[net]
         if anchor[0] == "net":
-            best = None
-            for candidate in anchor[1]:
-                for inst, pin in nets[candidate]:
-                    if inst == "PIN" or inst not in components:
-                        continue
-                    point = place(inst)
-                    distance = abs(point[0] - centre[0]) + abs(point[1] - centre[1])
-                    if best is None or distance < best[0]:
-                        best = (distance, point, candidate)
-            return [best[1]] if best else []
+            if net not in anchor_points:
+                anchor_points[net] = [place(inst) for candidate in anchor[1] for inst, pin in nets[candidate]
+                                      if inst in components]
+            points = anchor_points[net]
+            if not points:
+                return []
+            return [min(points, key=lambda point: abs(point[0] - centre[0]) + abs(point[1] - centre[1]))]
         if anchor[0] == "loads":
             return [place(inst) for inst, pin in anchor[2]]
         return [place(anchor[2])]
@@ -307,6 +353,86 @@ def main():
 
     def cell_cost(index, positions):
         return sum(net_cost(net, positions) for net in set(nets_of_cell[index]))
+
+    # Timing model of the patch on its spares
+    # Arrival and required times come from the boundary's constraints. A patch flop launches at
+    # its clock to QN and must see its data by the period less its setup and the spares' early clock.
+    budgets, period = read_budgets(args.budgets)
+
+    def budget(kind, port):
+        for budget_kind, pattern, value in budgets:
+            if budget_kind == kind and fnmatch.fnmatch(port, pattern):
+                return value
+        return None
+
+    driver_of = {}
+    loads_of = defaultdict(list)
+    for index, cell in enumerate(cells):
+        for pin, net in cell["pins"].items():
+            if pin in CLOCK_PINS:
+                continue
+            if pin in OUTPUT_PINS:
+                driver_of[net] = index
+            else:
+                loads_of[net].append(index)
+    topological = []
+    placed = set()
+    pending = [i for i, cell in enumerate(cells) if cell["type"] != "flop"]
+    while pending:
+        ready = [i for i in pending if all(driver_of.get(n) is None or driver_of[n] in placed or
+                                           cells[driver_of[n]]["type"] == "flop"
+                                           for p, n in cells[i]["pins"].items() if p not in OUTPUT_PINS | CLOCK_PINS)]
+        if not ready:
+            fail("the patch has a loop without a flop")
+        for i in ready:
+            topological.append(i)
+            placed.add(i)
+        pending = [i for i in pending if i not in placed]
+    flop_required = period - FLOP_SETUP - SPARE_CLOCK_EARLY
+
+    def net_load(net, positions):
+        pins = len(loads_of[net])
+        if net in anchors and anchors[net][0] == "loads":
+            pins += len(anchors[net][2])
+        elif net in anchors and anchors[net][0] == "pin":
+            pins += 1
+        return pins * PIN_FF + WIRE_FF_PER_UM * net_cost(net, positions) / (CRITICAL_WEIGHT if net in critical else 1.0)
+
+    def slacks(positions):
+        arrival = {}
+        slew = {}
+        for net in members:
+            if net in anchors and anchors[net][0] == "net":
+                value = budget("input", net)
+                arrival[net] = value if value is not None else 0.0
+        for index, cell in enumerate(cells):
+            if cell["type"] == "flop":
+                intrinsic, drive = CELL_DELAY["flop"]
+                net = cell["pins"]["QN"]
+                load = drive * net_load(net, positions)
+                arrival[net] = intrinsic + load
+                slew[net] = SLEW_PER_PS * load
+        for index in topological:
+            cell = cells[index]
+            intrinsic, drive = CELL_DELAY[cell["type"]]
+            inputs = [n for p, n in cell["pins"].items() if p not in OUTPUT_PINS | CLOCK_PINS]
+            latest = max(arrival.get(n, 0.0) + SLEW_SHARE * slew.get(n, 0.0) for n in inputs)
+            out = cell["pins"]["Y"]
+            load = drive * net_load(out, positions)
+            arrival[out] = latest + intrinsic + load
+            slew[out] = SLEW_PER_PS * load
+        result = []
+        for index, cell in enumerate(cells):
+            if cell["type"] == "flop":
+                result.append((flop_required - arrival[cell["pins"]["D"]], cell["name"] + "/D"))
+        for net in members:
+            if net in anchors and anchors[net][0] in ("loads", "pin"):
+                value = budget("output", net)
+                result.append((period - (value or 0.0) - arrival[net], net))
+        return result
+
+    def timing_cost(positions):
+        return sum(SLACK_PRICE * max(0.0, TARGET_SLACK - slack) for slack, _ in slacks(positions))
 
     # Place the cells greedily, those on critical nets first, then those with release pins
     order = sorted(range(len(cells)), key=lambda i: (-sum(1 for n in nets_of_cell[i] if n in critical),
@@ -337,47 +463,57 @@ def main():
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
     owner_of = {spare: index for index, spare in assigned.items()}
+
+    def full_cost():
+        return total() + timing_cost(positions)
+
+    # Anneal: move a cell to a near spare of its type, or swap it with the cell there
+    # A fixed seed keeps the assignment the same from run to run.
     start_cost = total()
-    for sweep in range(20):
-        improved = 0
-        for index in range(len(cells)):
-            kind = cells[index]["type"]
-            current = assigned[index]
-            here = place(current)
-            nearby = sorted(free[kind], key=lambda spare: distance(place(spare), here))[:NEAREST_SPARES]
-            before = cell_cost(index, positions)
-            best = (0.0, None)
-            for spare in nearby:
-                if spare == current:
-                    continue
-                owner = owner_of.get(spare)
-                if owner is None:
-                    positions[index] = place(spare)
-                    delta = cell_cost(index, positions) - before
-                    positions[index] = here
-                else:
-                    pair_before = before + cell_cost(owner, positions)
-                    positions[index], positions[owner] = place(spare), here
-                    delta = cell_cost(index, positions) + cell_cost(owner, positions) - pair_before
-                    positions[index], positions[owner] = here, place(spare)
-                if delta < best[0] - 1e-6:
-                    best = (delta, spare)
-            if best[1] is not None:
-                spare = best[1]
-                owner = owner_of.get(spare)
-                if owner is not None:
-                    assigned[owner] = current
-                    positions[owner] = here
-                    owner_of[current] = owner
-                else:
-                    del owner_of[current]
-                assigned[index] = spare
-                positions[index] = place(spare)
-                owner_of[spare] = index
-                improved += 1
-        if not improved:
-            break
-    say("wire estimate %.1f um after the greedy pass, %.1f um after %d sweeps" % (start_cost, total(), sweep + 1))
+    current_cost = full_cost()
+    best_cost = current_cost
+    best_assigned = dict(assigned)
+    random_draw = random.Random(ANNEAL_SEED)
+    nearby = {}
+    for kind in free:
+        for spare in free[kind]:
+            nearby[spare] = sorted(free[kind], key=lambda other: distance(place(other), place(spare)))[1:ANNEAL_REACH + 1]
+    temperature = ANNEAL_START
+    for step in range(ANNEAL_STEPS):
+        index = random_draw.randrange(len(cells))
+        current = assigned[index]
+        here = place(current)
+        spare = random_draw.choice(nearby[current])
+        owner = owner_of.get(spare)
+        positions[index] = place(spare)
+        if owner is not None:
+            positions[owner] = here
+        cost = full_cost()
+        if cost <= current_cost or random_draw.random() < math.exp((current_cost - cost) / temperature):
+            assigned[index] = spare
+            owner_of[spare] = index
+            if owner is not None:
+                assigned[owner] = current
+                owner_of[current] = owner
+            else:
+                del owner_of[current]
+            current_cost = cost
+            if cost < best_cost:
+                best_cost = cost
+                best_assigned = dict(assigned)
+        else:
+            positions[index] = here
+            if owner is not None:
+                positions[owner] = place(spare)
+        temperature = max(ANNEAL_END, temperature * ANNEAL_COOLING)
+    assigned = best_assigned
+    owner_of = {spare: index for index, spare in assigned.items()}
+    for index, spare in assigned.items():
+        positions[index] = place(spare)
+    sweep = ANNEAL_STEPS - 1
+    worst = min(slacks(positions))
+    say("model slack: worst %.1f ps at %s" % worst)
+    say("wire estimate %.1f um after the greedy pass, %.1f um after %d annealing steps" % (start_cost, total(), ANNEAL_STEPS))
 
     # Release nets that the ports take
     chosen = {}
@@ -501,6 +637,8 @@ def main():
         for index, cell in enumerate(cells):
             x, y = place(assigned[index])
             out.write("cell %s %s -> %s at %.2f %.2f\n" % (cell["name"], cell["master"], assigned[index], x, y))
+        for slack, endpoint in sorted(slacks(positions)):
+            out.write("model slack %s %.1f ps\n" % (endpoint, slack))
         for net in sorted(members):
             target = chosen.get(net, new_net(net))
             out.write("net %s %s estimate %.1f um\n" % (net, target, net_cost(net, positions) /
