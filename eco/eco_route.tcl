@@ -131,9 +131,13 @@ foreach net [$block getNets] {
 # Hold every other net as a special net, its wire shapes copied as special wires
 # The router moves regular wires of neighbours even when they are FIXED or dont_touch, and it
 # routes nets that have no wire. Special nets are neither routed nor moved, so each held net
-# becomes one, and its regular wire is detached from it until routing is done.
+# becomes one, and its regular wire is detached from it until routing is done. The global route
+# drops every net's guides, and the router marks held nets with properties of its own, so guides
+# and property names are recorded here and set back after routing.
 set start [clock milliseconds]
 set held {}
+set held_guides {}
+set held_properties {}
 set signatures [dict create]
 set boxes 0
 set shape [odb::dbShape]
@@ -144,6 +148,14 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   lappend held $net $wire
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  lappend held_guides $net $guides
+  lappend held_properties $net [lmap property [odb::dbProperty_getProperties $net] {$property getName}]
   $net setSpecial
   if {$wire eq "NULL"} {
     continue
@@ -197,7 +209,7 @@ if {[catch {detailed_route -output_drc $::env(STAGE_OUTPUT).route_drc.rpt -verbo
 }
 puts "eco: detailed route in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
-# Give the held nets back their regular wires
+# Give the held nets back their regular wires and their guides
 foreach {net wire} $held {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
@@ -207,6 +219,28 @@ foreach {net wire} $held {
     $wire attach $net
   }
 }
+set restored 0
+foreach {net guides} $held_guides {
+  $net clearGuides
+  foreach item $guides {
+    lassign $item layer via_layer x1 y1 x2 y2 congested jumper terminal
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $terminal
+    incr restored
+  }
+}
+puts "eco: $restored guides of the held nets made again"
+set removed 0
+foreach {net names} $held_properties {
+  foreach property [odb::dbProperty_getProperties $net] {
+    if {[$property getName] ni $names} {
+      odb::dbProperty_destroy $property
+      incr removed
+    }
+  }
+}
+puts "eco: $removed properties that the route gave the held nets removed"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Check that every held wire and supply wire is as it was
