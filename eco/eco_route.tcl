@@ -77,8 +77,9 @@ proc special_signature {net} {
 
 # Read the touched nets
 set input [open $::env(ECO_TOUCHED)]
-set touched [lsort -unique [split [string trim [read $input]] \n]]
+set lines [lmap line [split [read $input] \n] {string trim $line}]
 close $input
+set touched [lsort -unique [lsearch -all -inline -not -exact $lines ""]]
 if {![llength $touched]} {
   error "eco: $::env(ECO_TOUCHED) names no net"
 }
