@@ -71,17 +71,15 @@ $(ECO_PATCH)/mask_patch.v: $(ECO_STAMPS)/patch | $(ECO_SRC)/design.json
 	$(call run_patch_synth,$(ECO_PATCH),mask_patch,$(ECO_PATCH_FILES),eco/mask_patch.sdc)
 
 # Spare assignment and the edit list
-# Each patch cell takes the free spare of its type that shortens its nets most, and the patch
-# flops join the nearest link of a core chain. The bridge's capture paths count ten times, since
-# the join adds two gates to paths that had under 100 ps of slack.
-ECO_CRITICAL := rdata_d_old[0],rdata_d_old[1],rdata_d_old[2],rdata_d_old[3],rdata_d[0],rdata_d[1],rdata_d[2],rdata_d[3]
+# The patch cells take the free spares that shorten their nets and keep the patch's timing, and
+# the patch flops join the nearest link of a core chain.
 
 $(ECO_STAMPS)/assign: eco/patch_place.py eco/mask_patch.bind eco/mask_patch.sdc $(ECO_STAMPS)/patch $(STAMPS)/11_final FORCE
 	$(stamp)
 
 $(ECO_PATCH)/edits.tcl: $(ECO_STAMPS)/assign | $(ECO_PATCH)/mask_patch.v $(BUILD)/11_final.odb
 	python3 eco/patch_place.py --def $(BUILD)/11_final.def --patch $(ECO_PATCH)/mask_patch.v --binding eco/mask_patch.bind \
-	  --chains $(BUILD)/7_cts.chains --settings $(SETTINGS) --critical '$(ECO_CRITICAL)' --edits $@.new \
+	  --chains $(BUILD)/7_cts.chains --settings $(SETTINGS) --edits $@.new \
 	  --budgets eco/mask_patch.sdc --chains-out $(ECO_PATCH)/chains --report $(ECO_PATCH)/assignment.rpt
 	@mv $@.new $@
 

@@ -11,9 +11,11 @@ address_n[0:14]     net    u_register_bridge.core_address[#]$_DFFE_PP_/QN
 wdata_n[0:3]        net    u_register_bridge.core_wdata[#]$_DFFE_PP_/QN
 read_kind_n[0:3]    net    u_bank_control.read_report_kind[#]$_DFF_P_/QN
 write_kind_n[0:3]   net    u_bank_control.write_report_kind[#]$_DFF_P_/QN
-rdata_d_old[0:3]    net    u_register_bridge.core_rdata[#]$_DFFE_PP_/D
+request_n           net    u_register_bridge.request$_DFFE_PP_/QN
+acknowledge_seen_n  net    u_register_bridge.u_acknowledge_sync.stage2$_DFF_P_/QN
+ring_rdata_d_old[0:3]   net    u_register_bridge.ring_rdata[#]$_DFFE_PP_/D
 refused_d_old       net    u_register_bridge.core_refused$_DFFE_PP_/D
 read_kind_kept_n[0:3]   loads  u_bank_control.read_report_kind[#]$_DFF_P_/QN
 write_kind_kept_n[0:3]  loads  u_bank_control.write_report_kind[#]$_DFF_P_/QN
-rdata_d[0:3]        pin    u_register_bridge.core_rdata[#]$_DFFE_PP_/D
+ring_rdata_d[0:3]   pin    u_register_bridge.ring_rdata[#]$_DFFE_PP_/D
 refused_d           pin    u_register_bridge.core_refused$_DFFE_PP_/D

@@ -9,11 +9,13 @@ module mask_patch (
     input [3:0]  wdata_n,
     input [3:0]  read_kind_n,
     input [3:0]  write_kind_n,
-    input [3:0]  rdata_d_old,
+    input        request_n,
+    input        acknowledge_seen_n,
+    input [3:0]  ring_rdata_d_old,
     input        refused_d_old,
     output [3:0] read_kind_kept_n,
     output [3:0] write_kind_kept_n,
-    output [3:0] rdata_d,
+    output [3:0] ring_rdata_d,
     output       refused_d
 );
 
@@ -21,6 +23,7 @@ module mask_patch (
     wire [3:0] write_kind_kept;
     wire       mask_hit;
     wire [3:0] mask_rdata;
+    wire       finish;
 
     // New unit of the patched RTL, on the release's register outputs
     // The release's registers drive QN only, so every input but the reset comes inverted.
@@ -42,10 +45,14 @@ module mask_patch (
     assign read_kind_kept_n = ~read_kind_kept;
     assign write_kind_kept_n = ~write_kind_kept;
 
-    // Join the read-back and the mapped address at the bridge's capture registers
-    // The bridge takes reg_rdata and reg_refused only while valid is high, and with the old
-    // decode address 0x0006 reads 0 and is refused, so an OR and an AND with valid suffice.
-    assign rdata_d = rdata_d_old | ({4{~valid_n}} & mask_rdata);
+    // Join the read-back where the bridge's ring side takes the answer
+    // The ring side loads ring_rdata from core_rdata when the request is up and its acknowledge
+    // seen, so ORing the mask's read-back in under that condition gives the patched bridge.
+    assign finish = ~request_n & ~acknowledge_seen_n;
+    assign ring_rdata_d = ring_rdata_d_old | ({4{finish}} & mask_rdata);
+
+    // Map 0x0006 at the bridge's capture register
+    // The bridge takes reg_refused while valid is high, and the old decode refuses 0x0006.
     assign refused_d = refused_d_old & ~(~valid_n & mask_hit);
 
 endmodule

@@ -13,10 +13,9 @@ import time
 
 MASK = "lcm_error_mask.v"
 CONTROL = "lcm_control.v"
+BRIDGE = "lcm_register_bridge.v"
 
 # Name, file, text, replacement
-# A mask_rdata that ignores mask_hit is left out: lcm_control selects it only at 0x0006, where
-# mask_hit is high, so no bench can tell it from the design.
 MUTANTS = [
     ("mask_read_bit3_ignored", MASK,
      "assign read_kind_kept = read_error_kind & ~error_mask;",
@@ -37,11 +36,14 @@ MUTANTS = [
      "assign mask_hit = reg_address == REGISTER_ERROR_MASK;",
      "assign mask_hit = (reg_address | 15'h0008) == (REGISTER_ERROR_MASK | 15'h0008);"),
     ("read_back_bits_3_2_swapped", MASK,
-     "assign mask_rdata = {4{mask_hit}} & error_mask;",
-     "assign mask_rdata = {4{mask_hit}} & {error_mask[2], error_mask[3], error_mask[1:0]};"),
-    ("read_back_high_bits", CONTROL,
-     "REGISTER_ERROR_MASK: register_data = {4'd0, mask_rdata};",
-     "REGISTER_ERROR_MASK: register_data = {mask_rdata, mask_rdata};"),
+     "read_data <= {4{mask_hit}} & error_mask;",
+     "read_data <= {4{mask_hit}} & {error_mask[2], error_mask[3], error_mask[1:0]};"),
+    ("read_back_not_decoded", MASK,
+     "read_data <= {4{mask_hit}} & error_mask;",
+     "read_data <= error_mask;"),
+    ("read_back_high_bits", BRIDGE,
+     "ring_rdata <= core_rdata | {4'd0, reg_rdata_mask};",
+     "ring_rdata <= core_rdata | {reg_rdata_mask, 4'd0};"),
     ("mapped_range_0x0005", CONTROL,
      "assign register_mapped = register_block & (reg_address[2:0] <= REGISTER_ERROR_MASK);",
      "assign register_mapped = register_block & (reg_address[2:0] <= REGISTER_ERROR_COUNT);"),

@@ -20,8 +20,6 @@ CLOCK_PINS = {"CLK"}
 FLOP_SETUP = 50.0
 SPARE_CLOCK_EARLY = 60.0
 
-# Timing-critical patch nets count more in the wire cost
-CRITICAL_WEIGHT = 10.0
 NEAREST_SPARES = 40
 
 # Delay model of the x1 spare cells at SS: intrinsic delay in ps and ps per fF of load
@@ -158,20 +156,22 @@ def read_binding(path):
 
 
 def read_budgets(path):
-    """Input delays and output delays of the patch constraints, as (kind, pattern, ps), and the period."""
+    """Input and output delays of the patch constraints as (kind, pattern, ps, period of their clock)."""
     budgets = []
-    period = None
+    periods = {}
     for line in open(path):
-        match = re.match(r"^\s*create_clock .*-period\s+(\S+)", line)
+        match = re.match(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", line)
         if match:
-            period = float(match.group(1))
-        match = re.match(r"^\s*set_(input|output)_delay\s+(\S+)\s.*get_ports\s+\{?([^}\]]+)\}?\]", line)
+            periods[match.group(1)] = float(match.group(2))
+        match = re.match(r"^\s*set_(input|output)_delay\s+(\S+)\s+-clock\s+(\S+)\s.*get_ports\s+\{?([^}\]]+)\}?\]", line)
         if match:
-            for pattern in match.group(3).split():
-                budgets.append((match.group(1), pattern, float(match.group(2))))
-    if period is None:
-        fail("%s has no clock period" % path)
-    return budgets, period
+            if match.group(3) not in periods:
+                fail("%s: clock %s is not created before its delays" % (path, match.group(3)))
+            for pattern in match.group(4).split():
+                budgets.append((match.group(1), pattern, float(match.group(2)), periods[match.group(3)]))
+    if "clk" not in periods:
+        fail("%s has no clock clk" % path)
+    return budgets, periods["clk"]
 
 
 def read_chains(path):
@@ -195,7 +195,6 @@ def main():
     parser.add_argument("--binding", required=True)
     parser.add_argument("--chains", required=True, help="chain file of the release")
     parser.add_argument("--settings", required=True, help="flow settings, for the spare mix and the scan flops")
-    parser.add_argument("--critical", default="", help="patch ports whose nets count more")
     parser.add_argument("--budgets", required=True, help="constraints of the patch boundary")
     parser.add_argument("--prefix", default="eco_mask_")
     parser.add_argument("--edits", required=True)
@@ -308,7 +307,6 @@ def main():
             fail("binding of %s: unknown kind %s" % (port, kind))
 
     # Terminals of each patch net, as points
-    critical = set(args.critical.split(",")) if args.critical else set()
     nets_of_cell = defaultdict(list)
     for index, cell in enumerate(cells):
         for pin, net in cell["pins"].items():
@@ -348,8 +346,7 @@ def main():
         points += fixed_points(net, centre)
         xs = [p[0] for p in points]
         ys = [p[1] for p in points]
-        weight = CRITICAL_WEIGHT if net in critical else 1.0
-        return weight * ((max(xs) - min(xs)) + (max(ys) - min(ys)))
+        return (max(xs) - min(xs)) + (max(ys) - min(ys))
 
     def cell_cost(index, positions):
         return sum(net_cost(net, positions) for net in set(nets_of_cell[index]))
@@ -360,9 +357,10 @@ def main():
     budgets, period = read_budgets(args.budgets)
 
     def budget(kind, port):
-        for budget_kind, pattern, value in budgets:
+        """Delay and period of a port's budget, else none."""
+        for budget_kind, pattern, value, clock_period in budgets:
             if budget_kind == kind and fnmatch.fnmatch(port, pattern):
-                return value
+                return value, clock_period
         return None
 
     driver_of = {}
@@ -396,7 +394,7 @@ def main():
             pins += len(anchors[net][2])
         elif net in anchors and anchors[net][0] == "pin":
             pins += 1
-        return pins * PIN_FF + WIRE_FF_PER_UM * net_cost(net, positions) / (CRITICAL_WEIGHT if net in critical else 1.0)
+        return pins * PIN_FF + WIRE_FF_PER_UM * net_cost(net, positions)
 
     def slacks(positions):
         arrival = {}
@@ -404,7 +402,7 @@ def main():
         for net in members:
             if net in anchors and anchors[net][0] == "net":
                 value = budget("input", net)
-                arrival[net] = value if value is not None else 0.0
+                arrival[net] = value[0] if value is not None else 0.0
         for index, cell in enumerate(cells):
             if cell["type"] == "flop":
                 intrinsic, drive = CELL_DELAY["flop"]
@@ -427,16 +425,15 @@ def main():
                 result.append((flop_required - arrival[cell["pins"]["D"]], cell["name"] + "/D"))
         for net in members:
             if net in anchors and anchors[net][0] in ("loads", "pin"):
-                value = budget("output", net)
-                result.append((period - (value or 0.0) - arrival[net], net))
+                value = budget("output", net) or (0.0, period)
+                result.append((value[1] - value[0] - arrival[net], net))
         return result
 
     def timing_cost(positions):
         return sum(SLACK_PRICE * max(0.0, TARGET_SLACK - slack) for slack, _ in slacks(positions))
 
-    # Place the cells greedily, those on critical nets first, then those with release pins
-    order = sorted(range(len(cells)), key=lambda i: (-sum(1 for n in nets_of_cell[i] if n in critical),
-                                                      -sum(1 for n in nets_of_cell[i] if n in anchors)))
+    # Place the cells greedily, those with release pins first
+    order = sorted(range(len(cells)), key=lambda i: -sum(1 for n in nets_of_cell[i] if n in anchors))
     assigned = {}
     positions = {}
     taken = set()
@@ -641,8 +638,7 @@ def main():
             out.write("model slack %s %.1f ps\n" % (endpoint, slack))
         for net in sorted(members):
             target = chosen.get(net, new_net(net))
-            out.write("net %s %s estimate %.1f um\n" % (net, target, net_cost(net, positions) /
-                                                       (CRITICAL_WEIGHT if net in critical else 1.0)))
+            out.write("net %s %s estimate %.1f um\n" % (net, target, net_cost(net, positions)))
     say("%d cells on spares of %d islands (%s), %d edits, report %s" % (
         len(cells), len(used_islands), " ".join(str(i) for i in used_islands), len(edits), args.report))
 

@@ -1,7 +1,40 @@
-diff -ruN a/rtl/lcm_control.v b/rtl/lcm_control.v
---- a/rtl/lcm_control.v	2026-12-25 06:28:30.104381543 +0000
-+++ b/rtl/lcm_control.v	2026-12-25 06:28:30.266836787 +0000
-@@ -40,6 +40,7 @@
+--- a/rtl/brunig_lcm.v
++++ b/rtl/brunig_lcm.v
+@@ -115,6 +115,7 @@
+     wire [14:0] reg_address;
+     wire [7:0] reg_wdata;
+     wire [7:0] reg_rdata;
++    wire [3:0] reg_rdata_mask;
+     wire reg_refused;
+ 
+     lcm_register_bridge u_register_bridge (
+@@ -135,6 +136,7 @@
+         .reg_address         (reg_address),
+         .reg_wdata           (reg_wdata),
+         .reg_rdata           (reg_rdata),
++        .reg_rdata_mask      (reg_rdata_mask),
+         .reg_refused         (reg_refused)
+     );
+ 
+@@ -171,6 +173,7 @@
+         .reg_address        (reg_address),
+         .reg_wdata          (reg_wdata),
+         .reg_rdata          (reg_rdata),
++        .reg_rdata_mask     (reg_rdata_mask),
+         .reg_refused        (reg_refused),
+         .desc_write         (desc_write),
+         .desc_tensor        (desc_tensor),
+--- a/rtl/lcm_control.v
++++ b/rtl/lcm_control.v
+@@ -8,6 +8,7 @@
+     input  [14:0] reg_address,
+     input  [7:0]  reg_wdata,
+     output [7:0]  reg_rdata,
++    output [3:0]  reg_rdata_mask,
+     output        reg_refused,
+     output        desc_write,
+     output [2:0]  desc_tensor,
+@@ -40,6 +41,7 @@
      localparam REGISTER_ERROR_TENSOR = 3'd3;
      localparam REGISTER_BIST_FAIL = 3'd4;
      localparam REGISTER_ERROR_COUNT = 3'd5;
@@ -9,14 +42,13 @@ diff -ruN a/rtl/lcm_control.v b/rtl/lcm_control.v
  
      reg        configure;
      reg        start;
-@@ -72,10 +73,14 @@
+@@ -72,10 +74,13 @@
      wire [1:0] new_errors;
      wire [8:0] count_sum;
      wire [7:0] count_base;
 +    wire [3:0] read_kind_kept;
 +    wire [3:0] write_kind_kept;
 +    wire       mask_hit;
-+    wire [3:0] mask_rdata;
  
      // Decode the address
      assign register_block = reg_address[14:3] == 12'd0;
@@ -25,19 +57,12 @@ diff -ruN a/rtl/lcm_control.v b/rtl/lcm_control.v
      assign desc_hit = reg_address[14:7] == 8'h02;
      assign table_hit = reg_address[14:9] == 6'h08;
      assign control_hit = register_block & (reg_address[2:0] == REGISTER_CONTROL);
-@@ -109,6 +114,7 @@
-             REGISTER_ERROR_TENSOR: register_data = {error_tensor_valid, 4'd0, {3{error_tensor_valid}} & error_tensor};
-             REGISTER_BIST_FAIL: register_data = bist_fail_mask;
-             REGISTER_ERROR_COUNT: register_data = error_count;
-+            REGISTER_ERROR_MASK: register_data = {4'd0, mask_rdata};
-             default: register_data = 8'd0;
-         endcase
-     end
-@@ -136,11 +142,27 @@
+@@ -136,11 +141,28 @@
  
      assign bist_start = start;
  
 +    // Keep the masked kinds out of the error registers
++    // ERROR_MASK reads 0 through register_data, and its own read-back goes to the bridge apart.
 +    lcm_error_mask u_error_mask (
 +        .clk              (clk),
 +        .reset            (reset),
@@ -50,7 +75,7 @@ diff -ruN a/rtl/lcm_control.v b/rtl/lcm_control.v
 +        .read_kind_kept   (read_kind_kept),
 +        .write_kind_kept  (write_kind_kept),
 +        .mask_hit         (mask_hit),
-+        .mask_rdata       (mask_rdata)
++        .mask_rdata       (reg_rdata_mask)
 +    );
 +
      // Collect errors, with the read older than a write of the same cycle
@@ -64,10 +89,9 @@ diff -ruN a/rtl/lcm_control.v b/rtl/lcm_control.v
      assign keep = ~error_clear;
  
      always @(posedge clk) begin
-diff -ruN a/rtl/lcm_error_mask.v b/rtl/lcm_error_mask.v
---- a/rtl/lcm_error_mask.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/lcm_error_mask.v	2026-12-25 06:28:30.109758243 +0000
-@@ -0,0 +1,42 @@
+--- a/rtl/lcm_error_mask.v
++++ b/rtl/lcm_error_mask.v
+@@ -0,0 +1,52 @@
 +// Brunig-LCM error mask
 +
 +module lcm_error_mask (
@@ -88,6 +112,7 @@ diff -ruN a/rtl/lcm_error_mask.v b/rtl/lcm_error_mask.v
 +    localparam REGISTER_ERROR_MASK = 15'h0006;
 +
 +    reg  [3:0] error_mask;
++    reg  [3:0] read_data;
 +    wire       mask_write;
 +
 +    // Decode the address
@@ -103,10 +128,38 @@ diff -ruN a/rtl/lcm_error_mask.v b/rtl/lcm_error_mask.v
 +        end
 +    end
 +
-+    assign mask_rdata = {4{mask_hit}} & error_mask;
++    // Hold the read-back with each access, as the bridge holds its answer
++    // The bridge's read data path has no slack for another term, so the mask's read-back has a
++    // register of its own, which the bridge ORs into the answer on the ring side.
++    always @(posedge clk) begin
++        if (reg_valid) begin
++            read_data <= {4{mask_hit}} & error_mask;
++        end
++    end
++
++    assign mask_rdata = read_data;
 +
 +    // Drop the masked kinds
 +    assign read_kind_kept = read_error_kind & ~error_mask;
 +    assign write_kind_kept = write_error_kind & ~error_mask;
 +
 +endmodule
+--- a/rtl/lcm_register_bridge.v
++++ b/rtl/lcm_register_bridge.v
+@@ -18,6 +18,7 @@
+     output [14:0] reg_address,
+     output [7:0]  reg_wdata,
+     input  [7:0]  reg_rdata,
++    input  [3:0]  reg_rdata_mask,
+     input         reg_refused
+ );
+ 
+@@ -96,7 +97,7 @@
+             ring_refused <= 1'b1;
+         end else if (finish) begin
+             ring_refused <= core_refused;
+-            ring_rdata <= core_rdata;
++            ring_rdata <= core_rdata | {4'd0, reg_rdata_mask};
+         end
+     end
+ 
