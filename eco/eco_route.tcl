@@ -129,144 +129,192 @@ foreach net [$block getNets] {
   }
 }
 
-# Hold every other net as a special net, its wire shapes copied as special wires
+# Route a set of nets with every other net held as a special net
 # The router moves regular wires of neighbours even when they are FIXED or dont_touch, and it
 # routes nets that have no wire. Special nets are neither routed nor moved, so each held net
-# becomes one, and its regular wire is detached from it until routing is done. The global route
-# drops every net's guides, and the router marks held nets with properties of its own, so guides
-# and property names are recorded here and set back after routing.
-set start [clock milliseconds]
-set held {}
-set held_guides {}
-set held_properties {}
-set signatures [dict create]
-set boxes 0
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} {
-    continue
-  }
-  set wire [$net getWire]
-  lappend held $net $wire
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  lappend held_guides $net $guides
-  lappend held_properties $net [lmap property [odb::dbProperty_getProperties $net] {$property getName}]
-  $net setSpecial
-  if {$wire eq "NULL"} {
-    continue
-  }
-  dict set signatures [$net getName] [wire_signature $wire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [shape_via $shape]
-      set origin [$via getBBox]
-      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$origin xMin]}] \
-        [expr {[$shape yMin] - [$origin yMin]}] NONE
-    } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+# becomes one, its wire shapes copied as special wires and its regular wire detached until routing
+# is done. The global route drops every net's guides, and the router marks held nets with
+# properties of its own, so guides and property names are recorded and set back after routing.
+# The held nets' wires must come back unchanged, else the stage stops.
+proc route_pass {label free layer_options} {
+  global block eco_bottom_layer eco_top_layer signal_layers clock_layers
+  set start [clock milliseconds]
+  set held {}
+  set held_guides {}
+  set held_properties {}
+  set signatures [dict create]
+  set boxes 0
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} {
+      continue
     }
-    incr boxes
+    set wire [$net getWire]
+    lappend held $net $wire
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    lappend held_guides $net $guides
+    lappend held_properties $net [lmap property [odb::dbProperty_getProperties $net] {$property getName}]
+    $net setSpecial
+    if {$wire eq "NULL"} {
+      continue
+    }
+    dict set signatures [$net getName] [wire_signature $wire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [shape_via $shape]
+        set origin [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$origin xMin]}] \
+          [expr {[$shape yMin] - [$origin yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+    $wire detach
   }
-  $wire detach
-}
-puts "eco: held [expr {[llength $held] / 2}] nets as special nets with $boxes shapes\
-  in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+  puts "eco: $label: held [expr {[llength $held] / 2}] nets as special nets with $boxes shapes\
+    in [expr {([clock milliseconds] - $start) / 1000.0}] s, [dict size $free] nets to route"
 
-# Route the touched nets globally, and report the overflow
-set_routing_layers -signal $eco_bottom_layer-$eco_top_layer -clock $eco_bottom_layer-$eco_top_layer
-utl::teeStringBegin
-set status [catch {global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt -verbose} message]
-set report [utl::teeStringEnd]
-if {$status} {
-  error "eco: global route failed: $message"
-}
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $report -> \
-  overflow_horizontal overflow_vertical overflow]} {
-  error "eco: no congestion total in the global route's report"
-}
-puts "eco: global route overflow $overflow (horizontal $overflow_horizontal, vertical $overflow_vertical)"
+  # Route globally, and report the overflow
+  set_routing_layers -signal $eco_bottom_layer-$eco_top_layer -clock $eco_bottom_layer-$eco_top_layer
+  utl::teeStringBegin
+  set status [catch {global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt -verbose} message]
+  set report [utl::teeStringEnd]
+  if {$status} {
+    error "eco: global route failed: $message"
+  }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $report -> \
+    overflow_horizontal overflow_vertical overflow]} {
+    error "eco: no congestion total in the global route's report"
+  }
+  puts "eco: $label: global route overflow $overflow (horizontal $overflow_horizontal, vertical $overflow_vertical)"
 
-# Route the touched nets in detail
-# The router routes anew every net with wire above its top layer. Where touched nets keep their
-# wires, it therefore runs on the flow's layers, and the guides and the check below keep the new
-# wires on the ECO's layers.
-set start [clock milliseconds]
-if {[llength $kept]} {
+  # Route in detail
+  set start [clock milliseconds]
+  if {![llength $layer_options]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+  }
+  if {[catch {detailed_route -output_drc $::env(STAGE_OUTPUT).route_drc.rpt -verbose 1 {*}$layer_options} message]} {
+    error "eco: detailed route failed: $message"
+  }
+  puts "eco: $label: detailed route in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+
+  # Give the held nets back their regular wires, guides and properties
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+  }
+  set restored 0
+  foreach {net guides} $held_guides {
+    $net clearGuides
+    foreach item $guides {
+      lassign $item layer via_layer x1 y1 x2 y2 congested jumper terminal
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $terminal
+      incr restored
+    }
+  }
+  set removed 0
+  foreach {net names} $held_properties {
+    foreach property [odb::dbProperty_getProperties $net] {
+      if {[$property getName] ni $names} {
+        odb::dbProperty_destroy $property
+        incr removed
+      }
+    }
+  }
+  puts "eco: $label: $restored guides of the held nets made again, $removed properties of the route removed"
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set layer_options {}
-} else {
-  set layer_options [list -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer]
-}
-if {[catch {detailed_route -output_drc $::env(STAGE_OUTPUT).route_drc.rpt -verbose 1 {*}$layer_options} message]} {
-  error "eco: detailed route failed: $message"
-}
-puts "eco: detailed route in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
-# Give the held nets back their regular wires and their guides
-foreach {net wire} $held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  if {$wire ne "NULL"} {
-    $wire attach $net
-  }
-}
-set restored 0
-foreach {net guides} $held_guides {
-  $net clearGuides
-  foreach item $guides {
-    lassign $item layer via_layer x1 y1 x2 y2 congested jumper terminal
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $terminal
-    incr restored
-  }
-}
-puts "eco: $restored guides of the held nets made again"
-set removed 0
-foreach {net names} $held_properties {
-  foreach property [odb::dbProperty_getProperties $net] {
-    if {[$property getName] ni $names} {
-      odb::dbProperty_destroy $property
-      incr removed
+  # Check the held wires
+  set moved {}
+  foreach {net wire} $held {
+    set name [$net getName]
+    set before [expr {[dict exists $signatures $name] ? [dict get $signatures $name] : ""}]
+    set after [expr {[$net getWire] eq "NULL" ? "" : [wire_signature [$net getWire]]}]
+    if {$before ne $after} {
+      lappend moved $name
     }
   }
+  if {[llength $moved]} {
+    error "eco: $label: [llength $moved] held nets changed their wiring, first [lindex $moved 0]"
+  }
+  return [expr {[llength $held] / 2}]
 }
-puts "eco: $removed properties that the route gave the held nets removed"
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Check that every held wire and supply wire is as it was
-set moved {}
-foreach {net wire} $held {
-  set name [$net getName]
-  set before [expr {[dict exists $signatures $name] ? [dict get $signatures $name] : ""}]
-  set after [expr {[$net getWire] eq "NULL" ? "" : [wire_signature [$net getWire]]}]
-  if {$before ne $after} {
-    lappend moved $name
+# Route the nets that keep wires above M5 first, then the others on the ECO's layers alone
+# The router trims a kept net's branches to the pins that it lost and joins its new pins, on the
+# flow's layers, since it would route anew a net with wire above its top layer. A router run on
+# the flow's layers also puts new wires on M6 and M7, so the other touched nets get a pass of
+# their own on M2 to M5, after the kept nets have left the pins that they lost. A kept net whose
+# upper wire the router changed all the same, because the lost pins hung on it, is routed anew
+# with the others, and is listed as a net that changed M6 or M7.
+set lost_upper {}
+if {[llength $kept]} {
+  set free [dict create]
+  foreach name $kept {
+    dict set free $name [dict get $touched_nets $name]
+  }
+  route_pass "nets with upper wires" $free {}
+  foreach name $kept {
+    set net [dict get $touched_nets $name]
+    set after [expr {[$net getWire] eq "NULL" ? "" : [wire_signature [$net getWire] $eco_top_level]}]
+    if {$after ne [dict get $upper_signatures $name]} {
+      lappend lost_upper $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set kept [lmap name $kept {expr {$name in $lost_upper ? [continue] : $name}}]
+  puts "eco: [llength $lost_upper] kept nets changed their wires above $eco_top_layer and are routed anew: $lost_upper"
+}
+set output [open $::env(STAGE_OUTPUT).upper w]
+puts $output "# Touched nets whose wires above $eco_top_layer changed"
+foreach name $lost_upper {
+  puts $output $name
+}
+close $output
+set free [dict create]
+dict for {name net} $touched_nets {
+  if {$name ni $kept} {
+    dict set free $name $net
   }
 }
+set held_count [route_pass "rerouted nets" $free [list -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer]]
+
+# Check that every supply wire is as it was
+set moved {}
 dict for {name signature} $supply_signatures {
   if {[special_signature [$block findNet $name]] ne $signature} {
     lappend moved $name
   }
 }
 if {[llength $moved]} {
-  error "eco: [llength $moved] held nets changed their wiring, first [lindex $moved 0]"
+  error "eco: [llength $moved] supply nets changed their wiring, first [lindex $moved 0]"
 }
-puts "eco: held wiring unchanged on [expr {[llength $held] / 2}] nets and [dict size $supply_signatures] supply nets"
+puts "eco: held wiring unchanged on $held_count nets and [dict size $supply_signatures] supply nets"
 
-# Check that the touched nets' wires above the ECO's layers are as they were
+# Check that the touched nets' wires above the ECO's layers are as they were, but for the listed
 set high {}
 dict for {name net} $touched_nets {
+  if {$name in $lost_upper} {
+    continue
+  }
   set before [expr {[dict exists $upper_signatures $name] ? [dict get $upper_signatures $name] : ""}]
   set after [expr {[$net getWire] eq "NULL" ? "" : [wire_signature [$net getWire] $eco_top_level]}]
   if {$before ne $after} {
@@ -275,6 +323,8 @@ dict for {name net} $touched_nets {
 }
 
 # Sum the touched nets' wires and vias by layer
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
 set lengths [dict create]
 set via_counts [dict create]
 set layer_nets [dict create]
