@@ -1,12 +1,14 @@
 Brunig-LCM design review
 ========================
 
-The plan of Brunig-LCM was reviewed before design work by reviewers who had no part in it and got only the
-requirements and the plan. They tried to break it by working concrete cases through it step by step, for ordinary
-operation, for limits, errors and mode changes, and for the budgets, and reported only faults that they could show with
-a failing case. The plan was then fixed, and the revised plan was reviewed again in the same way. Rows 1.1 to 1.9 come
-from the first review and rows 2.1 to 2.5 from the second. The fixes stand in the Brunig-LCM specification, and the
-last column names the testbench run (``+test=NAME``) or the flow run that covers each row.
+The plan of Brunig-LCM was reviewed before design work by reviewers who had no part in it and got only the requirements
+and the plan. They tried to break it by working concrete cases through it step by step, for ordinary operation, for
+limits, errors and mode changes, and for the budgets, and reported only faults that they could show with a failing
+case. The plan was then fixed, and the revised plan was reviewed again in the same way. Rows 1.1 to 1.9 come from the
+first review and rows 2.1 to 2.5 from the second. Rows 3.1 to 3.8 come from the review of ERROR_MASK, added in release
+1.4, whose reviewer got only the specification's register and error sections. The fixes stand in the Brunig-LCM
+specification and the interface notes, and the last column names the testbench run (``+test=NAME``) or the flow run
+that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,56 @@ last column names the testbench run (``+test=NAME``) or the flow run that covers
      - Fixed in the constraints. ``constraints/shift.sdc`` leaves ``scan_en`` free, so the capture paths between the
        domains get setup and hold checks.
      - sign-off timing in mode ``shift``, not yet run on the routed design
+   * - 3.1
+     - The ring master writes ERROR_MASK while a misaligned read is in flight. The rule that an error is judged by the
+       mask of the core cycle that performs the write names a cycle that no port shows, so neither a port-level test
+       nor software can tell which mask applies.
+     - moderate
+     - The specification keeps the cycle rule and adds a bound at the ports: errors taken before the core side sees the
+       request are judged by the old mask, requests accepted after the response by the new one, either in between.
+       To change the mask with nothing in flight, software enters the configuration state and waits for ``idle``.
+     - ``+test=errors,error_count,error_mask`` (same-cycle sweep, exact at each offset against the reference model)
+   * - 3.2
+     - With ``rst_n`` low the ring master writes ERROR_MASK. The interface notes answered every ERROR_MASK write as
+       done "in every state", against the rule that every access is refused while the core is in reset.
+     - moderate
+     - The write is accepted in the configuration state, during BIST and with traffic running, and refused in reset
+       like any access. Software writes the mask again after every core reset.
+     - ``+test=resets`` (refusal of every access in reset), ``+test=errors,error_count,error_mask`` (reset clears the
+       mask)
+   * - 3.3
+     - The interface notes marked ERROR_KIND and ERROR_TENSOR ``rc`` (read and cleared), while the specification says
+       that reading does not clear them, and only a write to ERROR_KIND was said to clear, without ERROR_COUNT.
+     - moderate
+     - Both are ``rw``. A write to either clears ERROR_KIND, ERROR_TENSOR and ERROR_COUNT and leaves ERROR_MASK.
+     - ``+test=errors,error_count,error_mask`` (clears by both addresses, mask kept)
+   * - 3.4
+     - A masked read error and an unmasked write error are taken in one cycle. The older rows for two errors in one
+       cycle give both kinds and a count of two, the new row gives one of each.
+     - minor
+     - An error is taken, and recorded only when not masked. Every older rule counts recorded errors.
+     - ``+test=errors,error_count,error_mask`` (one port masked in a same-cycle pair)
+   * - 3.5
+     - The mask holds 0x05 and software writes 0x01. "It sets bits 3:0" reads like write one to set.
+     - minor
+     - A write loads bits 3:0.
+     - ``+test=errors,error_count,error_mask`` (read-back after each write)
+   * - 3.6
+     - ``ring_rst_n`` pulses alone while the mask holds 0x01. The specification did not say which domain holds it.
+     - minor
+     - ERROR_MASK is core state and keeps its value through ``ring_rst_n``. A write cut by a ring reset may have been
+       performed, so software reads the mask back.
+     - not tested: the bench does not write the mask across a ring reset
+   * - 3.7
+     - Kind 3 is masked for an expected conflict on tensor 2, and a badly programmed write to tensor 5 is then dropped
+       with no trace.
+     - minor
+     - No change of function. The specification states that the mask covers both ports and every tensor, and that a
+       masked read error shows only as ``rd_error``.
+     - ``+test=errors,error_count,error_mask`` (masked writes dropped)
+   * - 3.8
+     - STATUS bit 4 was defined as "the error register is not clear", which leaves open whether a nonzero ERROR_MASK
+       sets it.
+     - minor
+     - Bit 4 is set while ERROR_KIND is not zero, whatever ERROR_MASK holds.
+     - ``+test=errors,error_count,error_mask`` (STATUS after masked and unmasked errors)

@@ -198,8 +198,8 @@ direction, and the core side performs it. A request is refused (response 1) when
 Registers
 ---------
 
-Registers are eight bits wide, and unused bits read 0. Access ``rw`` is read and write, ``r`` is read only, and ``rc`` is
-read and cleared over the ring.
+Registers are eight bits wide, and unused bits read 0. Access ``rw`` is read and write, and ``r`` is read only. Reading
+never clears a register.
 
 ========================  ======  =========================================================================
 address                   access  contents
@@ -208,15 +208,17 @@ address                   access  contents
                                   ``bist_start``, writing 1 starts memory BIST, reads 0.
 0x0001 STATUS             r       bit 0 ``idle`` (configuration state reached, BIST not running), bit 1
                                   ``bist_busy``, bit 2 ``bist_done``, bit 3 ``bist_fail``, bit 4 ``error``
-                                  (the error registers are not clear)
-0x0002 ERROR_KIND         rc      bits 3:0 error kinds seen, bit 6 seen on a write, bit 7 seen on a read.
-                                  A write of any value clears ERROR_KIND and ERROR_TENSOR.
-0x0003 ERROR_TENSOR       rc      bit 7 valid, bits 2:0 tensor of the first error since the clear
+                                  (ERROR_KIND is not zero, whatever ERROR_MASK holds)
+0x0002 ERROR_KIND         rw      bits 3:0 error kinds seen, bit 6 seen on a write, bit 7 seen on a read.
+                                  A write of any value to ERROR_KIND or ERROR_TENSOR clears ERROR_KIND,
+                                  ERROR_TENSOR and ERROR_COUNT, and leaves ERROR_MASK as it is.
+0x0003 ERROR_TENSOR       rw      bit 7 valid, bits 2:0 tensor of the first error since the clear
 0x0004 BIST_FAIL          r       bit b set when bank b failed the last BIST
 0x0005 ERROR_COUNT        r       requests recorded with an error since the error registers were last
                                   cleared, saturating at 255. New in release 1.1.
 0x0006 ERROR_MASK         rw      bit k (k = 0 to 3) set keeps requests of error kind k out of the error
-                                  registers, bits 7:4 read 0 and ignore writes. New in release 1.4.
+                                  registers. A write loads bits 3:0, and bits 7:4 read 0 and ignore
+                                  writes. Core state, cleared by ``rst_n`` alone. New in release 1.4.
 0x0100 + 16t + i          rw      descriptor t (0 to 7), byte i. Written only in the configuration state.
 0x1000 + 32e + i          rw      table entry e (0 to 15), byte i. Written only in the configuration state.
 ========================  ======  =========================================================================
@@ -411,15 +413,15 @@ bit  kind            cause
    * - An error request among good traffic
      - It keeps its slot in the pipeline and overlaps nothing. It is not held and holds no other request. The good
        requests around it complete as usual.
-   * - Any error
+   * - Any error recorded (from release 1.4, any error whose kind ERROR_MASK does not mask)
      - Its kind is ORed into ERROR_KIND with bit 6 for a write or bit 7 for a read. ERROR_TENSOR takes its tensor if
        ERROR_TENSOR is not yet valid, and STATUS ``error`` is set.
-   * - Two requests with errors in the same cycle
+   * - Two requests with errors recorded in the same cycle
      - ERROR_KIND holds both kinds and both port bits. When both name the same tensor, ERROR_TENSOR holds it. The
        registers do not show which kind came from which port.
-   * - A write to ERROR_KIND
-     - Clears ERROR_KIND and ERROR_TENSOR, and ERROR_COUNT from release 1.1.
-   * - Any error, from release 1.1
+   * - A write to ERROR_KIND or ERROR_TENSOR
+     - Clears ERROR_KIND and ERROR_TENSOR, and ERROR_COUNT from release 1.1. ERROR_MASK keeps its value.
+   * - Any error recorded, from release 1.1
      - ERROR_COUNT rises by one, or by two when a read and a write record errors in the same cycle. It stays at 255
        once it gets there.
    * - An error recorded in the cycle of a write that clears the error registers, from release 1.1
@@ -429,15 +431,18 @@ bit  kind            cause
    * - A request whose kind is set in ERROR_MASK, from release 1.4
      - Handled at its port as any error (a read returns zeros with ``rd_error`` high, a write is dropped), but not
        recorded. ERROR_KIND, ERROR_TENSOR, ERROR_COUNT and STATUS ``error`` keep their values.
-   * - A read and a write that record errors in the same cycle, one of them masked, from release 1.4
+   * - A read and a write whose errors are taken in the same cycle, one of them masked, from release 1.4
      - The other is recorded as if it were alone: its kind and port bit in ERROR_KIND, its tensor in ERROR_TENSOR if
        that is not yet valid, and ERROR_COUNT rises by one.
    * - A write to ERROR_MASK and an error taken by the error registers in the same core cycle, from release 1.4
      - The error is judged by the mask before the write. An error taken in the next cycle or later is judged by the
-       written mask.
+       written mask. From the ports, an error taken before the request's last byte reaches the core side is judged by
+       the old mask, a request accepted after the response has left is judged by the new one, and in between either
+       may apply.
    * - A write to ERROR_MASK, from release 1.4
-     - Answered as done in every state. It sets bits 3:0 and clears no error register. A write that clears the error
-       registers leaves ERROR_MASK as it is. ``rst_n`` clears ERROR_MASK.
+     - Answered as done in the configuration state, during BIST and with traffic running, and refused like any access
+       while the core is in reset. It loads bits 3:0 and clears no error register. ``rst_n`` clears ERROR_MASK, and
+       ``ring_rst_n`` leaves it as it is.
 
 Ring
 ~~~~

@@ -232,15 +232,26 @@ write that clears ERROR_KIND and ERROR_TENSOR clears ERROR_COUNT too, and the er
 are counted after it. ``rst_n`` clears it.
 The unprogrammed check for view 3 looks at the descriptor only, since no table entry is named.
 
-ERROR_MASK (new in release 1.4) keeps error kinds that software expects out of the error registers. When bit k is set, a
-request of kind k is handled at the ports as above but is not recorded: it changes neither ERROR_KIND, ERROR_TENSOR,
-ERROR_COUNT nor STATUS bit 4. An error is judged by the mask as it stands in the cycle in which the error registers take
-it. A write to ERROR_MASK changes the mask at the end of the core cycle in which the write is performed, so an error
-taken in that same cycle is judged by the old mask and one taken in a later cycle by the new mask. When a read and a write
-record errors in the same cycle and only one of them is masked, the other is recorded exactly as if it were alone: its
-kind and port bit in ERROR_KIND, its tensor in ERROR_TENSOR if that is not yet valid, and one count in ERROR_COUNT.
-ERROR_MASK can be written in every state. A write to it is answered as done and clears nothing, and a write that clears
-the error registers leaves the mask as it is. ``rst_n`` clears it.
+ERROR_MASK (new in release 1.4) keeps error kinds that software expects out of the error registers. The error registers
+take a request's error at the point stated above, and the error is recorded there unless bit k of ERROR_MASK is set for
+its kind k. A masked request is handled at the ports as above, but it changes neither ERROR_KIND, ERROR_TENSOR,
+ERROR_COUNT nor STATUS bit 4. The mask covers both ports and every tensor, so a masked write error leaves no trace, and a
+masked read error shows only as ``rd_error``. Every rule above that speaks of recorded errors counts only the unmasked
+ones. When a read and a write have their errors taken in the same cycle and only one of them is masked, the other is
+recorded exactly as if it were alone: its kind and port bit in ERROR_KIND, its tensor in ERROR_TENSOR if that is not yet
+valid, and one count in ERROR_COUNT.
+
+An error is judged by the mask as it stands in the core cycle in which the error registers take it. A write to
+ERROR_MASK loads bits 3:0 at the end of the core cycle in which the core side performs the write, so an error taken in
+that cycle is judged by the old mask and one taken in a later cycle by the new one. Seen from the ports, an error taken
+before the ``clk`` edge that samples the request's last byte on the core side's synchronizer is judged by the old mask,
+every request accepted after the response has left the node is judged by the new one, and between the two either may
+apply. To change the mask with no request in flight, enter the configuration state and wait for ``idle`` first.
+ERROR_MASK is core state. It is written like any register in the configuration state, during BIST and with traffic
+running, and like any access it is refused while the core is in reset. A write to it is answered as done and clears
+nothing, and a write that clears the error registers leaves it as it is. ``rst_n`` clears it, so software writes it again
+after every core reset. ``ring_rst_n`` leaves it as it is, and a write that ``ring_rst_n`` cuts may have been performed
+without a response, so software reads the mask back after a ring reset.
 
 Register ring
 -------------
@@ -299,7 +310,8 @@ address                       access  contents
                                       starts memory BIST (refused outside the configuration state), reads 0
 0x0001 STATUS                 r       bit 0 ``idle`` (configuration state reached, BIST not running), bit 1 ``bist_busy``,
                                       bit 2 ``bist_done``,
-                                      bit 3 ``bist_fail``, bit 4 ``error`` (the error register is not clear)
+                                      bit 3 ``bist_fail``, bit 4 ``error`` (ERROR_KIND is not zero, whatever
+                                      ERROR_MASK holds)
 0x0002 ERROR_KIND             rw      bits 3:0 kinds seen, bit 6 on a write, bit 7 on a read. Any write clears both error
                                       registers
 0x0003 ERROR_TENSOR           rw      bit 7 valid, bits 2:0 tensor of the first error since the clear
