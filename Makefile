@@ -185,9 +185,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views \
   equivalence-release spare-reach
 
+# Release 1.4's ECO on this layout is signed off after it, with its own configuration.
 signoff: final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
+	$(MAKE) eco-signoff
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci

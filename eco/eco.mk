@@ -141,7 +141,7 @@ eco-views: $(ECO_FINAL).gds
 # Sign-off of the ECO, and the own scripts on its layout
 # The release equivalence applies to release 1.3's synthesis alone, so it is not repeated here.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_SCRIPTS := $(filter-out equivalence-release,$(SIGNOFF_SCRIPTS))
+ECO_SIGNOFF_SCRIPTS := $(filter-out equivalence-release,$(SIGNOFF_SCRIPTS)) eco-wires
 ECO_SCRIPT_SETTINGS = SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_REPORT_DIR=build/signoff/$(TOP)_eco \
   LAYOUT_DEF=$(ECO_FINAL).def LAYOUT_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(ECO_PATCH)/chains \
   SCRIPTS_WORK=$(ECO)/scripts XCHECK_RTL="$(ECO_RTL)" VIEWS_STAGE=$(ECO_FINAL) VIEWS=$(ECO_VIEWS) \
@@ -150,3 +150,12 @@ ECO_SCRIPT_SETTINGS = SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_REPORT_DIR=bu
 eco-signoff: eco-views $(ECO)/synth/$(TOP).v
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
 	$(MAKE) $(ECO_SIGNOFF_SCRIPTS) $(ECO_SCRIPT_SETTINGS)
+
+# Wiring of the ECO layout against release 1.3's, net by net and layer by layer
+# Only the nets whose pins the ECO changed may change, and the power layers not at all. The
+# layers that did change are printed, M6 and M7 with them.
+ECO_HELD_LAYERS := M8,V8,M9,V9
+.PHONY: eco-wires
+eco-wires:
+	python3 eco/wire_diff.py $(BUILD)/11_final.def $(ECO_FINAL).def --held-layers $(ECO_HELD_LAYERS) \
+	  --allowed-nets $(ECO_CONNECT).touched
