@@ -111,9 +111,7 @@ $(ECO_ROUTE).odb: private BUILD := $(ECO)
 $(ECO_ROUTE).odb: export ECO_DIR = $(CURDIR)/eco
 $(ECO_ROUTE).odb: export ECO_TOUCHED = $(CURDIR)/$(ECO_CONNECT).touched
 $(ECO_ROUTE).odb: $(ECO_STAMPS)/3_eco_route | $(ECO_CONNECT).odb
-	python3 eco/trim_lost_pins.py --def $(ECO_CONNECT).def --touched $(ECO_CONNECT).touched \
-	  --lef $(call setting,{*}$$cell_lefs) --output $(ECO_CONNECT).trimmed.def
-	$(call run_pnr,3_eco_route,eco/eco_route.tcl,$(ECO_CONNECT).trimmed.def)
+	$(call run_pnr,3_eco_route,eco/eco_route.tcl,$(ECO_CONNECT).odb)
 
 # Checks, timing and GDS of the ECO layout
 ECO_FINAL := $(ECO)/4_eco_final

@@ -10,11 +10,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $macro_lef
-if {[string match *.def $::env(STAGE_INPUT)]} {
-  read_def $::env(STAGE_INPUT)
-} else {
-  read_db $::env(STAGE_INPUT)
-}
+read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
