@@ -102,9 +102,8 @@ eco-connect: $(ECO_CONNECT).odb
 
 # Routing of the changed nets, every other wire held
 ECO_ROUTE := $(ECO)/3_eco_route
-ECO_ROUTE_FILES := $(wildcard eco/eco_route*.tcl eco/*def*.py)
 
-$(ECO_STAMPS)/3_eco_route: $(ECO_ROUTE_FILES) eco/eco_units.tcl $(LOAD) $(SETTINGS) tools/tools.mk $(ECO_STAMPS)/2_eco_connect FORCE
+$(ECO_STAMPS)/3_eco_route: eco/eco_route.tcl $(SETTINGS) tools/tools.mk $(ECO_STAMPS)/2_eco_connect FORCE
 	$(stamp)
 
 $(ECO_ROUTE).odb: private BUILD := $(ECO)
