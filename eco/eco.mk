@@ -158,3 +158,9 @@ ECO_HELD_LAYERS := M8,V8,M9,V9
 eco-wires:
 	python3 eco/wire_diff.py $(BUILD)/11_final.def $(ECO_FINAL).def --held-layers $(ECO_HELD_LAYERS) \
 	  --allowed-nets $(ECO_CONNECT).touched
+
+# Frozen check of the upper signal layers, which the ECO aims to leave as released
+# Its verdict is recorded, and the ECO's own configuration holds the power layers alone.
+.PHONY: eco-frozen-upper
+eco-frozen-upper:
+	$(SIGNOFF) run signoff/$(TOP)_eco_upper.toml --only frozen -j $(THREADS) --out build/signoff/$(TOP)_eco_upper
