@@ -122,6 +122,7 @@ $(ECO_STAMPS)/4_eco_final: eco/eco_final.tcl eco/eco_units.tcl $(TIMED) $(LOAD) 
 $(ECO_FINAL).odb: private BUILD := $(ECO)
 $(ECO_FINAL).odb: export ECO_DIR = $(CURDIR)/eco
 $(ECO_FINAL).odb: export ECO_USED = $(CURDIR)/$(ECO_CONNECT).used
+$(ECO_FINAL).odb: export ECO_NET_PREFIX = eco_mask_
 $(ECO_FINAL).odb: $(ECO_STAMPS)/4_eco_final | $(ECO_ROUTE).odb
 	$(call run_pnr,4_eco_final,eco/eco_final.tcl,$(ECO_ROUTE).odb)
 

@@ -108,9 +108,38 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $open_outputs] release gates left with an open output: [join $open_outputs {, }]"
 
-# Write the nets whose pins changed
+# Write the nets whose pins changed, and what each gained and lost
 set touched [changed_nets $pins_before]
 write_names $::env(STAGE_OUTPUT).touched $touched
+set report [open $::env(STAGE_OUTPUT).touched.rpt w]
+puts $report "# Nets whose pins changed: class, pins gained, pins lost"
+foreach name $touched {
+  set net [$block findNet $name]
+  set before_ids [expr {[dict exists $pins_before $name] ? [dict get $pins_before $name] : {}}]
+  set after_ids [lmap iterm [$net getITerms] {$iterm getId}]
+  set gained {}
+  set lost {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getId] ni $before_ids} {
+      lappend gained [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach id $before_ids {
+    if {$id ni $after_ids} {
+      set iterm [odb::dbITerm_getITerm $block $id]
+      lappend lost [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[string match $::env(ECO_NET_PREFIX)* $name]} {
+    set class patch
+  } elseif {[regexp {^spare_\d+_low$} $name]} {
+    set class tie
+  } else {
+    set class release
+  }
+  puts $report "$name $class gained [join $gained ,] lost [join $lost ,]"
+}
+close $report
 write_names $::env(STAGE_OUTPUT).used $used
 write_names $::env(STAGE_OUTPUT).open $open_outputs
 puts "eco: [llength $touched] nets with changed pins"

@@ -47,3 +47,13 @@ foreach name [lsort -dictionary [dict keys $used]] {
 }
 close $out
 puts [format "eco: paths through the patch: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
+
+# Report the routed length of every net of the patch
+set out [open $::env(STAGE_OUTPUT).nets.rpt w]
+puts $out "# Routed length of the patch's nets, in um"
+foreach net [$block getNets] {
+  if {[string match $::env(ECO_NET_PREFIX)* [$net getName]] && [$net getWire] ne "NULL"} {
+    puts $out [format "%-40s %8.2f" [$net getName] [expr {[[$net getWire] getLength] / double($dbu)}]]
+  }
+}
+close $out
