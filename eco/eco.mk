@@ -149,7 +149,7 @@ ECO_SCRIPT_SETTINGS = SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_REPORT_DIR=bu
 
 eco-signoff: eco-views $(ECO)/synth/$(TOP).v
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
-	$(MAKE) $(ECO_SIGNOFF_SCRIPTS) $(ECO_SCRIPT_SETTINGS)
+	$(MAKE) -k $(ECO_SIGNOFF_SCRIPTS) $(ECO_SCRIPT_SETTINGS)
 
 # Wiring of the ECO layout against release 1.3's, net by net and layer by layer
 # Only the nets whose pins the ECO changed may change, and the power layers not at all. The
