@@ -47,6 +47,8 @@ foreach name [lsort -dictionary [dict keys $used]] {
 }
 close $out
 puts [format "eco: paths through the patch: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
+puts [format "eco: %d slew and %d load violations in the design" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
 
 # Report the routed length of every net of the patch
 set out [open $::env(STAGE_OUTPUT).nets.rpt w]

@@ -5,8 +5,10 @@
 
 create_clock -name clk -period 1000 [get_ports clk]
 
-# Release register outputs
-set_input_delay 230 -clock clk [get_ports {reset valid_n write_n address_n* wdata_n* read_kind_n* write_kind_n*}]
+# Release register outputs, and the release's decode of a valid write and of the register block
+set_input_delay 230 -clock clk [get_ports {reset valid_n address_n* wdata_n* read_kind_n* write_kind_n*}]
+set_input_delay 300 -clock clk [get_ports access_n]
+set_input_delay 380 -clock clk [get_ports block_n]
 
 # Ring side of the bridge
 create_clock -name ring_clk -period 4000

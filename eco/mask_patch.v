@@ -4,8 +4,9 @@ module mask_patch (
     input        clk,
     input        reset,
     input        valid_n,
-    input        write_n,
-    input [14:0] address_n,
+    input        access_n,
+    input        block_n,
+    input [2:0]  address_n,
     input [3:0]  wdata_n,
     input [3:0]  read_kind_n,
     input [3:0]  write_kind_n,
@@ -25,14 +26,17 @@ module mask_patch (
     wire [3:0] mask_rdata;
     wire       finish;
 
-    // New unit of the patched RTL, on the release's register outputs
-    // The release's registers drive QN only, so every input but the reset comes inverted.
+    // New unit of the patched RTL, on the release's nets
+    // The release's registers drive QN only, so their outputs come inverted. The release decodes
+    // the register block (address bits 14:3 all zero) and a valid write already, and the unit
+    // takes those nets: address bits 14:3 all equal block_n, which is zero exactly when they are,
+    // and the unit uses reg_valid and reg_write only together.
     lcm_error_mask u_error_mask (
         .clk              (clk),
         .reset            (reset),
-        .reg_valid        (~valid_n),
-        .reg_write        (~write_n),
-        .reg_address      (~address_n),
+        .reg_valid        (~access_n),
+        .reg_write        (1'b1),
+        .reg_address      ({{12{block_n}}, ~address_n}),
         .reg_wdata        (~wdata_n),
         .read_error_kind  (~read_kind_n),
         .write_error_kind (~write_kind_n),

@@ -35,7 +35,7 @@ SLEW_SHARE = 0.25
 OUTPUT_PINS = {"Y", "QN"}
 
 # Annealing of the assignment
-ANNEAL_SEED = 1
+ANNEAL_SEEDS = (1, 2, 3, 4)
 ANNEAL_STEPS = 30000
 ANNEAL_REACH = 12
 ANNEAL_START = 200.0
@@ -265,8 +265,8 @@ def main():
     if unbound:
         fail("patch ports without a binding: %s" % ", ".join(sorted(unbound)))
 
-    def copies(root):
-        """The net and its copies behind buffers and inverter pairs."""
+    def copies(root, polarity=0):
+        """The net and its copies behind buffers and inverter pairs, or its complements behind an inverter."""
         found = {root: 0}
         queue = [root]
         for net in queue:
@@ -278,7 +278,7 @@ def main():
                 if other_net and other_net not in found:
                     found[other_net] = found[net] ^ (1 if INVERTER.match(master) else 0)
                     queue.append(other_net)
-        return [net for net in queue if found[net] == 0]
+        return [net for net in queue if found[net] == polarity]
 
     anchors = {}
     for port in sorted(p for p in patch_nets if p in binding):
@@ -290,9 +290,11 @@ def main():
         if (inst, pin) not in net_of:
             fail("binding of %s: %s/%s is on no net" % (port, inst, pin))
         root = net_of[(inst, pin)]
-        if kind == "net":
+        if kind in ("net", "complement"):
             # Take a copy wired below M6 where one exists, so that its new route leaves M6 and M7 alone
-            candidates = copies(root)
+            candidates = copies(root, 1 if kind == "complement" else 0)
+            if not candidates:
+                fail("binding of %s: no net behind %s/%s has the %s's polarity" % (port, inst, pin, kind))
             low = [net for net in candidates if net not in upper]
             anchors[port] = ("net", low or candidates)
         elif kind == "loads":
@@ -451,66 +453,74 @@ def main():
         positions[index] = place(best[1])
         taken.add(best[1])
 
-    # Improve by moving a cell to a free spare or swapping two cells of a type
-    # Only the spares nearest each cell are tried, which keeps a sweep to seconds.
+    # Cost of the assignment: wire length and the price of the model's slack
     def total():
         return sum(net_cost(net, positions) for net in members)
 
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    owner_of = {spare: index for index, spare in assigned.items()}
-
     def full_cost():
         return total() + timing_cost(positions)
 
     # Anneal: move a cell to a near spare of its type, or swap it with the cell there
-    # A fixed seed keeps the assignment the same from run to run.
+    # Each run starts from the greedy assignment with a seed of its own, and the best result of
+    # all runs is kept. The fixed seeds keep the assignment the same from run to run.
     start_cost = total()
-    current_cost = full_cost()
-    best_cost = current_cost
-    best_assigned = dict(assigned)
-    random_draw = random.Random(ANNEAL_SEED)
+    greedy = dict(assigned)
     nearby = {}
     for kind in free:
         for spare in free[kind]:
             nearby[spare] = sorted(free[kind], key=lambda other: distance(place(other), place(spare)))[1:ANNEAL_REACH + 1]
-    temperature = ANNEAL_START
-    for step in range(ANNEAL_STEPS):
-        index = random_draw.randrange(len(cells))
-        current = assigned[index]
-        here = place(current)
-        spare = random_draw.choice(nearby[current])
-        owner = owner_of.get(spare)
-        positions[index] = place(spare)
-        if owner is not None:
-            positions[owner] = here
-        cost = full_cost()
-        if cost <= current_cost or random_draw.random() < math.exp((current_cost - cost) / temperature):
-            assigned[index] = spare
-            owner_of[spare] = index
+    best_cost = None
+    for seed in ANNEAL_SEEDS:
+        assigned = dict(greedy)
+        owner_of = {spare: index for index, spare in assigned.items()}
+        for index, spare in assigned.items():
+            positions[index] = place(spare)
+        current_cost = full_cost()
+        run_best = (current_cost, dict(assigned))
+        random_draw = random.Random(seed)
+        temperature = ANNEAL_START
+        for step in range(ANNEAL_STEPS):
+            index = random_draw.randrange(len(cells))
+            current = assigned[index]
+            here = place(current)
+            spare = random_draw.choice(nearby[current])
+            owner = owner_of.get(spare)
+            positions[index] = place(spare)
             if owner is not None:
-                assigned[owner] = current
-                owner_of[current] = owner
+                positions[owner] = here
+            cost = full_cost()
+            if cost <= current_cost or random_draw.random() < math.exp((current_cost - cost) / temperature):
+                assigned[index] = spare
+                owner_of[spare] = index
+                if owner is not None:
+                    assigned[owner] = current
+                    owner_of[current] = owner
+                else:
+                    del owner_of[current]
+                current_cost = cost
+                if cost < run_best[0]:
+                    run_best = (cost, dict(assigned))
             else:
-                del owner_of[current]
-            current_cost = cost
-            if cost < best_cost:
-                best_cost = cost
-                best_assigned = dict(assigned)
-        else:
-            positions[index] = here
-            if owner is not None:
-                positions[owner] = place(spare)
-        temperature = max(ANNEAL_END, temperature * ANNEAL_COOLING)
+                positions[index] = here
+                if owner is not None:
+                    positions[owner] = place(spare)
+            temperature = max(ANNEAL_END, temperature * ANNEAL_COOLING)
+        for index, spare in run_best[1].items():
+            positions[index] = place(spare)
+        say("anneal with seed %d: cost %.1f, model slack %.1f ps" % (seed, run_best[0], min(slacks(positions))[0]))
+        if best_cost is None or run_best[0] < best_cost:
+            best_cost, best_assigned = run_best
     assigned = best_assigned
     owner_of = {spare: index for index, spare in assigned.items()}
     for index, spare in assigned.items():
         positions[index] = place(spare)
-    sweep = ANNEAL_STEPS - 1
+
     worst = min(slacks(positions))
     say("model slack: worst %.1f ps at %s" % worst)
-    say("wire estimate %.1f um after the greedy pass, %.1f um after %d annealing steps" % (start_cost, total(), ANNEAL_STEPS))
+    say("wire estimate %.1f um after the greedy pass, %.1f um after annealing" % (start_cost, total()))
 
     # Release nets that the ports take
     chosen = {}

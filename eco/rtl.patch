@@ -91,7 +91,7 @@
      always @(posedge clk) begin
 --- a/rtl/lcm_error_mask.v
 +++ b/rtl/lcm_error_mask.v
-@@ -0,0 +1,52 @@
+@@ -0,0 +1,51 @@
 +// Brunig-LCM error mask
 +
 +module lcm_error_mask (
@@ -128,13 +128,12 @@
 +        end
 +    end
 +
-+    // Hold the read-back with each access, as the bridge holds its answer
++    // Register the read-back for the bridge's ring side
 +    // The bridge's read data path has no slack for another term, so the mask's read-back has a
-+    // register of its own, which the bridge ORs into the answer on the ring side.
++    // register of its own, which the bridge ORs into the answer on the ring side. The address and
++    // the mask stay still while an access is answered, so it needs no load enable.
 +    always @(posedge clk) begin
-+        if (reg_valid) begin
-+            read_data <= {4{mask_hit}} & error_mask;
-+        end
++        read_data <= {4{mask_hit}} & error_mask;
 +    end
 +
 +    assign mask_rdata = read_data;
