@@ -36,11 +36,11 @@ MUTANTS = [
      "assign mask_hit = reg_address == REGISTER_ERROR_MASK;",
      "assign mask_hit = (reg_address | 15'h0008) == (REGISTER_ERROR_MASK | 15'h0008);"),
     ("read_back_bits_3_2_swapped", MASK,
-     "read_data <= {4{mask_hit}} & error_mask;",
-     "read_data <= {4{mask_hit}} & {error_mask[2], error_mask[3], error_mask[1:0]};"),
+     "assign mask_rdata = {4{mask_hit}} & error_mask;",
+     "assign mask_rdata = {4{mask_hit}} & {error_mask[2], error_mask[3], error_mask[1:0]};"),
     ("read_back_not_decoded", MASK,
-     "read_data <= {4{mask_hit}} & error_mask;",
-     "read_data <= error_mask;"),
+     "assign mask_rdata = {4{mask_hit}} & error_mask;",
+     "assign mask_rdata = error_mask;"),
     ("read_back_high_bits", BRIDGE,
      "ring_rdata <= core_rdata | {4'd0, reg_rdata_mask};",
      "ring_rdata <= core_rdata | {reg_rdata_mask, 4'd0};"),

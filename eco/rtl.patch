@@ -91,7 +91,7 @@
      always @(posedge clk) begin
 --- a/rtl/lcm_error_mask.v
 +++ b/rtl/lcm_error_mask.v
-@@ -0,0 +1,51 @@
+@@ -0,0 +1,46 @@
 +// Brunig-LCM error mask
 +
 +module lcm_error_mask (
@@ -112,7 +112,6 @@
 +    localparam REGISTER_ERROR_MASK = 15'h0006;
 +
 +    reg  [3:0] error_mask;
-+    reg  [3:0] read_data;
 +    wire       mask_write;
 +
 +    // Decode the address
@@ -128,15 +127,11 @@
 +        end
 +    end
 +
-+    // Register the read-back for the bridge's ring side
-+    // The bridge's read data path has no slack for another term, so the mask's read-back has a
-+    // register of its own, which the bridge ORs into the answer on the ring side. The address and
-+    // the mask stay still while an access is answered, so it needs no load enable.
-+    always @(posedge clk) begin
-+        read_data <= {4{mask_hit}} & error_mask;
-+    end
-+
-+    assign mask_rdata = read_data;
++    // Return the read-back to the bridge's ring side
++    // The bridge's read data path has no slack for another term, so the bridge ORs the mask's
++    // read-back into the answer where its ring side takes it. The address and the mask hold still
++    // while an access is answered.
++    assign mask_rdata = {4{mask_hit}} & error_mask;
 +
 +    // Drop the masked kinds
 +    assign read_kind_kept = read_error_kind & ~error_mask;

@@ -21,12 +21,12 @@ built = "build/eco/views/brunig_lcm.lef"
 committed = "views/brunig_lcm.pins.csv"
 built = "build/eco/views/brunig_lcm.pins.csv"
 
-# ERROR_MASK's read-back registers are spare flops, so they keep the spares' names
+# ERROR_MASK's read-back, from the bridge's address registers and the mask's spare flops
 [[crossing]]
 scheme = "qualified"
-from = ["spare_*_flop_0"]
+from = ["spare_*_flop_0", "u_register_bridge.core_address*"]
 to = ["u_register_bridge.ring_rdata*"]
-reason = "ERROR_MASK's read-back, loaded on clk with each access as core_rdata is and held while the acknowledge is up; the ring side samples it only after its synchronized acknowledge"
+reason = "ERROR_MASK's read-back, decoded from the bridge's address and the mask, both held still while the acknowledge is up; the ring side samples it only after its synchronized acknowledge"
 
 # Metal only: the base layers, the clock tree, the pins and the outline of release 1.3 stay, and
 # the power layers keep every wire and via
