@@ -42,6 +42,9 @@ ANNEAL_START = 200.0
 ANNEAL_END = 0.5
 ANNEAL_COOLING = 0.9997
 
+# Price in um of wire of an island left without a spare of some type
+EMPTIED_ISLAND_PRICE = 40.0
+
 # Slack that the assignment aims to keep at every endpoint of the model, and its price in um of wire
 TARGET_SLACK = 60.0
 SLACK_PRICE = 20.0
@@ -460,8 +463,23 @@ def main():
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
+    # Price an island that the patch leaves without a gate of some type, since the free spares'
+    # reach then grows around it
+    spare_at = {place(spare): spare for kind in free for spare in free[kind]}
+    island_counts = defaultdict(int)
+    for kind in free:
+        for spare in free[kind]:
+            island_counts[(islands[spare], kind)] += 1
+
+    def emptied_islands():
+        used = defaultdict(int)
+        for index in positions:
+            spare = spare_at[positions[index]]
+            used[(islands[spare], cells[index]["type"])] += 1
+        return sum(1 for key, count in used.items() if count >= island_counts[key])
+
     def full_cost():
-        return total() + timing_cost(positions)
+        return total() + timing_cost(positions) + EMPTIED_ISLAND_PRICE * emptied_islands()
 
     # Anneal: move a cell to a near spare of its type, or swap it with the cell there
     # Each run starts from the greedy assignment with a seed of its own, and the best result of
