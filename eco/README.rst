@@ -51,12 +51,15 @@ The patched RTL puts the new logic into one unit, ``lcm_error_mask``. ``mask_pat
 release's register outputs and joins its results where release 1.3's logic takes them: the kept error kinds take over
 the loads of the kind registers' outputs, the read-back is ORed into the bridge's ring-side capture of the answer, and
 the refusal of 0x0006 is dropped at the bridge's core-side capture. The release's registers drive only QN, so the ports
-come in that polarity. Synthesis maps the patch onto the spare types alone, and the sign-off's ``equiv`` and ``rtl``
-checks prove the ECO netlist equal to the patched RTL.
+come in that polarity. The release already decodes the register block (address bits 14:3 all zero) and a valid write,
+and the patch takes those two nets in place of twelve address bits, valid and write, which keeps its decode three
+levels deep. Synthesis maps the patch onto the spare types alone, and the sign-off's ``equiv`` and ``rtl`` checks prove
+the ECO netlist equal to the patched RTL.
 
 ``patch_place.py`` gives each patch cell a free spare of its type. It places the cells greedily, then anneals the
-assignment (fixed seed) on the half-perimeter wire length plus a price on the slack of a simple delay model of the x1
-spare cells against the budgets of ``mask_patch.sdc``. A port bound to a release net may take any copy of that net
+assignment from four fixed seeds and keeps the best, on the half-perimeter wire length, a price on the slack of a simple
+delay model of the x1 spare cells against the budgets of ``mask_patch.sdc``, and a price on every island that the patch
+leaves without a spare of some type, so that the free spares still reach every point. A port bound to a release net may take any copy of that net
 behind buffers and inverter pairs, and copies wired below M6 come first, so that their new route leaves M6 and M7 alone.
 The patch flops join the core chain link nearest their middle, with scan enable from the nearest net of its tree.
 
@@ -98,7 +101,7 @@ write_without_reg_valid      ``lcm_error_mask.v``       mask written on ``reg_wr
 decode_0x0007                ``lcm_error_mask.v``       ``REGISTER_ERROR_MASK`` at 0x0007
 decode_bit3_ignored          ``lcm_error_mask.v``       address bit 3 left out of ``mask_hit``
 read_back_bits_3_2_swapped   ``lcm_error_mask.v``       read-back with bits 3 and 2 swapped
-read_back_not_decoded        ``lcm_error_mask.v``       read-back loaded with the mask at every address
+read_back_not_decoded        ``lcm_error_mask.v``       read-back of the mask at every address
 read_back_high_bits          ``lcm_register_bridge.v``  read-back ORed into bits 7:4
 mapped_range_0x0005          ``lcm_control.v``          ``register_mapped`` ends at ``REGISTER_ERROR_COUNT``
 ===========================  =========================  ============================================================
