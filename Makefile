@@ -121,9 +121,10 @@ UNITS_DEF ?= $(LAYOUT_DEF)
 picture-units:
 	python3 scripts/picture_units.py --def=$(UNITS_DEF) --output=doc/images/$(TOP)_units.png --work=$(PICTURES_WORK)
 
-# Spare islands over the routed layout
+# Spare islands over the routed layout, those with spares in use marked
+SPARES_PICTURE ?= doc/images/$(TOP)_spares.png
 picture-spares:
-	python3 scripts/picture_spares.py --def=$(LAYOUT_DEF) --output=doc/images/$(TOP)_spares.png --work=$(PICTURES_WORK)
+	python3 scripts/picture_spares.py --def=$(LAYOUT_DEF) --output=$(SPARES_PICTURE) --work=$(PICTURES_WORK)
 
 # Static drop of VDD and VSS from the sign-off's drop analysis, on the layout that it analysed
 ir-maps:

@@ -165,3 +165,8 @@ eco-wires:
 .PHONY: eco-frozen-upper
 eco-frozen-upper:
 	$(SIGNOFF) run signoff/$(TOP)_eco_upper.toml --only frozen -j $(THREADS) --out build/signoff/$(TOP)_eco_upper
+
+# Spare islands over the ECO layout, those that the patch uses marked
+.PHONY: eco-picture-spares
+eco-picture-spares: $(ECO_FINAL).gds
+	$(MAKE) picture-spares LAYOUT_DEF=$(ECO_FINAL).def SPARES_PICTURE=doc/images/$(TOP)_eco_spares.png

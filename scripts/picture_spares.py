@@ -17,7 +17,39 @@ CELLS = "#b4b4b4"
 BANKS = "#d8cbb8"
 SPARE_GATES = "#d62728"
 SPARE_FLOPS = "#1f5fbf"
+SPARE_USED = "#2ca02c"
 SPARE = re.compile(r"^spare_(\d+)_")
+TIE_NET = re.compile(r"^spare_\d+_low$")
+
+
+def used_islands(path):
+    """Islands with a spare pin on a net other than its tie net and the clock."""
+    used = set()
+    section = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["NETS"]:
+                section = True
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            if not section or not words:
+                continue
+            if words[0] == "-":
+                net = words[1]
+            if net is None:
+                continue
+            head = line.split(" + ", 1)[0]
+            if not TIE_NET.match(net) and not net.startswith("clknet"):
+                for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                    match = SPARE.match(inst)
+                    if match:
+                        used.add(int(match.group(1)))
+            if " + " in line or words[0] == "+":
+                net = None
+    return used
 
 
 def draw(args):
@@ -67,7 +99,9 @@ def draw(args):
         draw_frame(image, top, bottom, left, right, hex_colour(INK))
     draw_outline(image, die, scale, height, hex_colour(INK))
 
-    # Mark each island, gates and flop side by side
+    # Mark each island, gates and flop side by side, and the islands that a fix has used
+    used = used_islands(args.def_path)
+    print("picture-spares: %d islands with spares in use" % len(used))
     for island, members in islands.items():
         x0 = min(box[0] for box in members)
         y0 = min(box[1] for box in members)
@@ -78,11 +112,16 @@ def draw(args):
         image[middle_y - 4:middle_y + 5, middle_x - 5:middle_x] = hex_colour(SPARE_FLOPS)
         image[middle_y - 4:middle_y + 5, middle_x:middle_x + 6] = hex_colour(SPARE_GATES)
         draw_frame(image, middle_y - 5, middle_y + 6, middle_x - 6, middle_x + 7, hex_colour(INK))
+        if island in used:
+            draw_frame(image, middle_y - 7, middle_y + 8, middle_x - 8, middle_x + 9, hex_colour(SPARE_USED))
+            draw_frame(image, middle_y - 6, middle_y + 7, middle_x - 7, middle_x + 8, hex_colour(SPARE_USED))
 
     # Legend in the notch and a scale bar of 50 um
     entries = [("spare gates", SPARE_GATES), ("spare flop", SPARE_FLOPS), ("placed cells", CELLS), ("banks", BANKS)]
+    if used:
+        entries.insert(2, ("island in use", SPARE_USED))
     annotations, notch_left, row = draw_legend(image, die, scale, height, "brunig_lcm spare islands", entries)
-    annotations.append((notch_left + 14, row + 30, 12, "%d islands" % len(islands)))
+    annotations.append((notch_left + 14, row + 30, 12, "%d islands, %d in use" % (len(islands), len(used))))
     write_png(image, args.work, args.output, annotations, args.convert)
     print("picture-spares: wrote %s (%.0f s)" % (args.output, time.time() - start))
 
