@@ -161,12 +161,28 @@ def read_activity(path):
     return activity
 
 
-def liberty_paths(power_tcl):
-    text = open(need(power_tcl)).read()
+def signoff_inputs(folder):
+    folder = os.path.abspath(folder)
+    script = os.path.join(folder, "power", "power.tcl")
+    text = open(need(script)).read()
+    found = {}
+    for key in ("here", "odb", "spef"):
+        match = re.search(rf'set ::so::{key} "([^"]+)"', text)
+        if not match:
+            fail(f"{script}: no {key}")
+        found[key] = match.group(1)
     match = re.search(r"set ::so::libs \[list (.*)\]", text)
     if not match:
-        fail(f"{power_tcl}: no library list")
-    return re.findall(r'"([^"]+)"', match.group(1))
+        fail(f"{script}: no library list")
+
+    # Read files under the sign-off folder from the given folder, so a copy of it serves as well
+    root = os.path.dirname(os.path.normpath(found["here"])) + os.sep
+
+    def move(path):
+        return os.path.join(folder, path[len(root):]) if path.startswith(root) else path
+
+    return {"odb": move(found["odb"]), "spef": move(found["spef"]),
+            "libs": [move(path) for path in re.findall(r'"([^"]+)"', match.group(1))]}
 
 
 def read_liberty(paths, wanted):
@@ -589,22 +605,19 @@ def read_clock_pins(path, flops):
 
 def write_tcl(path, runs):
     """Write the OpenSTA script that holds the flops' data pins still."""
-    setup = open(need(os.path.join(runs[0][1], "power", "power.tcl"))).read()
-    found = {}
-    for key in ("odb", "spef"):
-        match = re.search(rf'set ::so::{key} "([^"]+)"', setup)
-        if not match:
-            fail(f"no {key} in the power script of {runs[0][1]}")
-        found[key] = match.group(1)
-    libraries = " ".join(f'"{library}"' for library in liberty_paths(os.path.join(runs[0][1], "power", "power.tcl")))
     os.makedirs(path, exist_ok=True)
     for run, folder in runs:
+        folder = os.path.abspath(folder)
+
+        # Take each run's own database and SPEF, which its sign-off power was computed on
+        found = signoff_inputs(folder)
+        libraries = " ".join(f'"{need(library)}"' for library in found["libs"])
         annotation = f'{run} "{need(os.path.join(folder, "activity", "activity.tcl"))}"'
         script = os.path.join(path, f"clock_pins_{run}.tcl")
         with open(script, "w") as handle:
             handle.write(QUIET_TCL.lstrip("\n").format(libs=libraries, runs=annotation, odb=need(found["odb"]),
                                                         spef=need(found["spef"]),
-                                                        ports=need(os.path.join(runs[0][1], "power", "ports.sdc"))))
+                                                        ports=need(os.path.join(folder, "power", "ports.sdc"))))
         say(f"wrote {script}; run it in {path} with openroad -no_splash -no_init -threads 1 -exit {script}")
 
 
@@ -638,7 +651,7 @@ def main():
     say(f"reading {args.netlist}")
     instances, ports, aliases = read_netlist(args.netlist)
     wanted = {cell for cell, pins in instances.values() if pins}
-    libraries = liberty_paths(os.path.join(runs[0][1], "power", "power.tcl"))
+    libraries = signoff_inputs(runs[0][1])["libs"]
     say(f"reading {len(libraries)} Liberty files for {len(wanted)} cells")
     liberty = read_liberty(libraries, wanted)
     design = Design(instances, ports, aliases, liberty)
