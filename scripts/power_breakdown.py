@@ -12,6 +12,9 @@ from collections import defaultdict
 MACRO = "fakeram_256x64"
 SCAN_PINS = {"SI", "SE"}
 DATA_PINS = {"D", "Q", "QN", "SI", "SE"}
+SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_TIE = re.compile(r"^spare_(\d+)_tie$")
+SPARE_TYPES = {"inv", "nand2", "nor2", "aoi21", "oai21", "flop"}
 
 UNITS = {
     "u_scatter": "write Benes (u_scatter)",
@@ -403,7 +406,7 @@ def endpoint_units(design, clock_tree):
             elif pin in SCAN_PINS:
                 add((name, pin), "scan chains")
             elif pin in ("D", "ENA"):
-                add((name, pin), unit_of(name))
+                add((name, pin), "spare flops" if SPARE.match(name) else unit_of(name))
     for net, names in design.port_of_net.items():
         for port in names:
             label = next((unit for prefix, unit in PORT_UNITS if port.startswith(prefix)), "ports")
@@ -549,6 +552,40 @@ def hold_classes(design, root_of):
     return classes
 
 
+def sort_spares(design):
+    """Sort the spare cells into tie cells, used cells, and free flops and gates."""
+    kinds = {}
+    islands = set()
+    ties = set()
+    for name in design.cells:
+        if not name.startswith("spare_"):
+            continue
+        tie = SPARE_TIE.match(name)
+        if tie:
+            ties.add(tie.group(1))
+            kinds[name] = "tie cells"
+            continue
+        match = SPARE.match(name)
+        if not match or match.group(2) not in SPARE_TYPES:
+            fail(f"{name}: not a spare cell name of the form spare_<island>_<type>_<n>")
+        island, kind, _ = match.groups()
+        islands.add(island)
+
+        # A free spare has every input but its clock on the island's tie net and no output net
+        low = f"spare_{island}_low"
+        clock_pin = design.liberty[design.cells[name]].get("clock_pin")
+        used = any(net != low for pin, net in design.inputs(name) if pin != clock_pin) or bool(design.outputs(name))
+        kinds[name] = "used" if used else "free flops" if kind == "flop" else "free gates"
+
+    for island in sorted(islands | ties, key=int):
+        tie = f"spare_{island}_tie"
+        if island not in ties:
+            fail(f"spare island {island} has no tie cell {tie}")
+        if design.driver.get(f"spare_{island}_low", ("",))[0] != tie:
+            fail(f"spare island {island}: net spare_{island}_low is not driven by {tie}")
+    return kinds
+
+
 # Tables
 
 class Sum:
@@ -659,15 +696,24 @@ def main():
 
     # Trace the clock network
     clock_tree, gate_of, root_of = trace_clocks(design)
-    flops = sorted(name for name in design.cells if design.flop(name))
+    spares = sort_spares(design)
+    spare_flops = sorted(name for name in spares if design.flop(name))
+    flops = sorted(name for name in design.cells if design.flop(name) and name not in spares)
     gates = sorted(name for name in design.cells if design.gate(name))
     macros = sorted(name for name in design.cells if design.cells[name] == MACRO)
-    unclocked = [name for name in flops if root_of.get(name) is None]
+    unclocked = [name for name in flops + spare_flops if root_of.get(name) is None]
     if unclocked:
         fail(f"{len(unclocked)} flops reach no clock port, first {unclocked[0]}")
     gated = [name for name in flops if gate_of[name]]
     say(f"clock network: {len(clock_tree)} cells, {len(gates)} clock gates, "
-        f"{len(gated)} of {len(flops)} flops behind a gate")
+        f"{len(gated)} of {len(flops)} flops behind a gate, {len(spare_flops)} spare flops")
+    if spares:
+        counted = defaultdict(int)
+        for kind in spares.values():
+            counted[kind] += 1
+        used_flops = sum(1 for name in spare_flops if spares[name] == "used")
+        say(f"spare cells: {len(spares)}, {counted['used']} used ({used_flops} flops), "
+            f"{counted['free flops']} free flops, {counted['free gates']} free gates, {counted['tie cells']} tie cells")
 
     # Attribute logic to units
     say("walking combinational cells forward to their endpoints")
@@ -701,10 +747,14 @@ def main():
         missing = [name for name in design.cells if name not in power and design.pins[name]]
         if missing:
             fail(f"{run}: {len(missing)} netlist instances have no power, first {missing[0]}")
+        lacking = sorted(name for name in power if name.startswith("spare_") and name not in spares)
+        if lacking:
+            fail(f"{run}: {len(lacking)} spare cells of the power table are not spares of the netlist, "
+                 f"first {lacking[0]}")
         clock_pins = None
         if args.clock_pins:
-            clock_pins = read_clock_pins(os.path.join(args.clock_pins, f"clock_pins_{run}.tsv"), flops)
-            drift = max(abs(clock_pins[name][0] - power[name][1]) for name in flops)
+            clock_pins = read_clock_pins(os.path.join(args.clock_pins, f"clock_pins_{run}.tsv"), flops + spare_flops)
+            drift = max(abs(clock_pins[name][0] - power[name][1]) for name in flops + spare_flops)
             say(f"{run}: clock-pin run reproduces flop internal power within {drift * 1e9:.3f} nW")
 
         groups = defaultdict(Sum)
@@ -716,6 +766,7 @@ def main():
             groups[group].add(internal, switching, leakage, share)
 
         standard = 0.0
+        spare_clock = defaultdict(float)
         for name, (cell, internal, switching, leakage, total) in power.items():
             if cell == MACRO:
                 continue
@@ -726,7 +777,12 @@ def main():
                 continue
             if not design.pins[name]:
                 continue
-            if name in clock_tree:
+            if name in spares:
+                # Keep a spare flop's clock pins in its spare group
+                put(f"spare cells: {spares[name]}", name, internal, switching, leakage)
+                if clock_pins is not None and name in clock_pins:
+                    spare_clock[f"spare cells: {spares[name]}"] += clock_pins[name][1]
+            elif name in clock_tree:
                 put("clock: tree buffers and wires", name, internal, switching, leakage)
             elif design.gate(name):
                 put("clock: clock gates", name, internal, switching, leakage)
@@ -757,12 +813,29 @@ def main():
         say(f"{run}: standard cells {standard * 1e3:.3f} mW, groups sum to {summed * 1e3:.3f} mW")
         if abs(summed - standard) > 1e-6 * max(standard, 1e-9) + 1e-9:
             fail(f"{run}: groups do not add up to the standard-cell total")
+        if spares:
+            spare_power = sum(power[name][4] for name in spares)
+            spare_groups = [group for group in groups if group.startswith("spare cells:")]
+            spare_sum = sum(groups[group].total for group in spare_groups)
+            spare_count = sum(groups[group].count for group in spare_groups)
+            say(f"{run}: spare cells {spare_power * 1e3:.4f} mW in {len(spares)} cells, spare groups sum to "
+                f"{spare_sum * 1e3:.4f} mW in {spare_count:.0f} cells, of it spare flop clock pins "
+                + ("n/a" if clock_pins is None else f"{sum(spare_clock.values()) * 1e3:.4f} mW"))
+            if spare_count != len(spares) or abs(spare_sum - spare_power) > 1e-6 * max(spare_power, 1e-9) + 1e-12:
+                fail(f"{run}: spare groups do not add up to the spare cells")
+            for group in sorted(spare_groups):
+                entry = groups[group]
+                clock = f", clock pins {spare_clock[group] * 1e3:.4f}" if group in spare_clock else ""
+                say(f"{run}: {group}: {entry.count:.0f} cells, internal {entry.internal * 1e3:.4f}, switching "
+                    f"{entry.switching * 1e3:.4f}, leakage {entry.leakage * 1e3:.4f}, total {entry.total * 1e3:.4f} mW"
+                    + clock)
 
         for group in sorted(order, key=lambda key: (key.split(":")[0], -groups[key].total)):
             entry = groups[group]
+            note = f"clock pins {milliwatts(spare_clock[group])} mW" if group in spare_clock else ""
             rows.append({"run": run, "section": "groups", "group": group, "count": round(entry.count),
                          "internal_mw": milliwatts(entry.internal), "switching_mw": milliwatts(entry.switching),
-                         "total_mw": milliwatts(entry.total), "note": ""})
+                         "total_mw": milliwatts(entry.total), "note": note})
         rows.append({"run": run, "section": "groups", "group": "standard cells", "count": "",
                      "internal_mw": milliwatts(sum(g.internal for g in groups.values())),
                      "switching_mw": milliwatts(sum(g.switching for g in groups.values())),
