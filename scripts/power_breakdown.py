@@ -811,8 +811,6 @@ def main():
 
         summed = sum(group.total for group in groups.values())
         say(f"{run}: standard cells {standard * 1e3:.3f} mW, groups sum to {summed * 1e3:.3f} mW")
-        if abs(summed - standard) > 1e-6 * max(standard, 1e-9) + 1e-9:
-            fail(f"{run}: groups do not add up to the standard-cell total")
         if spares:
             spare_power = sum(power[name][4] for name in spares)
             spare_groups = [group for group in groups if group.startswith("spare cells:")]
@@ -829,6 +827,8 @@ def main():
                 say(f"{run}: {group}: {entry.count:.0f} cells, internal {entry.internal * 1e3:.4f}, switching "
                     f"{entry.switching * 1e3:.4f}, leakage {entry.leakage * 1e3:.4f}, total {entry.total * 1e3:.4f} mW"
                     + clock)
+        if abs(summed - standard) > 1e-6 * max(standard, 1e-9) + 1e-9:
+            fail(f"{run}: groups do not add up to the standard-cell total")
 
         for group in sorted(order, key=lambda key: (key.split(":")[0], -groups[key].total)):
             entry = groups[group]
