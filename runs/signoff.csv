@@ -21,3 +21,25 @@ brunig_lcm,synth_cells,56442
 brunig_lcm,timed_endpoints,86886
 brunig_lcm,virus_cell_power_mw,20.858
 brunig_lcm,wire_length_um,705393
+brunig_lcm_eco,bench_power_window_end_ns,9497
+brunig_lcm_eco,bench_power_window_start_ns,7099
+brunig_lcm_eco,bench_read_latency_cycles,10
+brunig_lcm_eco,bench_sustained_vectors_per_kcycle,1000
+brunig_lcm_eco,bench_virus_end_ns,9497
+brunig_lcm_eco,bench_virus_start_ns,7099
+brunig_lcm_eco,bench_workload_window_end_ns,6590
+brunig_lcm_eco,bench_workload_window_start_ns,3590
+brunig_lcm_eco,cell_area_um2,11272.1
+brunig_lcm_eco,core_area_um2,43706.5
+brunig_lcm_eco,die_area_um2,45582.2
+brunig_lcm_eco,excepted_endpoints,128
+brunig_lcm_eco,exceptions,13
+brunig_lcm_eco,hold_slack_ns,0.013006
+brunig_lcm_eco,max_delays_ns,1
+brunig_lcm_eco,period_ns,1
+brunig_lcm_eco,power_mw,68.4329
+brunig_lcm_eco,setup_slack_ns,0.037438
+brunig_lcm_eco,synth_cells,55767
+brunig_lcm_eco,timed_endpoints,86906
+brunig_lcm_eco,virus_cell_power_mw,20.8617
+brunig_lcm_eco,wire_length_um,707296
