@@ -30,6 +30,13 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 17    GDS, delay cells, slots   +29.6        0      +15.6     --        0         --      16,900      14_release_1_3.rst
 18    GDS, delay cells alone    +29.2        0      +15.9     3         0         --      16,925      14_release_1_3.rst
 19    release 1.3, PASS twice   +28.5        0      +14.1     4         0         1.58%   17,024      14_release_1_3.rst
+20    ECO 1.4, area-mapped      -191.8       --     +14.1     0         0         --      17,024      15_release_1_4.rst
+21    ECO 1.4, timed patch      -71.0        --     +14.1     0         0         --      17,024      15_release_1_4.rst
+22    ECO 1.4, ring read-back   +28.2        0      +14.1     0         0         1.58%   17,024      15_release_1_4.rst
+23    ECO 1.4, release decodes  +28.5        0      +14.1     0         0         --      17,024      15_release_1_4.rst
+24    ECO 1.4, wired read-back  +28.3        0      +14.1     0         0         --      17,024      15_release_1_4.rst
+25    ECO 1.4, island price     +16.0        0      +14.1     0         0         --      17,024      15_release_1_4.rst
+26    release 1.4, PASS twice   +16.0        0      +14.1     0         0         1.58%   17,024      15_release_1_4.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
@@ -38,3 +45,10 @@ trial of the clock tree built to 65 ps leaves, and 15 the release. The power bre
 global routing's count of gcell edges short of a track, which detailed routing resolved with no violation. Runs 17
 and 18 are trials of release 1.3's hold changes on run 15's netlist without spare cells, 18 at 4 threads, and run 19
 is release 1.3. The log of run 17's global routing was overwritten before its overflow was read.
+
+Runs 20 to 26 are release 1.4's ECO on run 19's database, whose cells, places and clock tree they keep, so their area
+is run 19's. Their setup column is the flow's worst at SS over the whole block, in runs 20 and 21 a path through the
+patch. The overflow is that of the ECO's global route of the changed nets, and runs 20 and 21 routed them without the
+held route, so their figures are the flow's only. Run 26 is the release: ``make signoff`` from a clean checkout and the
+release run of the sign-off on the ECO configuration. The power breakdown of release 1.4 (``16_power_breakdown_1_4.rst``) ran on run 26's
+sign-off and is not a layout run.
