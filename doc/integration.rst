@@ -220,6 +220,17 @@ tie net           ``spare_<island>_low``           dont_touch
 
 The type is ``inv``, ``nand2``, ``nor2``, ``aoi21``, ``oai21`` or ``flop``. Every island cell is placed FIXED.
 
+Release 1.4 uses 58 of the 1,005 spare gates and flops, in ten islands, for ERROR_MASK. ``make spare-reach`` on its
+layout lists them. The free set is 179 ``INVx1``, 249 ``NAND2x1``, 198 ``NOR2x1``, 132 ``AOI21x1``, 126 ``OAI21x1``
+and 63 ``SDFHx1``, and every point of the open area still has a free spare of each type within 28.7 um (limit 30) and
+eight islands with no spare used within 94.3 um (limit 100). The used spares keep their names. ERROR_MASK bits 0 to 3
+are held by ``spare_33_flop_0``, ``spare_35_flop_0``, ``spare_34_flop_0`` and ``spare_23_flop_0``.
+
+.. image:: images/brunig_lcm_eco_spares.png
+   :width: 360
+
+The picture, drawn by ``make eco-picture-spares``, frames in green the islands that release 1.4 uses.
+
 A fix of the block that keeps its base layers may use the spare gates for new logic, by moving their inputs off the
 tie net and wiring their outputs, and the spare flops as new registers on ``clk``, which already reach them through
 the tree. A spare flop that becomes a register is stitched into a scan chain by its SI and SE, and the chain file
@@ -280,6 +291,34 @@ smaller share and have it signed off again against that share.
 
 Sign-off status
 ---------------
+
+Release 1.4 is release 1.3's routed database with ERROR_MASK added in metal (``build/eco/4_eco_final``, ``make
+eco-final``). For software, 0x0006 is now mapped: ERROR_MASK keeps chosen error kinds out of ERROR_KIND, ERROR_TENSOR,
+ERROR_COUNT and STATUS bit 4, and is cleared by ``rst_n`` alone (the Brunig-LCM interface, section Registers). No other
+address changes, and 0x0007 is still refused.
+
+For the chip, every base layer, cell, place, pin and the power grid are release 1.3's. These masks change and must be
+made again:
+
+=================  ==========================================================================================
+masks              change
+=================  ==========================================================================================
+V1 to V4, M2 to    wires and vias of the 99 nets whose pins the ECO changed
+M5
+V5 and M6          one net, ``_003517_``, whose branch to two loads that the patch takes ran on M6
+=================  ==========================================================================================
+
+M1, M7, V6, V7, M8, V8, M9 and V9 and every base layer are unchanged. The GDS, the routed DEF, both netlists, the SPEF
+and the Liberty models change, and are built by ``make eco-views`` into ``build/eco/views`` from the ECO layout. The LEF
+abstract and the pin order do not change: the sign-off's ``rebuilt`` check holds the ones rebuilt from the ECO layout
+equal to the committed ones. The scan chain file changes (``build/eco/patch/chains``): chain 8 takes the four mask
+flops and grows from 1,121 to 1,125 flops.
+
+``make signoff`` from a clean checkout at commit ``a1367f4`` signed off release 1.3 and the ECO (SIGNOFF PASS for both,
+with the project's own checks on both layouts), and the release run of the sign-off passed on the ECO configuration
+(``runs/15_release_1_4.rst``). On the ECO layout setup is met by 37.4 ps at SS and hold by 13.0 ps at FF in both modes,
+the standard cells draw 18.26 mW on the sustained workload and 20.86 mW on the power virus, and the worst static drop
+is 1.58% on VDD, as at release 1.3.
 
 Release 1.3 is the routed layout ``build/flow/11_final`` with the views above. It carries release 1.2's function
 unchanged (its synthesized netlist is proved equal to the RTL of ``d583861``), within the same outline, pins, pin

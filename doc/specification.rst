@@ -659,6 +659,10 @@ fix, and the limits above hold for them. The reach of all placed spares is print
 holds a single flop, so the flops have the least margin. Using the flop of island 10 alone raises the free flops'
 reach in the pin channels from 56.4 to 66.1 um, over the limit.
 
+Release 1.4's ECO uses 58 spares in ten islands around the register bridge. On its layout the free spares of each type
+are within 28.7 um of every open point and 56.4 um of every channel point, and eight islands with no spare used are
+within 94.3 um of every open point, so the limits above still hold for the next fix (runs 25 and 26).
+
 Every input of a spare, the flop's D, SI and SE among them, is tied to the island's own ``TIELOx1_ASAP7_75t_R``, and
 every output is left open. A tie cell keeps the gates' inputs off the supply rails, and with the tie net inside the
 island a fix lifts one pin off a short net. No spare needs a 1, because ``SDFHx1`` has neither reset nor set and a low
