@@ -98,7 +98,11 @@ loads, so that whole branch goes. Three attempts to keep M6 and V5 as released w
 What limits it is the release's own wire: the pins that the patch must take hang at the end of an M6 branch. A fix
 that leaves that branch in place would have to leave a 30 um dangling wire on the net. The chip must therefore make
 the V5 and M6 masks again as well as V1 to V4 and M2 to M5. ``make eco-frozen-upper`` runs the frozen check with M6, M7
-and V5 to V7 held and names that net as the only change.
+and V5 to V7 held and names that net as the only change. On the released ECO layout it reads::
+
+   FAIL  frozen       13 of 15 items passed
+           fail layer/V5: 1 changes: _003517_ (VIA56 gone from 39.852 75.92)
+           fail layer/M6: 1 changes: _003517_ (VIA56 gone from 39.852 75.92)
 
 Timing
 ------
