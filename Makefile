@@ -177,22 +177,41 @@ equivalence-release: $(BUILD)/synth/$(TOP).v | $(RELEASE_RTL_DIR)/rtl
 	$(call run_equivalence,$(BUILD)/synth/$(TOP).v,$(realpath build)/release_rtl/equivalence_$(RELEASE_RTL_COMMIT),$(sort $(wildcard $(RELEASE_RTL_DIR)/rtl/*.v)))
 
 # Sign-off
-# The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off run. The targets
-# in SIGNOFF_SCRIPTS run after it.
+# The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off runs. One routed
+# database serves both speed grades: the 1.2 GHz grade's configuration first, then the 1.0 GHz
+# grade's, each followed by the targets in SIGNOFF_SCRIPTS with GRADE set to it.
 SIGNOFF := signoff
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+GRADE ?= 1200mhz
+ifeq ($(GRADE),1200mhz)
+GRADE_NAME := $(TOP)_1200mhz
+export CLK_PERIOD_PS := 833
+else ifeq ($(GRADE),1000mhz)
+GRADE_NAME := $(TOP)
+export CLK_PERIOD_PS := 1000
+else
+$(error GRADE is 1200mhz or 1000mhz, not $(GRADE))
+endif
+SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
 # --record renews runs/signoff.csv from the run's figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views \
-  equivalence-release spare-reach
+SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views spare-reach
 
-# Release 1.4's ECO on this layout is signed off after it, with its own configuration.
-signoff: final views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	$(if $(SIGNOFF_SCRIPTS),$(MAKE) $(SIGNOFF_SCRIPTS))
-	$(MAKE) eco-signoff
+signoff: final views design-grade
+	$(SIGNOFF) run signoff/$(TOP)_1200mhz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1200mhz
+	$(MAKE) -k GRADE=1200mhz $(SIGNOFF_SCRIPTS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	$(MAKE) -k GRADE=1000mhz $(SIGNOFF_SCRIPTS)
 
-ci-signoff:
+# Design description of the 1.2 GHz grade, design.json with clk at 0.833 ns
+# make design-grades writes it, and design-grade fails when the committed copy differs.
+.PHONY: design-grade design-grades
+design-grade:
+	python3 scripts/design_grade.py --check --period-ns 0.833 design.json design_1200mhz.json
+
+design-grades:
+	python3 scripts/design_grade.py --period-ns 0.833 design.json design_1200mhz.json
+
+ci-signoff: design-grade
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Constraints and taps on the stitched layout, before the tree
@@ -205,12 +224,12 @@ clean-flow:
 # Own sign-off scripts
 # They read the sign-off's layout where it exists, else the last layout stage.
 SCRIPTS_WORK := build/scripts
-SIGNOFF_DEF := $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(TOP).toml)
+SIGNOFF_DEF := $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
 last_stage = $(lastword $(shell ls $(BUILD)/[0-9]*_*.$(1) 2>/dev/null | sort -V))
 LAYOUT_DEF ?= $(firstword $(wildcard $(SIGNOFF_DEF)) $(call last_stage,def))
 LAYOUT_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DEF:.def=.v)) $(call last_stage,v))
 SCAN_CHAINS ?= $(BUILD)/7_cts.chains
-SIGNOFF_REPORT_DIR ?= build/signoff/$(TOP)
+SIGNOFF_REPORT_DIR ?= build/signoff/$(GRADE_NAME)
 
 .PHONY: scan-shift xcheck slvt-share clock-skew ir-scaled power-compare scripts-fails hold-buffers spare-reach
 
@@ -249,7 +268,7 @@ IR_LIMIT_PCT ?= 3
 # The workload's run also judges its power goal, and the virus's power is the sign-off run's own.
 POWER_HIGHER ?= test=virus
 POWER_LOWER ?= test=workload
-POWER_LOWER_CONFIG ?= signoff/$(TOP)_workload.toml
+POWER_LOWER_CONFIG ?= signoff/$(GRADE_NAME)_workload.toml
 POWER_LOWER_CHECKS ?= bench,placement,power,goals
 POWER_OUT ?= build/signoff
 power-compare:
@@ -371,6 +390,3 @@ check-views-fails: views
 .PHONY: model
 model:
 	$(MAKE) -C model
-
-# Release 1.4 ECO
-include eco/eco.mk

@@ -8,6 +8,7 @@
     "rtl/lcm_sram_bank.v",
     "rtl/lcm_ring_node.v",
     "rtl/lcm_register_bridge.v",
+    "rtl/lcm_error_mask.v",
     "rtl/lcm_control.v",
     "rtl/lcm_mbist.v",
     "rtl/lcm_descriptor_table.v",
@@ -64,7 +65,7 @@
       "+test=latency",
       "+test=ordering",
       "+test=views",
-      "+test=errors,error_count",
+      "+test=errors,error_count,error_mask",
       "+test=aliasing",
       "+test=ring",
       "+test=config +sram_coupling_fault=C59A",

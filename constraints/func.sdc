@@ -3,7 +3,14 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The speed grade sets the period in ps through CLK_PERIOD_PS: 833 for 1.2 GHz, which the layout is
+# built for, or 1000 for 1.0 GHz. Crossings and static pins are bounded at one core period.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 833
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -77,20 +84,20 @@ set_input_delay -clock clk 0 [get_ports scan_in*]
 set_output_delay -clock clk 0 [get_ports scan_out*]
 # The chains only move in shift, so their pins are static here and have no budget. Bound
 # the paths from the chain inputs at one core cycle instead.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*]
 # A static input has no hold relation to the clock.
 set_false_path -hold -from [get_ports scan_in*]
 # Bound the paths to the chain outputs the same way, keeping their hold check.
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out*]
 
 # Crossings between clk and ring_clk
 # The clocks are asynchronous and every crossing ends in a synchronizer or is held data that
 # one qualifies, so bound each direction at one core cycle with no clock latency.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # There is no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Bound the ring-to-core direction the same way.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold relation this way either.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -99,6 +106,6 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n change at any time and feed only the first stage of their reset
 # synchronizers, so bound them at one core cycle instead of a clocked budget.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

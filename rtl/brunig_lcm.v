@@ -115,6 +115,7 @@ module brunig_lcm #(
     wire [14:0] reg_address;
     wire [7:0] reg_wdata;
     wire [7:0] reg_rdata;
+    wire [3:0] reg_rdata_mask;
     wire reg_refused;
 
     lcm_register_bridge u_register_bridge (
@@ -135,6 +136,7 @@ module brunig_lcm #(
         .reg_address         (reg_address),
         .reg_wdata           (reg_wdata),
         .reg_rdata           (reg_rdata),
+        .reg_rdata_mask      (reg_rdata_mask),
         .reg_refused         (reg_refused)
     );
 
@@ -171,6 +173,7 @@ module brunig_lcm #(
         .reg_address        (reg_address),
         .reg_wdata          (reg_wdata),
         .reg_rdata          (reg_rdata),
+        .reg_rdata_mask     (reg_rdata_mask),
         .reg_refused        (reg_refused),
         .desc_write         (desc_write),
         .desc_tensor        (desc_tensor),

@@ -8,6 +8,7 @@ module lcm_control (
     input  [14:0] reg_address,
     input  [7:0]  reg_wdata,
     output [7:0]  reg_rdata,
+    output [3:0]  reg_rdata_mask,
     output        reg_refused,
     output        desc_write,
     output [2:0]  desc_tensor,
@@ -40,6 +41,7 @@ module lcm_control (
     localparam REGISTER_ERROR_TENSOR = 3'd3;
     localparam REGISTER_BIST_FAIL = 3'd4;
     localparam REGISTER_ERROR_COUNT = 3'd5;
+    localparam REGISTER_ERROR_MASK = 3'd6;
 
     reg        configure;
     reg        start;
@@ -72,10 +74,13 @@ module lcm_control (
     wire [1:0] new_errors;
     wire [8:0] count_sum;
     wire [7:0] count_base;
+    wire [3:0] read_kind_kept;
+    wire [3:0] write_kind_kept;
+    wire       mask_hit;
 
     // Decode the address
     assign register_block = reg_address[14:3] == 12'd0;
-    assign register_mapped = register_block & (reg_address[2:0] <= REGISTER_ERROR_COUNT);
+    assign register_mapped = register_block & (reg_address[2:0] <= REGISTER_ERROR_MASK);
     assign desc_hit = reg_address[14:7] == 8'h02;
     assign table_hit = reg_address[14:9] == 6'h08;
     assign control_hit = register_block & (reg_address[2:0] == REGISTER_CONTROL);
@@ -136,11 +141,28 @@ module lcm_control (
 
     assign bist_start = start;
 
+    // Keep the masked kinds out of the error registers
+    // ERROR_MASK reads 0 through register_data, and its own read-back goes to the bridge apart.
+    lcm_error_mask u_error_mask (
+        .clk              (clk),
+        .reset            (reset),
+        .reg_valid        (reg_valid),
+        .reg_write        (reg_write),
+        .reg_address      (reg_address),
+        .reg_wdata        (reg_wdata[3:0]),
+        .read_error_kind  (read_error_kind),
+        .write_error_kind (write_error_kind),
+        .read_kind_kept   (read_kind_kept),
+        .write_kind_kept  (write_kind_kept),
+        .mask_hit         (mask_hit),
+        .mask_rdata       (reg_rdata_mask)
+    );
+
     // Collect errors, with the read older than a write of the same cycle
-    assign read_error = read_error_valid & (|read_error_kind);
-    assign write_error = write_error_valid & (|write_error_kind);
+    assign read_error = read_error_valid & (|read_kind_kept);
+    assign write_error = write_error_valid & (|write_kind_kept);
     assign any_error = read_error | write_error;
-    assign new_kinds = ({4{read_error}} & read_error_kind) | ({4{write_error}} & write_error_kind);
+    assign new_kinds = ({4{read_error}} & read_kind_kept) | ({4{write_error}} & write_kind_kept);
     assign keep = ~error_clear;
 
     always @(posedge clk) begin

@@ -18,6 +18,7 @@ module lcm_register_bridge (
     output [14:0] reg_address,
     output [7:0]  reg_wdata,
     input  [7:0]  reg_rdata,
+    input  [3:0]  reg_rdata_mask,
     input         reg_refused
 );
 
@@ -96,7 +97,7 @@ module lcm_register_bridge (
             ring_refused <= 1'b1;
         end else if (finish) begin
             ring_refused <= core_refused;
-            ring_rdata <= core_rdata;
+            ring_rdata <= core_rdata | {4'd0, reg_rdata_mask};
         end
     end
 

@@ -1,13 +1,5 @@
 # Brunig-LCM sign-off settings that every configuration of the block shares
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # The kit's model ORs new data into the word; ours writes plainly
 [[macro]]
 name = "fakeram_256x64"

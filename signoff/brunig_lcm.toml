@@ -1,10 +1,19 @@
-# Brunig-LCM sign-off configuration
+# Brunig-LCM sign-off configuration, 1.0 GHz speed grade on the 1.2 GHz grade's layout
 include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml", "signoff/brunig_lcm.common.toml"]
 design = "design.json"
 
 # Bench run whose activity gives power; -D power_run=test=workload selects another
 [vars]
 power_run = "test=virus"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/flow/synth/brunig_lcm.v"
@@ -20,7 +29,7 @@ built = "build/views/brunig_lcm.lef"
 committed = "views/brunig_lcm.pins.csv"
 built = "build/views/brunig_lcm.pins.csv"
 
-# Release 1.2 and 1.3 margins: setup at SS and hold at FF in both modes at least 10 ps
+# Margins: setup at SS and hold at FF in both modes at least 10 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010

@@ -101,6 +101,7 @@ package lcm_bench;
     localparam bit [14:0] ERROR_TENSOR = 15'h0003;
     localparam bit [14:0] BIST_FAIL = 15'h0004;
     localparam bit [14:0] ERROR_COUNT = 15'h0005;
+    localparam bit [14:0] ERROR_MASK = 15'h0006;
 
     localparam int RESPONSE_DONE = 0;
     localparam int RESPONSE_REFUSED = 1;
@@ -940,6 +941,9 @@ package lcm_bench;
       end
       if (address == ERROR_KIND || address == ERROR_TENSOR) begin
         model.clear_errors();
+      end
+      if (address == ERROR_MASK) begin
+        model.write_error_mask(data);
       end
       if (address == CONTROL) begin
         if (model.block_pending) begin

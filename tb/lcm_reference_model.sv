@@ -450,6 +450,8 @@ package lcm_reference;
 
     // Error registers
     error_event    errors [$];
+    bit [3:0]      error_mask;
+    int            masked_errors;
 
     // Statistics
     int            writes_issued;
@@ -488,6 +490,7 @@ package lcm_reference;
       reads_issued = 0;
       holds = 0;
       give_ways = 0;
+      masked_errors = 0;
       last_event = "";
       reset_logic();
     endfunction
@@ -527,6 +530,7 @@ package lcm_reference;
       block_pending = 0;
       release_pending = 0;
       errors.delete();
+      error_mask = 0;
     endfunction
 
     function void forget_memory();
@@ -684,8 +688,15 @@ package lcm_reference;
       bank_stage = null;
     endfunction
 
+    // The mask is applied as the error is noted at acceptance, so the bench changes the mask only while no request
+    // with an error is in flight, except where a test judges the outcome itself.
     function void note_error(request_t r, bit [3:0] kind, bit on_read, longint latest, output int index);
       error_event e;
+      index = -1;
+      if ((kind & error_mask) != 0) begin
+        masked_errors++;
+        return;
+      end
       e = new();
       e.tensor = r.tensor;
       e.kind = kind;
@@ -872,7 +883,7 @@ package lcm_reference;
 
     // Register map
     function bit mapped(bit [14:0] address);
-      return address <= 15'h0005 || (address >= 15'h0100 && address <= 15'h017F) ||
+      return address <= 15'h0006 || (address >= 15'h0100 && address <= 15'h017F) ||
              (address >= 15'h1000 && address <= 15'h11FF);
     endfunction
 
@@ -914,6 +925,10 @@ package lcm_reference;
 
     function void clear_errors();
       errors.delete();
+    endfunction
+
+    function void write_error_mask(bit [7:0] value);
+      error_mask = value[3:0];
     endfunction
 
     // Errors since the clear as ERROR_COUNT holds them, saturating at 255
@@ -1030,6 +1045,9 @@ package lcm_reference;
       end
       if (address == 15'h0005) begin
         return error_count();
+      end
+      if (address == 15'h0006) begin
+        return {4'b0000, error_mask};
       end
       if (address >= 15'h0100 && address <= 15'h017F) begin
         return descriptor_byte((address - 15'h0100) / 16, (address - 15'h0100) % 16);
