@@ -188,7 +188,10 @@ the next. For example, the node at hop count 0 enters the configuration state on
 ``00 00 01``.
 
 Inside the node, a request crosses to the core through a four-phase handshake with two-flop synchronizers in each
-direction, and the core side performs it. A request is refused (response 1) when
+direction, and the core side performs it. The request is raised at the ``ring_clk`` edge that samples the gap after
+the last byte. The core takes it two ``clk`` cycles after its synchronizer's output rises, so that a write lands in the
+same range of ``clk`` cycles after that edge at 1.0 and at 1.2 GHz, and performs it in the next cycle. A request is
+refused (response 1) when
 
 * it has the wrong length (not three bytes for a read or four for a write),
 * its address is not mapped,

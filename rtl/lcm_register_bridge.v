@@ -40,6 +40,8 @@ module lcm_register_bridge (
     wire        core_running;
     wire        acknowledge_seen;
     wire        request_seen;
+    reg  [1:0]  request_delay;
+    wire        request_late;
     wire        drop;
     wire        finish;
     wire        raise;
@@ -64,6 +66,15 @@ module lcm_register_bridge (
         .data_in  (request),
         .data_out (request_seen)
     );
+
+    // Delay the synchronized request by two core cycles
+    // A register access then takes effect the same number of core cycles after its last ring byte at
+    // 1.0 and at 1.2 GHz, within the window that the interface specification gives.
+    always @(posedge clk) begin
+        request_delay <= {request_delay[0], request_seen};
+    end
+
+    assign request_late = request_delay[1];
 
     // Answer an acknowledged access as done even when the core reset is seen with it
     assign finish = request & acknowledge_seen;
@@ -106,7 +117,7 @@ module lcm_register_bridge (
     assign access_rdata = ring_rdata;
 
     // Take a request only after seeing it low since reset
-    assign take = request_seen & armed & ~acknowledge & ~valid;
+    assign take = request_late & armed & ~acknowledge & ~valid;
 
     // Run the core side of the handshake
     always @(posedge clk) begin
@@ -115,7 +126,7 @@ module lcm_register_bridge (
             valid <= 1'b0;
             acknowledge <= 1'b0;
         end else begin
-            if (~request_seen) begin
+            if (~request_late) begin
                 armed <= 1'b1;
             end
 
@@ -123,7 +134,7 @@ module lcm_register_bridge (
 
             if (valid) begin
                 acknowledge <= 1'b1;
-            end else if (~request_seen) begin
+            end else if (~request_late) begin
                 acknowledge <= 1'b0;
             end
         end

@@ -35,7 +35,6 @@ module lcm_ring_node (
     reg  [14:0] request_address;
     reg  [7:0]  request_wdata;
     reg  [1:0]  state;
-    reg         start;
     reg         response_refused;
     reg  [7:0]  response_data;
     reg  [1:0]  phase;
@@ -128,15 +127,11 @@ module lcm_ring_node (
     always @(posedge ring_clock) begin
         if (ring_reset) begin
             state <= STATE_IDLE;
-            start <= 1'b0;
             phase <= PHASE_NONE;
         end else begin
-            start <= 1'b0;
-
             case (state)
                 STATE_IDLE: begin
                     if (packet_end) begin
-                        start <= length_ok;
                         state <= length_ok ? STATE_ACCESS : STATE_RESPOND;
                     end
                 end
@@ -199,7 +194,8 @@ module lcm_ring_node (
     assign out_valid = out_valid_reg;
     assign out_data = out_data_reg;
 
-    assign access_start = start;
+    // Start the access at the edge that sees the gap after a good request
+    assign access_start = (state == STATE_IDLE) & packet_end & length_ok;
     assign access_write = request_write;
     assign access_address = request_address;
     assign access_wdata = request_wdata;
