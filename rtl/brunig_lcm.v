@@ -468,6 +468,7 @@ module brunig_lcm #(
     wire return_error;
     wire [511:0] gather_data;
     wire bypass;
+    wire bypass_sure;
     wire [4:0] load_index;
     wire load_valid;
     wire load_error;
@@ -508,6 +509,7 @@ module brunig_lcm #(
         .return_error     (return_error),
         .return_data      (gather_data),
         .bypass           (bypass),
+        .bypass_sure      (bypass_sure),
         .load_index       (load_index),
         .load_valid       (load_valid),
         .load_error       (load_error),
@@ -642,6 +644,7 @@ module brunig_lcm #(
         .return_data   (gather_data),
         .load          (load),
         .bypass        (bypass),
+        .bypass_sure   (bypass_sure),
         .release_entry (release_entry)
     );
 

@@ -22,6 +22,7 @@ module lcm_read_data (
 
     output         load,
     output         bypass,
+    output         bypass_sure,
     output         release_entry
 );
 
@@ -36,6 +37,9 @@ module lcm_read_data (
     assign load = can_load & (load_valid | return_hit);
     assign bypass = can_load & return_hit;
     assign release_entry = valid & rd_ready;
+
+    // Bypass known before rd_ready arrives, with the register empty
+    assign bypass_sure = ~valid & return_hit;
 
     // Take the slot if filled, else the gather output, zero on an error
     wire take_slot = load_valid & ~load_error;
@@ -52,18 +56,21 @@ module lcm_read_data (
         end
     end
 
-    // Gate the data register by the load
+    // Gate the data register by the data on offer, and hold it at D until it can load
+    // rd_ready arrives late in the cycle and the gate's clock pin sits far ahead of its flops, so
+    // rd_ready acts at the D pins and never on the gate's enable.
+    wire data_offered = load_valid | return_hit;
     wire data_clock;
 
     lcm_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (data_offered),
         .test_enable (test_enable),
         .gated_clk   (data_clock)
     );
 
     always @(posedge data_clock) begin
-        data <= ({512{take_slot}} & load_data) | ({512{take_return}} & return_data);
+        data <= ({512{can_load & take_slot}} & load_data) | ({512{can_load & take_return}} & return_data) | ({512{~can_load}} & data);
     end
 
     assign rd_valid = valid;

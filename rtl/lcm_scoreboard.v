@@ -38,6 +38,7 @@ module lcm_scoreboard #(
     input          return_error,
     input  [511:0] return_data,
     input          bypass,
+    input          bypass_sure,
 
     output [4:0]   load_index,
     output         load_valid,
@@ -63,6 +64,9 @@ module lcm_scoreboard #(
     reg [READ_ENTRIES-1:0] load_select;
     reg [5:0] free_count;
     reg [7:0] writes_accepted;
+
+    // Count the accepted writes ahead of the late handshake
+    wire [7:0] writes_accepted_next = writes_accepted + 8'd1;
     reg [7:0] writes_issued;
     reg head_ready;
     wire alloc_free = free_count != 6'd0;
@@ -154,7 +158,11 @@ module lcm_scoreboard #(
 
             // Capture returned data unless it goes straight out
             assign slot_fill[entry] = return_valid & ~bypass & (return_index == INDEX);
-            assign slot_enable = slot_fill[entry] & ~return_error;
+
+            // Enable the slot's gate without rd_ready, which comes too late for it
+            // The slot also takes data that bypasses it while the output register is full, and that
+            // copy is never loaded, since slot_valid follows the exact fill.
+            assign slot_enable = return_valid & ~bypass_sure & (return_index == INDEX) & ~return_error;
 
             lcm_clock_gate u_slot_gate (
                 .clk         (clk),
@@ -253,9 +261,7 @@ module lcm_scoreboard #(
                 free_count <= free_count + 6'd1;
             end
 
-            if (write_accept) begin
-                writes_accepted <= writes_accepted + 8'd1;
-            end
+            writes_accepted <= write_accept ? writes_accepted_next : writes_accepted;
 
             if (issue_write) begin
                 writes_issued <= writes_issued + 8'd1;

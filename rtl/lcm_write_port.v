@@ -110,8 +110,19 @@ module lcm_write_port (
         slot1 <= request;
     end
 
+    // Work out each next state with and without a write on the port
+    // wr_valid arrives 550 ps into the cycle, so it only selects between the two at the flops.
+    wire valid0_kept = valid0 & ~(take & ~read_pointer);
+    wire valid1_kept = valid1 & ~(take & read_pointer);
+    wire valid0_written = valid0_kept | (ready & ~write_pointer);
+    wire valid1_written = valid1_kept | (ready & write_pointer);
+    wire write_pointer_written = write_pointer ^ ready;
+
     // Raise the ready while the skid will hold at most one write
-    wire skid_drains = take | (~valid0 & ~valid1) | (~(valid0 & valid1) & ~accept);
+    wire drains_idle = take | ~(valid0 & valid1);
+    wire drains_written = take | (~valid0 & ~valid1) | (~(valid0 & valid1) & ~ready);
+    wire ready_idle = ready_allow & drains_idle;
+    wire ready_written = ready_allow & drains_written;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -121,11 +132,11 @@ module lcm_write_port (
             write_pointer <= 1'b0;
             ready <= 1'b0;
         end else begin
-            valid0 <= (valid0 & ~(take & ~read_pointer)) | (accept & ~write_pointer);
-            valid1 <= (valid1 & ~(take & read_pointer)) | (accept & write_pointer);
+            valid0 <= wr_valid ? valid0_written : valid0_kept;
+            valid1 <= wr_valid ? valid1_written : valid1_kept;
             read_pointer <= read_pointer ^ take;
-            write_pointer <= write_pointer ^ accept;
-            ready <= ready_allow & skid_drains;
+            write_pointer <= wr_valid ? write_pointer_written : write_pointer;
+            ready <= wr_valid ? ready_written : ready_idle;
         end
     end
 
