@@ -140,6 +140,20 @@ outline: $(BUILD)/synth/$(TOP).v
 sources: $(BUILD)/2_floorplan.odb
 	python3 scripts/bump_sources.py --def $(BUILD)/2_floorplan.def --output signoff/$(TOP).sources.toml
 
+# Setup endpoints of a layout stage by unit, register group and slack band
+# PATHS_STAGE names the stage (default 7_cts, with the built tree); before the tree the clocks are ideal.
+PATHS_STAGE ?= 7_cts
+PATHS_WORK := build/paths/$(PATHS_STAGE)
+.PHONY: timing-paths
+timing-paths: $(BUILD)/$(PATHS_STAGE).odb
+	@mkdir -p $(PATHS_WORK)
+	@FLOW_DIR=$(CURDIR)/flow STAGE_INPUT=$(CURDIR)/$< SDC_FILE=$(CURDIR)/$(SDC) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) \
+	  PATHS_OUTPUT=$(CURDIR)/$(PATHS_WORK)/paths PATHS_PROPAGATED=$(if $(filter 7_% 8_% 9_% 10_% 11_%,$(PATHS_STAGE)),1,0) \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/timing_paths.tcl > $(PATHS_WORK)/paths.log 2>&1 \
+	  || { tail -20 $(PATHS_WORK)/paths.log; exit 1; }
+	@grep '^paths' $(PATHS_WORK)/paths.log
+	python3 scripts/timing_summary.py $(PATHS_WORK)/paths.summary | tee $(PATHS_WORK)/summary.txt
+
 # Checks at the end of global placement
 check-gpl: $(BUILD)/5_scan_stitch.odb
 	$(call run_pnr_check,scripts/check_gpl.tcl,$(BUILD)/5_scan_stitch.odb,$(BUILD)/check_gpl.log)
