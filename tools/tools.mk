@@ -43,6 +43,12 @@ define run_pnr_check
 	grep '^check' $(3); exit $$status
 endef
 
+# Report script on a layout stage: $(1) script, $(2) database, $(3) log, $(4) more environment
+define run_pnr_report
+	@FLOW_DIR=$(CURDIR)/flow STAGE_INPUT=$(CURDIR)/$(2) SDC_FILE=$(CURDIR)/$(SDC) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) $(4) \
+	$(LAYPNR) -threads $(THREADS) -exit $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
 # Layout picture: $(1) DEF, $(2) PNG
 IMAGE_RESIZE ?= convert
 define run_picture
