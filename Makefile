@@ -147,10 +147,8 @@ PATHS_WORK := build/paths/$(PATHS_STAGE)
 .PHONY: timing-paths
 timing-paths: $(BUILD)/$(PATHS_STAGE).odb
 	@mkdir -p $(PATHS_WORK)
-	@FLOW_DIR=$(CURDIR)/flow STAGE_INPUT=$(CURDIR)/$< SDC_FILE=$(CURDIR)/$(SDC) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) \
-	  PATHS_OUTPUT=$(CURDIR)/$(PATHS_WORK)/paths PATHS_PROPAGATED=$(if $(filter 7_% 8_% 9_% 10_% 11_%,$(PATHS_STAGE)),1,0) \
-	  $(LAYPNR) -threads $(THREADS) -exit scripts/timing_paths.tcl > $(PATHS_WORK)/paths.log 2>&1 \
-	  || { tail -20 $(PATHS_WORK)/paths.log; exit 1; }
+	$(call run_pnr_report,scripts/timing_paths.tcl,$<,$(PATHS_WORK)/paths.log,PATHS_OUTPUT=$(CURDIR)/$(PATHS_WORK)/paths \
+	  PATHS_PROPAGATED=$(if $(filter 7_% 8_% 9_% 10_% 11_%,$(PATHS_STAGE)),1,0))
 	@grep '^paths' $(PATHS_WORK)/paths.log
 	python3 scripts/timing_summary.py $(PATHS_WORK)/paths.summary | tee $(PATHS_WORK)/summary.txt
 
