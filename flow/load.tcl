@@ -67,9 +67,9 @@ set_dont_use $dont_use_cells
 # The dont-use list bars every *xp* cell, which takes the HB delay cells out too. Hold repair alone
 # may use them, since one HB4 gives as much delay as two or three small buffers.
 proc repair_hold {margin} {
-  global hold_delay_cells
+  global hold_delay_cells hold_setup_margin
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin
   set_dont_use [get_lib_cells $hold_delay_cells]
 }
 

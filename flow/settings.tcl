@@ -147,10 +147,10 @@ set clock_max_skew 50
 # up to two more levels and 31 more buffers, for 0.33 mW more clock power on the workload.
 set clock_max_slew 65
 set bank_clock_pin clk
-# The write skid slots are clocked this far from the registers' mean arrival at FF, which takes
-# the place of hold buffers on every wr_ input, and never further than the bound at SS, which
-# keeps them inside the sign-off's 50 ps for port registers.
-set slot_clock_offset -20
+# The write skid slots are clocked at the registers' mean arrival, since the wr_ budget at 1.2 GHz
+# leaves no room to clock them early, and never further than the bound at SS, which keeps them
+# inside the sign-off's bound for port registers.
+set slot_clock_offset 0
 set slot_clock_bound 35
 set slot_clock_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 # Hold is repaired to 14 ps at the tree and global route and to 12 ps on the routed design, so
@@ -158,6 +158,9 @@ set slot_clock_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R B
 # flat timing than alone.
 set hold_margin 14
 set eco_hold_margin 12
+# Hold repair keeps this much setup slack, so that the hold buffers on the wr_ inputs leave the
+# write slots a margin at SS.
+set hold_setup_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Fill
@@ -180,5 +183,12 @@ set spare_pitch 18.9
 set spare_island_width 3.3
 set spare_shift_limit 4.7
 set spare_clearance 1.0
+# Islands keep out of the Benes networks' middle-stage registers, in the boxes that those registers
+# took in release 1.3's layout. The boxes are fixed, since at 833 ps the placed boxes moved by a
+# few um and the lattice then held 66 or 68 islands.
 set spare_benes_registers {u_scatter.r2* u_gather.r2*}
+set spare_benes_boxes {
+  {40.01 147.42 72.85 177.66}
+  {108.92 57.78 156.76 84.24}
+}
 set spare_islands 67

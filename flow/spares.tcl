@@ -42,6 +42,12 @@ foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
 }
 
 # Keep out of the wiring of the Benes networks' middle stages
+foreach box $spare_benes_boxes {
+  lassign $box x0 y0 x1 y1
+  lappend keepouts [list benes [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+}
+
+# Report where the middle-stage registers stand against those boxes
 foreach pattern $spare_benes_registers {
   set found 0
   set x0 1e12
@@ -61,7 +67,6 @@ foreach pattern $spare_benes_registers {
   if {$found == 0} {
     error "spares: no register matches $pattern"
   }
-  lappend keepouts [list benes [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]]
   puts [format "spares: %d registers of %s span %.2f %.2f to %.2f %.2f um" $found $pattern \
     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
