@@ -196,10 +196,10 @@ SIGNOFF := signoff
 GRADE ?= 1200mhz
 ifeq ($(GRADE),1200mhz)
 GRADE_NAME := $(TOP)_1200mhz
-export CLK_PERIOD_PS := 833
+GRADE_PERIOD_PS := 833
 else ifeq ($(GRADE),1000mhz)
 GRADE_NAME := $(TOP)
-export CLK_PERIOD_PS := 1000
+GRADE_PERIOD_PS := 1000
 else
 $(error GRADE is 1200mhz or 1000mhz, not $(GRADE))
 endif
@@ -329,15 +329,23 @@ VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(call lower,$(c
 
 .PHONY: views views-commit check-views check-views-fails
 
-# Hand-off constraints of both modes, the port budgets resolved on the routed layout
-$(VIEW_STAMPS)/sdc: flow/views_sdc.tcl $(VIEWS_STAGE).odb $(SDC) $(SHIFT_SDC) $(LOAD) $(SETTINGS) tools/tools.mk FORCE
-	$(stamp)
+# Hand-off constraints of both modes for each grade, the port budgets resolved on the routed layout
+# The layout is built at 833 ps and the 1.0 GHz grade's constraints differ only in the period and the
+# bounds that follow it.
+VIEW_GRADES := 1200mhz:833 1000mhz:1000
+define view_sdc
+$(VIEW_STAMPS)/sdc_$(1): flow/views_sdc.tcl $(VIEWS_STAGE).odb $(SDC) $(SHIFT_SDC) $(LOAD) $(SETTINGS) tools/tools.mk FORCE
+	$$(stamp)
 
-$(VIEWS)/func.sdc: export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
-$(VIEWS)/func.sdc: $(VIEW_STAMPS)/sdc
-	$(call run_views,constraints,flow/views_sdc.tcl,$(VIEWS_STAGE).odb,$(VIEWS)/sdc,,$(SDC))
+$(VIEWS)/$(1)/func.sdc: export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
+$(VIEWS)/$(1)/func.sdc: export CLK_PERIOD_PS = $(2)
+$(VIEWS)/$(1)/func.sdc: $(VIEW_STAMPS)/sdc_$(1)
+	$$(call run_views,constraints $(1),flow/views_sdc.tcl,$(VIEWS_STAGE).odb,$(VIEWS)/$(1)/sdc,,$(SDC))
 
-$(VIEWS)/shift.sdc: $(VIEWS)/func.sdc
+$(VIEWS)/$(1)/shift.sdc: $(VIEWS)/$(1)/func.sdc
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc,$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade))))))
+VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(addprefix $(VIEWS)/$(word 1,$(subst :, ,$(grade)))/,func.sdc shift.sdc))
 
 # Constraints of the models, without a driving cell on the clock ports
 # A model writer may count the clock driver into every arc, so the models never see it. The
@@ -378,7 +386,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner),$(call lower
 $(VIEWS)/$(TOP).pins.csv: $(VIEW_STAMPS)/abstract scripts/pin_order.py
 	python3 scripts/pin_order.py --def $(VIEWS_STAGE).def --output $@
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.csv $(VIEW_MODELS) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(MODEL_SDC)
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.csv $(VIEW_MODELS) $(VIEW_SDCS) $(MODEL_SDC)
 
 # Copy the abstract and the pin order into the repository
 views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.csv
@@ -388,8 +396,9 @@ views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.csv
 # Check the views against the routed layout, the models at SS and FF
 CHECK_VIEWS_OPTIONS = --def $(VIEWS_STAGE).def --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --sdc $(MODEL_SDC) \
   $(foreach corner,SS FF,--corner $(corner) $(addprefix $(VIEWS)/$(TOP)_$(call lower,$(corner)),.lib .spef))
-CHECK_SDC_OPTIONS = --db $(VIEWS_STAGE).odb --sdc-pair func $(SDC) $(VIEWS)/func.sdc \
-  --sdc-pair shift $(SHIFT_SDC) $(VIEWS)/shift.sdc
+CHECK_SDC_OPTIONS = --db $(VIEWS_STAGE).odb --sdc-pair func $(SDC) $(VIEWS)/$(GRADE)/func.sdc \
+  --sdc-pair shift $(SHIFT_SDC) $(VIEWS)/$(GRADE)/shift.sdc
+check-views: export CLK_PERIOD_PS = $(GRADE_PERIOD_PS)
 check-views: views
 	$(call run_check_views,--parts abstract$(comma)timing$(comma)sdc $(CHECK_VIEWS_OPTIONS) $(CHECK_SDC_OPTIONS) --work $(VIEWS)/check)
 

@@ -5,11 +5,7 @@ source /opt/signoff/sdc.tcl
 # Core clock
 # The speed grade sets the period in ps through CLK_PERIOD_PS: 833 for 1.2 GHz, which the layout is
 # built for, or 1000 for 1.0 GHz. Crossings and static pins are bounded at one core period.
-if {[info exists ::env(CLK_PERIOD_PS)]} {
-  set clk_period $::env(CLK_PERIOD_PS)
-} else {
-  set clk_period 833
-}
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 833}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -21,10 +21,17 @@ proc write_resolved {mode source output database} {
   close $input
 
   set resolved {}
+  set values {}
   set patterns {}
   set kept {}
   foreach line $lines {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+      continue
+    }
+    # Replace a plain variable, such as the grade's period, by its value
+    if {[regexp {^\s*set\s+(\w+)\s+(\[expr\s.*\]|[0-9.]+)\s*$} $line -> name value]} {
+      dict set values $name [uplevel #0 [list subst $value]]
+      puts "views: $mode: $name is [dict get $values $name]"
       continue
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
@@ -45,6 +52,9 @@ proc write_resolved {mode source output database} {
         lappend kept "set_propagated_clock \[all_clocks\]"
       }
       continue
+    }
+    dict for {name value} $values {
+      set line [regsub -all "\\\$$name\\y" $line $value]
     }
     set plain $line
     dict for {name words} $resolved {

@@ -40,14 +40,14 @@ expect_failure moved_pin --parts abstract --def "$def" --lef "$work/${top}_moved
 
 # Count the hand-off port budgets from another register of the core clock
 sed 's/-reference_pin \[get_pins {u_gather\.r2\\\[30\\\]$_DFF_P_\/CLK}\]/-reference_pin [get_pins {u_control.error_kind\\[0\\]$_SDFF_PP0_\/CLK}]/' \
-  "$views/func.sdc" > "$work/func_moved_reference.sdc"
-if cmp -s "$views/func.sdc" "$work/func_moved_reference.sdc"; then
-  echo "check-views-fails: no reference pin to move in $views/func.sdc"
+  "$views/1200mhz/func.sdc" > "$work/func_moved_reference.sdc"
+if cmp -s "$views/1200mhz/func.sdc" "$work/func_moved_reference.sdc"; then
+  echo "check-views-fails: no reference pin to move in $views/1200mhz/func.sdc"
   exit 1
 fi
 expect_failure moved_reference --parts sdc --def "$def" --lef "$views/$top.lef" --db "${def%.def}.odb" \
   --sdc-pair func constraints/func.sdc "$work/func_moved_reference.sdc" \
-  --sdc-pair shift constraints/shift.sdc "$views/shift.sdc" --signoff-corners "" --work "$work/moved_reference"
+  --sdc-pair shift constraints/shift.sdc "$views/1200mhz/shift.sdc" --signoff-corners "" --work "$work/moved_reference"
 
 if [ $passed -ne 0 ]; then
   echo "check-views-fails: FAIL, $passed broken views passed"
