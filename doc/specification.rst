@@ -754,56 +754,140 @@ cells' dynamic power.
 Timing budgets
 --------------
 
-The register budget is read from the kit's Liberty at the SS corner (``asap7sc7p5t_SEQ_RVT_SS``, 0.63 V, 100 C) for
-``SDFHx1_ASAP7_75t_R``, the RVT scan flop that most registers become, with a 40 ps data slew and a 2.88 fF load. The
-clock slew is the one that release 1.3's tree gives at SS: 51.7 ps on average over the 16,883 register clock pins of
-``clk`` and 62.5 ps at the worst, against the tree's 65 ps target. ``scripts/flop_budget.py`` reads the tables:
+The layout is built with ``clk`` at 833 ps (1.2 GHz) and signed off at that period and at 1.0 ns (1.0 GHz). Setup is
+budgeted at the SS corner (0.63 V, 100 C). Both grades have 30 ps of setup and 8 ps of hold uncertainty on ``clk``, and
+every cell and net is derated by 5% early and late. The functional constraints take the period from ``CLK_PERIOD_PS``,
+which is 833 unless you set it to 1000.
 
-===============================================================  ==========  ==========
-term                                                             51.7 ps     62.5 ps
-===============================================================  ==========  ==========
-clock period                                                     1000        1000
-setup uncertainty                                                -30         -30
-clock OCV, 5% late and 5% early, an allowance                    -15         -15
-clock to QN under the 5% late derate (108.7 and 111.6 ps)        -114        -117
-setup                                                            -31         -29
-left for logic and wires under the 5% late derate                810         808
-logic and wires at library delay                                 about 771   about 770
-===============================================================  ==========  ==========
+Register stages
+~~~~~~~~~~~~~~~
 
-A slower clock edge lengthens clock to QN and shortens setup by nearly as much, so the 65 ps leaves cost a register path
-about 1 ps against the 40 ps slew of the first plan (811 ps). ``make clock-skew`` read the slews on the routed layout of
-release 1.3 with the sign-off's SS parasitics (run 19 of the layout runs), and the budget is run as::
+The register budget is read from the kit's Liberty at SS (``asap7sc7p5t_SEQ_RVT_SS``) for ``SDFHx1_ASAP7_75t_R``, the
+RVT scan flop that most registers become, with a 40 ps data slew and a 2.88 fF load. The clock slew is the one that
+release 1.3's tree gives at SS: 51.7 ps on average over the 16,883 register clock pins of ``clk`` and 62.5 ps at the
+worst, against the tree's 65 ps target. ``make clock-skew`` read them on the routed layout of release 1.3 with the
+sign-off's SS parasitics (run 19 of the layout runs).
+
+The clock OCV term comes from the tree of the 833 ps trial (run 27 of the layout runs). At SS the registers' clock
+arrives there about 318 ps (early, derated) to 378 ps (late, derated) after the ``clk`` pin. The whole clock path of
+about 350 ps is counted as one that the launching and capturing registers do not share, and the 5% late derate on
+one side and the 5% early derate on the other then cost about 35 ps. The first plan allowed 15 ps for about 150 ps of
+unshared path, which left 810 and 808 ps at 1.0 GHz.
+
+=========================================================  ==========  ==========  ==========  ==========
+term (ps)                                                  1.2 GHz     1.2 GHz     1.0 GHz     1.0 GHz
+=========================================================  ==========  ==========  ==========  ==========
+clock slew at the register clock pins                      51.7        62.5        51.7        62.5
+clock period                                               833         833         1000        1000
+setup uncertainty                                          -30         -30         -30         -30
+clock OCV, 5% late and 5% early on 350 ps                  -35         -35         -35         -35
+clock to QN under the 5% late derate (108.7 and 111.6)     -114        -117        -114        -117
+setup                                                      -31         -29         -31         -29
+left for logic and wires under the 5% late derate          623         621         790         788
+logic and wires at library delay                           about 593   about 592   about 752   about 751
+=========================================================  ==========  ==========  ==========  ==========
+
+A stage at 1.2 GHz thus has about 600 ps of logic at SS. The columns come from ``scripts/flop_budget.py``, which
+reads the tables and takes the period and the OCV term as options::
 
    python3 scripts/flop_budget.py --liberty $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-     --cell SDFHx1_ASAP7_75t_R --clock-slew 51.7
+     --cell SDFHx1_ASAP7_75t_R --clock-slew 51.7 --period 833 --ocv 35
 
-The clock OCV allowance covers about 150 ps of clock path that the launching and capturing registers do not have in
-common, until the clock tree is built. Synthesis keeps the flops off SLVT, and SLVT must stay at or below 35% of the
-standard cells, with taps, fill and banks not counted. The placed layout has 3,172 SLVT cells, 4.9%.
+with ``--period 1000`` for the 1.0 GHz columns and ``--clock-slew 62.5`` for the worst pin. A slower clock edge
+lengthens clock to QN and shortens setup by nearly as much, so the 65 ps leaves cost a register path about 1 ps against
+the 40 ps slew of the first plan.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A clock gate takes its enable at its own clock pin, which sits well above its flops in the tree, so a path to an
+enable loses the gate's lead over the registers. In the trial the slot gate of entry 7
+(``u_scoreboard.g_entry[7].u_slot_gate.u_icg``) took its clock at 136.7 ps (early, derated) while the registers' mean
+arrival stood at 377.8 ps (late, derated), so the gate led its flops by about 240 ps at SS. The gate's enable setup
+was 73.7 ps.
+
+=========================================================  ==========
+term at 1.2 GHz, SS                                        ps
+=========================================================  ==========
+clock period                                               833
+setup uncertainty                                          -30
+enable setup of ``ICGx1_ASAP7_75t_R``                      -74
+lead of the gate's clock pin over the registers' mean      -240
+launching register's clock to QN under the late derate     -114
+left for logic and wires to the enable                     about 375
+=========================================================  ==========
+
+The first estimate took a lead of 140 ps and left about 420 ps. The lead on the trial's tree is about 100 ps larger,
+and the table above is the one to plan with.
+
+A port input that arrives late in the cycle must never reach a gate enable in the same cycle. ``rd_ready`` arrives
+400 ps after the mean, which leaves it about 90 ps to an enable before its input wire, its buffer and the derates, and
+in the trial it missed the slot gates' enables by up to 12.1 ps. ``rd_ready`` therefore acts on data and never on a
+gate:
+
+* The read data output register's gate opens whenever a word is on offer, from a slot or from the returning read.
+  ``rd_ready`` acts at the register's D pins, where it chooses between the new word and the held one.
+* An entry's slot gate opens on the returning read alone. It stays closed only when the output register is empty and
+  the data goes straight out to it (``bypass_sure``), which is known without ``rd_ready``. A slot can therefore take
+  data that also bypasses it, when the output register is full and ``rd_ready`` empties it in the same cycle. That copy
+  is never loaded, because ``slot_valid`` follows the exact fill.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, and every ready is in its group. The budgets
+outside the block are the same at both grades, so the block's side loses the whole 167 ps by which the period
+shrinks. The part left inside is the period less the outside budget and the setup uncertainty:
+
+=============================  =================  ===============  ===============  =========
+ports                          outside the block  inside, 1.2 GHz  inside, 1.0 GHz  load (fF)
+=============================  =================  ===============  ===============  =========
+``rd_``                        400 ps             403 ps           570 ps           4
+``rq_``                        450 ps             353 ps           520 ps           4
+``wr_``                        550 ps             253 ps           420 ps           10
+``ring_in_``, ``ring_out_``    2.0 ns             1.88 ns          1.88 ns          4
+=============================  =================  ===============  ===============  =========
+
+Before the uncertainty, the logic behind ``rd_``, ``rq_`` and ``wr_`` has 433, 383 and 283 ps at 1.2 GHz. The ring
+clock keeps its 4.0 ns period and 120 ps of setup uncertainty at both grades. The minimum delay outside is 0 for every
+port, and the inputs of these groups are driven by a ``BUFx2_ASAP7_75t_R``. The read data budget is the smallest
+because the tensor core abuts the notch, and the write budget the largest because the DMA fabric is across the
+cluster.
+
+The ``wr_`` inputs are the tightest at 1.2 GHz. Of their 253 ps, the late derate on the launching clock and the clock
+OCV take about 31 ps, which leaves about 222 ps for the input wire, the port buffer, any hold buffers and the slot
+flop's setup. In the trial the input wire (39 ps) and the port buffer (48 ps) of ``wr_data[63]`` were followed by an
+``HB2xp67`` and an ``HB1xp67`` from hold repair (92 ps at SS), which filled the budget, and ``wr_data[63]`` ->
+``u_write_port.slot1[63]`` missed by 13.6 ps at SS with its slot flop clocked about 13 ps before the mean. Hold delay
+on a ``wr_`` input is paid out of its setup budget. The flow therefore clocks the write skid slots at the mean arrival
+(``slot_clock_offset`` 0 in ``flow/settings.tcl``, see section Clocking), and hold repair pads a path only as far as it
+keeps 10 ps of setup slack (``hold_setup_margin``).
+
+SRAM
+~~~~
 
 The SRAM's Liberty has one typical view (0.7 V, 25 C). It gives 218 ps from clock to data and 50 ps setup and hold on
 every input, whatever the slew and load. The constraints derate it by 10% each way, which makes about 240 ps from clock
-to data late and 196 ps early. Timing at the banks' pins is therefore an estimate.
+to data late and 196 ps early. Timing at the banks' pins is therefore an estimate at both grades.
 
-The port budgets count from the mean clock arrival at the registers, and every ready is in its group:
+Crossings and skew
+~~~~~~~~~~~~~~~~~~
 
-=============================  =================  ===========  =========
-ports                          outside the block  left inside  load (fF)
-=============================  =================  ===========  =========
-``rd_``                        400 ps             570 ps       4
-``rq_``                        450 ps             520 ps       4
-``wr_``                        550 ps             420 ps       10
-``ring_in_``, ``ring_out_``    2.0 ns             1.88 ns      4
-=============================  =================  ===========  =========
+Every crossing between ``clk`` and ``ring_clk`` and every path from an asynchronous reset input is bounded by a
+maximum delay of one core period with no clock latency, 0.833 ns at 1.2 GHz and 1.0 ns at 1.0 GHz. The paths from
+``scan_in`` and to ``scan_out`` are bounded the same way in the functional mode.
 
-The part left inside is the period less the outside budget and the setup uncertainty. The minimum delay outside is 0
-for every port, and the inputs of these groups are driven by a ``BUFx2_ASAP7_75t_R``. The read data budget is the
-smallest because the tensor core abuts the notch, and the write budget the largest because the DMA fabric is across the
-cluster.
+The core clock's skew, the spread of its arrival over the register and bank clock pins, must stay within 80 ps at SS
+and at FF in both grades.
 
-The core clock's skew, the spread of its arrival over the register and bank clock pins, must stay within 80 ps at SS and
-at FF.
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the logic over the kit's RVT, LVT and SLVT cells. Flops are never SLVT (``DFFHQN*_SL`` is on the
+dont-use list), and the clock tree is built of RVT buffers. Repair after placement may use all three flavours. SLVT
+must stay at or below 35% of the standard cells, with taps, fill and banks not counted. ``make slvt-share`` checks
+that limit on a layout and reports the LVT share beside it. About 4,550 cells of the trial's placed netlist are SLVT.
+The exact shares come from ``make slvt-share`` on the final layout and are given in the release record.
 
 Ports
 -----
