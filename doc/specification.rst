@@ -405,10 +405,10 @@ Every clock gate is an ``lcm_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_7
 and its test enable from ``scan_en``, so that in shift every gated register is clocked and the chains move. At
 ``READ_ENTRIES`` = 12 there are 60 gates:
 
-=====================================  =====  ==============================================
+=====================================  =====  ==================================================================================
 gated registers                        gates  enabled when
-=====================================  =====  ==============================================
-data slot of each read entry           12     the read's data returns from the banks
+=====================================  =====  ==================================================================================
+data slot of each read entry           12     the read's data returns, unless it goes straight out to an empty output register
 rows, b0 and table of each read entry  12     the address unit's result for the entry arrives
 write skid slots                       2      the port captures a write into the slot
 read address unit, stages 1 and 2      2      the stage loads
@@ -416,22 +416,24 @@ Benes pipeline registers               6      the stage loads, three per network
 descriptors                            8      a ring write names the descriptor, or reset
 switch-table entries                   16     a ring write names the entry, or reset
 bank write data                        1      a clean write waits in the bank stage
-read data output register              1      the output register loads
-=====================================  =====  ==============================================
+read data output register              1      a slot or the returning read offers the next word
+=====================================  =====  ==================================================================================
 
 The write address unit's stages stay ungated. Their loads wait for the bank arbiter's issue, which settles too late in
 the cycle for a gate's enable.
 
 The two gates of the write skid slots each clock 561 flops that capture the ``wr_`` inputs, whose minimum delay
 outside the block is 0 from the registers' mean clock arrival. Every picosecond by which those flops are clocked after
-the mean must be paid as hold delay on all 561 inputs, and every picosecond before it comes out of the port skew, which
-the sign-off bounds at 50 ps from the mean at each corner. After the tree is built, each slot gate therefore takes its
-clock from a buffer of its own on the net one level above its leaf, and the flow picks the buffer size
-(``slot_clock_buffers`` in ``flow/settings.tcl``) that brings the slot flops nearest 20 ps before the mean at FF while
-keeping them within 35 ps of it at SS. A gate moved a whole level up would put its flops about 30 ps early at FF but
-over 50 ps early at SS, so the level is kept and only the last buffer is chosen. Hold repair may use the kit's delay
-cells (``HB1xp67`` to ``HB4xp67``, RVT), which the dont-use list otherwise bars with every ``xp`` size. One ``HB4xp67``
-gives 35 to 42 ps at FF against 14 to 17 ps for a ``BUFx2``.
+the mean must be paid as hold delay on all 561 inputs. Every picosecond before it comes out of the inputs' setup
+budget, the smallest in the block at 1.2 GHz (section Timing budgets), and out of the port skew, which the sign-off
+bounds at 50 ps from the mean at each corner. After the tree is built, each slot gate therefore takes its clock from a
+buffer of its own on the net one level above its leaf, and the flow picks the buffer size (``slot_clock_buffers`` in
+``flow/settings.tcl``) that brings the slot flops nearest the mean at FF (``slot_clock_offset``, 0 ps) while keeping
+them within 35 ps of it at SS. The layout of releases 1.3 and 1.4 aimed 20 ps before the mean at FF, which saved hold
+buffers but takes time that the ``wr_`` inputs no longer have at 1.2 GHz. A gate moved a whole level up would put its flops
+about 30 ps early at FF but over 50 ps early at SS, so the level is kept and only the last buffer is chosen. Hold
+repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the dont-use list otherwise bars with
+every ``xp`` size. One ``HB4xp67`` gives 35 to 42 ps at FF against 14 to 17 ps for a ``BUFx2``.
 
 In the functional mode both test pins are held at 0, and the timer cuts the mux's test input. In the shift mode
 ``scan_mode`` is held at 1 and ``scan_en`` is left free, so one 10 ns clock times the shift paths through the flops'
