@@ -5,8 +5,9 @@ Brunig-LCM is the 16 KB layout-conversion vector memory that sits beside each te
 single-port 256x64 SRAM banks and moves one 32-element vector (512 bits) per cycle in or out. A tensor is stored in NHWC,
 NCHW or channel-blocked layout and can be read and written in its own order or in the blocked order, which is the tile
 through which the tensor core and the DMA fabric convert between layouts. FP8 data is stored as element pairs, so the block
-moves 16-bit elements in every format. The block is one flat hardened level, ``brunig_lcm``, in ASAP7 at 1.0 GHz, with an
-L-shaped outline. The die carries 32 instances, one beside each tensor core, joined by a byte-wide register ring.
+moves 16-bit elements in every format. The block is one flat hardened level, ``brunig_lcm``, in ASAP7 with an L-shaped
+outline, built for 1.2 GHz and signed off at 1.2 and 1.0 GHz. The die carries 32 instances, one beside each tensor
+core, joined by a byte-wide register ring.
 
 Data model
 ----------
@@ -360,10 +361,10 @@ every bank. A new start clears ``bist_done``, ``bist_fail`` and BIST_FAIL.
 Clocks, resets and modes
 ------------------------
 
-``clk`` is the core clock at 1.0 ns. ``ring_clk`` is the ring clock at 4.0 ns, asynchronous to ``clk``. Every crossing is a
-two-flop synchronizer (``lcm_sync``) or data held stable and qualified by one, and each is bounded by a maximum delay of
-1.0 ns. In the scan shift mode (``scan_mode`` = 1, ``scan_en`` = 1) ``clk`` runs at 10 ns and ``lcm_clock_mux`` clocks the
-ring domain from ``clk``.
+``clk`` is the core clock, at 0.833 ns in the 1.2 GHz grade and 1.0 ns in the 1.0 GHz grade. ``ring_clk`` is the ring
+clock at 4.0 ns, asynchronous to ``clk``. Every crossing is a two-flop synchronizer (``lcm_sync``) or data held stable
+and qualified by one, and each is bounded by a maximum delay of one core period. In the scan shift mode
+(``scan_mode`` = 1, ``scan_en`` = 1) ``clk`` runs at 10 ns and ``lcm_clock_mux`` clocks the ring domain from ``clk``.
 
 ASAP7's scan flops have no asynchronous reset, so all logic resets synchronously. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and active low, and each enters a three-flop synchronizer (``lcm_reset_sync``) on its own clock. The logic
@@ -740,18 +741,18 @@ IR drop budget
 ~~~~~~~~~~~~~~
 
 Static drop must stay within 3% of 0.7 V (21 mV) on each rail with the power virus's activity scaled by 1.25. Static
-drop is linear in current, so the limit is set as 2.4% (16.8 mV) at unscaled activity. This is exact when the SRAM
-power scales with the activity and conservative when it does not, since the scaled case then draws less than 1.25
-times the current. Each bank counts 3 mW when accessed every cycle. The power virus (``+test=virus``) alternates reads and
-writes with complementary data and changes view and tensor on every access, so that every bank and every switch
-toggles. A project script also reports the drop with only the standard cells' switching and internal power scaled by
-1.25, next to the sign-off figure.
+drop is linear in current, so the limit is set as 2.4% (16.8 mV) at unscaled activity. This is exact when the SRAM power
+scales with the activity and conservative when it does not, since the scaled case then draws less than 1.25 times the
+current. Each bank counts 3 pJ an access, which is 3.6 mW when it is accessed every cycle at 1.2 GHz and 3 mW at
+1.0 GHz. The power virus (``+test=virus``) alternates reads and writes with complementary data and changes view and
+tensor on every access, so that every bank and every switch toggles. A project script also reports the drop with only the
+standard cells' switching and internal power scaled by 1.25, next to the sign-off figure.
 
-The sign-off's power and drop analysis counts each bank at more than 3 mW. It takes the bank's own power from its
-Liberty view at the virus's activity and adds the 3 mW that the sign-off limits give each bank, so the eight banks
-drew about 48 mW in the sign-off run, about twice the 24 mW that 3 mW a bank gives. Its drop figure is conservative by
-that difference. The scaled-drop script (``make ir-scaled``) counts the banks the same way and scales only the standard
-cells' dynamic power.
+The sign-off's power and drop analysis counts each bank at more than that. It takes the bank's own power from its
+Liberty view at the virus's activity and adds the figure that the sign-off limits give each bank (3.6 mW at 1.2 GHz,
+3 mW at 1.0 GHz). At 1.0 GHz the eight banks thus drew about 48 mW in the sign-off run, about twice the 24 mW that
+3 mW a bank gives. Its drop figure is conservative by that difference. The scaled-drop script (``make ir-scaled``)
+counts the banks the same way and scales only the standard cells' dynamic power.
 
 Timing budgets
 --------------
