@@ -37,6 +37,7 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 24    ECO 1.4, wired read-back  +28.3        0      +14.1     0         0         --      17,024      15_release_1_4.rst
 25    ECO 1.4, island price     +16.0        0      +14.1     0         0         --      17,024      15_release_1_4.rst
 26    release 1.4, PASS twice   +16.0        0      +14.1     0         0         1.58%   17,024      15_release_1_4.rst
+27    clock tree, 833 ps trial  -39.2        -343   +0.8      --        --        --      16,893      17_timing_trial_1_5.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
@@ -52,3 +53,8 @@ patch. The overflow is that of the ECO's global route of the changed nets, and r
 held route, so their figures are the flow's only. Run 26 is the release: ``make signoff`` from a clean checkout and the
 release run of the sign-off on the ECO configuration. The power breakdown of release 1.4 (``16_power_breakdown_1_4.rst``) ran on run 26's
 sign-off and is not a layout run.
+
+Run 27 is the first trial of the 1.2 GHz grade: release 1.4's RTL synthesized and placed with ``clk`` at 833 ps and
+taken through the clock tree, without spare cells and without routing. Its slack is at 833 ps, where every other run's
+is at 1.0 ns, and its area is the flow's design area at the tree stage. Its hold column is the shift mode's FF scene,
+and the functional FF scene read +12.1 ps.
