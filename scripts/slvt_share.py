@@ -72,7 +72,7 @@ def main():
     print("slvt-share: %d components in %s" % (len(masters), args.def_path))
 
     # Count standard cells; taps, fill and decap (CORE WELLTAP and CORE SPACER) and macros stay out
-    counted = {"cells": 0, "slvt": 0, "area": 0.0, "slvt_area": 0.0}
+    counted = {"cells": 0, "slvt": 0, "lvt": 0, "area": 0.0, "slvt_area": 0.0}
     left_out = {}
     for master in masters:
         kind = classes.get(master)
@@ -86,6 +86,8 @@ def main():
         if master.endswith("_SL"):
             counted["slvt"] += 1
             counted["slvt_area"] += sizes[master]
+        elif master.endswith("_L"):
+            counted["lvt"] += 1
     for kind, count in sorted(left_out.items()):
         print("slvt-share: left out %d of class %s" % (count, kind))
     if counted["cells"] == 0:
@@ -94,6 +96,9 @@ def main():
     area_share = 100.0 * counted["slvt_area"] / counted["area"]
     print("slvt-share: %d SLVT of %d standard cells, %.1f%% (of their area %.1f%%), limit %.1f%%" % (
         counted["slvt"], counted["cells"], share, area_share, args.limit_pct))
+    lvt_share = 100.0 * counted["lvt"] / counted["cells"]
+    print("slvt-share: %d LVT, %.1f%%, and %d RVT, %.1f%%" % (
+        counted["lvt"], lvt_share, counted["cells"] - counted["slvt"] - counted["lvt"], 100.0 - share - lvt_share))
     if share > args.limit_pct:
         fail("the SLVT share is over the limit")
     print("slvt-share: PASS")
