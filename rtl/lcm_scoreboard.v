@@ -64,9 +64,7 @@ module lcm_scoreboard #(
     reg [READ_ENTRIES-1:0] load_select;
     reg [5:0] free_count;
     reg [7:0] writes_accepted;
-
-    // Count the accepted writes ahead of the late handshake
-    wire [7:0] writes_accepted_next = writes_accepted + 8'd1;
+    reg write_accepted_last;
     reg [7:0] writes_issued;
     reg head_ready;
     wire alloc_free = free_count != 6'd0;
@@ -234,6 +232,7 @@ module lcm_scoreboard #(
             load_select <= {{(READ_ENTRIES-1){1'b0}}, 1'b1};
             free_count <= ALL_FREE;
             writes_accepted <= 8'd0;
+            write_accepted_last <= 1'b0;
             writes_issued <= 8'd0;
             head_ready <= 1'b0;
             waiting <= {READ_ENTRIES{1'b0}};
@@ -261,7 +260,8 @@ module lcm_scoreboard #(
                 free_count <= free_count + 6'd1;
             end
 
-            writes_accepted <= write_accept ? writes_accepted_next : writes_accepted;
+            write_accepted_last <= write_accept;
+            writes_accepted <= writes_accepted + {7'd0, write_accepted_last};
 
             if (issue_write) begin
                 writes_issued <= writes_issued + 8'd1;
@@ -275,7 +275,9 @@ module lcm_scoreboard #(
     end
 
     // Start each read's lead at the writes issued less those accepted before it
-    wire [7:0] start_lead = writes_issued - writes_accepted;
+    // The count of accepted writes lags the handshake by a cycle, which keeps the late wr_valid to
+    // one flop, so the last cycle's write is taken off here
+    wire [7:0] start_lead = writes_issued - writes_accepted - {7'd0, write_accepted_last};
     wire [7:0] start_lead_after_write = start_lead + 8'd1;
 
     // Preset the next free entry's lead every cycle, which keeps the read handshake off this
