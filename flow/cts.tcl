@@ -242,6 +242,93 @@ foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_i
   }
   incr index
 }
+
+# Clock the write handshake registers at the mean
+# Their next states wait for wr_valid, 550 ps into the cycle, and the tree reaches them before
+# the mean, since they stand near its root on the west edge. The registers of each leaf get a
+# buffer of their own behind it, sized to bring them nearest the mean at SS while keeping them
+# within the bound at FF, where hold repair pays for a late clock.
+proc pins_offset {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival_at $pin $scene]}]
+  }
+  return [expr {$total / [llength $pins] - [mean_clock_arrival clk $scene]}]
+}
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+  foreach pattern $handshake_registers {
+    if {[string match $pattern [$inst getName]]} {
+      set clock_pin [$inst findITerm CLK]
+      dict lappend groups [[$clock_pin getNet] getName] $inst
+      break
+    }
+  }
+}
+if {[dict size $groups] == 0} {
+  error "clock tree: no register matches $handshake_registers"
+}
+set index 0
+dict for {net_name insts} $groups {
+  set pins [lmap inst $insts {string cat [$inst getName] /CLK}]
+  set before_ss [pins_offset $pins ss]
+  set before_ff [pins_offset $pins ff]
+  if {$before_ss > -$handshake_clock_slack} {
+    puts [format "clock tree: %d handshake registers on %s stay, %.1f ps from the mean at SS" [llength $insts] $net_name $before_ss]
+    continue
+  }
+
+  # Put the registers on a buffer of their own behind their leaf
+  set leaf_net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $handshake_clock_buffers 0]] "handshake_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "handshake_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+
+  # Size it for the mean
+  set best ""
+  foreach master_name $handshake_clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set offset_ss [pins_offset $pins ss]
+    set offset_ff [pins_offset $pins ff]
+    puts [format "clock tree: handshake registers on %s behind %s would be %.1f ps from the mean at SS and %.1f at FF" \
+      $net_name $master_name $offset_ss $offset_ff]
+    if {$offset_ff <= $handshake_clock_bound && ($best eq "" || abs($offset_ss) < abs($best_offset))} {
+      set best $master_name
+      set best_offset $offset_ss
+    }
+  }
+  if {$best eq ""} {
+    foreach inst $insts {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts [format "clock tree: %d handshake registers stay on %s, %.1f ps from the mean at SS" [llength $insts] $net_name $before_ss]
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    puts [format "clock tree: %d handshake registers moved behind %s on %s, from %.1f to %.1f ps off the mean at SS" \
+      [llength $insts] $best $net_name $before_ss $best_offset]
+  }
+  incr index
+}
 detailed_placement
 
 # Read the constraints once more, since the mean arrival moved
