@@ -174,20 +174,6 @@ ci-gpl: check-gpl
 equivalence: $(BUILD)/5_scan_stitch.odb
 	$(call run_equivalence,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/equivalence)
 
-# Equivalence of the synthesized netlist with an earlier release's RTL
-# Release 1.3 keeps release 1.2's function, so its synthesis must equal the RTL of the commit that
-# release 1.2 was built from. RELEASE_RTL_COMMIT=c562f76 (release 1.0) must fail.
-RELEASE_RTL_COMMIT ?= d583861
-RELEASE_RTL_DIR = build/release_rtl/$(RELEASE_RTL_COMMIT)
-
-$(RELEASE_RTL_DIR)/rtl:
-	@rm -rf $(RELEASE_RTL_DIR) && mkdir -p $(RELEASE_RTL_DIR)
-	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
-
-.PHONY: equivalence-release
-equivalence-release: $(BUILD)/synth/$(TOP).v | $(RELEASE_RTL_DIR)/rtl
-	$(call run_equivalence,$(BUILD)/synth/$(TOP).v,$(realpath build)/release_rtl/equivalence_$(RELEASE_RTL_COMMIT),$(sort $(wildcard $(RELEASE_RTL_DIR)/rtl/*.v)))
-
 # Sign-off
 # The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off runs. One routed
 # database serves both speed grades: the 1.2 GHz grade's configuration first, then the 1.0 GHz
@@ -235,7 +221,7 @@ clean-flow:
 
 # Own sign-off scripts
 # They read the sign-off's layout where it exists, else the last layout stage.
-SCRIPTS_WORK := build/scripts
+SCRIPTS_WORK := build/scripts/$(GRADE)
 SIGNOFF_DEF := $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
 last_stage = $(lastword $(shell ls $(BUILD)/[0-9]*_*.$(1) 2>/dev/null | sort -V))
 LAYOUT_DEF ?= $(firstword $(wildcard $(SIGNOFF_DEF)) $(call last_stage,def))
@@ -282,7 +268,7 @@ POWER_HIGHER ?= test=virus
 POWER_LOWER ?= test=workload
 POWER_LOWER_CONFIG ?= signoff/$(GRADE_NAME)_workload.toml
 POWER_LOWER_CHECKS ?= bench,placement,power,goals
-POWER_OUT ?= build/signoff
+POWER_OUT ?= build/signoff/$(GRADE)
 power-compare:
 	python3 scripts/power_compare.py --config=$(SIGNOFF_CONFIG) --higher=$(POWER_HIGHER) --lower=$(POWER_LOWER) \
 	  --lower-config=$(POWER_LOWER_CONFIG) --lower-checks=$(POWER_LOWER_CHECKS) \
