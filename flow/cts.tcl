@@ -136,14 +136,14 @@ foreach mode {func shift} {
 }
 set_mode func
 
-# Clock the write skid slots ahead of the registers' mean arrival
+# Clock the write skid slots at the registers' mean arrival
 # The wr_ inputs have no minimum delay outside the block, counted from the registers' mean clock
-# arrival. The tree builder puts each slot's gate on a leaf and two levels below it, so the 1,122
-# slot flops were clocked after the mean, and hold repair gave every wr_ input three or four
-# buffers. Each slot gate therefore gets a clock buffer of its own on the net one level up, sized
-# so that its flops arrive nearest the target offset at FF while staying within the bound at SS.
-# A whole level up was 29 ps early at FF but 53 ps at SS, beyond the sign-off's 50 ps for port
-# registers.
+# arrival, and at 1.2 GHz keep about 200 ps for setup. The tree builder puts each slot's gate on a
+# leaf and two levels below it, so the 1,122 slot flops may be clocked after the mean, which hold
+# repair pays for on every wr_ input out of that setup budget. Each slot gate therefore gets a
+# clock buffer of its own on the net one level up, sized so that its flops arrive nearest the
+# target offset at FF and SS together, within the bound at SS. A whole level up was 29 ps early at
+# FF but 53 ps at SS, beyond the sign-off's bound for port registers.
 proc clock_arrival_at {pin_name scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 2 [get_pins $pin_name]}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -222,10 +222,11 @@ foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_i
     }
     puts [format "clock tree: %s behind %s would be %.1f ps from the mean at FF and %.1f at SS" \
       $gate_name $master_name $offset(ff) $offset(ss)]
-    if {abs($offset(ss)) <= $slot_clock_bound && \
-        ($best eq "" || abs($offset(ff) - $slot_clock_offset) < abs($best_offset - $slot_clock_offset))} {
+    set miss [expr {abs($offset(ff) - $slot_clock_offset) + abs($offset(ss) - $slot_clock_offset)}]
+    if {abs($offset(ss)) <= $slot_clock_bound && ($best eq "" || $miss < $best_miss)} {
       set best $master_name
       set best_offset $offset(ff)
+      set best_miss $miss
     }
   }
   if {$best eq ""} {

@@ -155,7 +155,8 @@ set slot_clock_bound 35
 set slot_clock_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 # The write port's handshake registers are moved later on the tree when they are clocked more
 # than the slack ahead of the mean at SS, never past the bound after it at FF.
-set handshake_registers {u_write_port.valid0* u_write_port.valid1* u_write_port.ready* u_write_port.write_pointer*}
+# The ready register drives wr_ready too, whose output budget a later clock would cut, so it stays.
+set handshake_registers {u_write_port.valid0* u_write_port.valid1* u_write_port.write_pointer*}
 set handshake_clock_slack 8
 set handshake_clock_bound 10
 set handshake_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
