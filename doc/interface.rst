@@ -188,9 +188,11 @@ the next. For example, the node at hop count 0 enters the configuration state on
 ``00 00 01``.
 
 Inside the node, a request crosses to the core through a four-phase handshake with two-flop synchronizers in each
-direction, and the core side performs it. The request is raised at the ``ring_clk`` edge that samples the gap after
-the last byte. The core takes it two ``clk`` cycles after its synchronizer's output rises, so that a write lands in the
-same range of ``clk`` cycles after that edge at 1.0 and at 1.2 GHz, and performs it in the next cycle. A request is
+direction, and the core side performs it. The request is raised at the ``ring_clk`` edge that samples the gap after the
+last byte. The core takes it two ``clk`` cycles after its synchronizer's output rises and performs it in the next cycle.
+In the testbench's count, a write then takes effect for requests accepted from 22 ``clk`` cycles after the ``ring_clk``
+falling edge that precedes the request's first byte at 1.0 GHz, and from 27 cycles at 1.2 GHz. Where the ring period is
+not a whole number of core periods, the number can move by one cycle with the phase of the two clocks. A request is
 refused (response 1) when
 
 * it has the wrong length (not three bytes for a read or four for a write),

@@ -840,16 +840,21 @@ Port budgets
 
 The port budgets count from the mean clock arrival at the registers, and every ready is in its group. The budgets
 outside the block are the same at both grades, so the block's side loses the whole 167 ps by which the period
-shrinks. The part left inside is the period less the outside budget and the setup uncertainty:
+shrinks. The part left inside is the period less the outside budget and the setup uncertainty. A port path has no
+clock path in common with its register, so the 5% derates act on the whole tree: the outside delay starts at the
+reference register's late arrival and the register captures at its own early arrival. On the trial's tree (late
+arrival 377.8 ps, mean 346.0 ps) that costs about 49 ps at SS, and the last column gives what is left for the wire,
+the logic, any hold buffers and the register's setup:
 
-=============================  =================  ===============  ===============  =========
-ports                          outside the block  inside, 1.2 GHz  inside, 1.0 GHz  load (fF)
-=============================  =================  ===============  ===============  =========
-``rd_``                        400 ps             403 ps           570 ps           4
-``rq_``                        450 ps             353 ps           520 ps           4
-``wr_``                        550 ps             253 ps           420 ps           10
-``ring_in_``, ``ring_out_``    2.0 ns             1.88 ns          1.88 ns          4
-=============================  =================  ===============  ===============  =========
+=============================  =================  ===============  ===============  =================  =========
+ports                          outside the block  inside, 1.2 GHz  inside, 1.0 GHz  after the clock    load (fF)
+                                                                                    term, 1.2 GHz
+=============================  =================  ===============  ===============  =================  =========
+``rd_``                        400 ps             403 ps           570 ps           354 ps             4
+``rq_``                        450 ps             353 ps           520 ps           304 ps             4
+``wr_``                        550 ps             253 ps           420 ps           204 ps             10
+``ring_in_``, ``ring_out_``    2.0 ns             1.88 ns          1.88 ns          --                 4
+=============================  =================  ===============  ===============  =================  =========
 
 Before the uncertainty, the logic behind ``rd_``, ``rq_`` and ``wr_`` has 433, 383 and 283 ps at 1.2 GHz. The ring
 clock keeps its 4.0 ns period and 120 ps of setup uncertainty at both grades. The minimum delay outside is 0 for every
@@ -857,14 +862,13 @@ port, and the inputs of these groups are driven by a ``BUFx2_ASAP7_75t_R``. The 
 because the tensor core abuts the notch, and the write budget the largest because the DMA fabric is across the
 cluster.
 
-The ``wr_`` inputs are the tightest at 1.2 GHz. Of their 253 ps, the late derate on the launching clock and the clock
-OCV take about 31 ps, which leaves about 222 ps for the input wire, the port buffer, any hold buffers and the slot
-flop's setup. In the trial the input wire (39 ps) and the port buffer (48 ps) of ``wr_data[63]`` were followed by an
-``HB2xp67`` and an ``HB1xp67`` from hold repair (92 ps at SS), which filled the budget, and ``wr_data[63]`` ->
-``u_write_port.slot1[63]`` missed by 13.6 ps at SS with its slot flop clocked about 13 ps before the mean. Hold delay
-on a ``wr_`` input is paid out of its setup budget. The flow therefore clocks the write skid slots at the mean arrival
-(``slot_clock_offset`` 0 in ``flow/settings.tcl``, see section Clocking), and hold repair pads a path only as far as it
-keeps 10 ps of setup slack (``hold_setup_margin``).
+The ``wr_`` inputs are the tightest at 1.2 GHz. Of their 253 ps, the clock term takes about 49 ps, which leaves about
+204 ps for the input wire, the port buffer, any hold buffers and the slot flop's setup. In the trial the input wire (39
+ps) and the port buffer (48 ps) of ``wr_data[63]`` were followed by an ``HB2xp67`` and an ``HB1xp67`` from hold repair
+(92 ps at SS), which filled the budget, and ``wr_data[63]`` -> ``u_write_port.slot1[63]`` missed by 13.6 ps at SS with
+its slot flop clocked about 13 ps before the mean. Hold delay on a ``wr_`` input is paid out of its setup budget. The
+flow therefore clocks the write skid slots at the mean arrival (``slot_clock_offset`` 0 in ``flow/settings.tcl``, see
+section Clocking), and hold repair pads a path only as far as it keeps 10 ps of setup slack (``hold_setup_margin``).
 
 SRAM
 ~~~~
