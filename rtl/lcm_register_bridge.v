@@ -35,6 +35,7 @@ module lcm_register_bridge (
     reg  [14:0] core_address;
     reg  [7:0]  core_wdata;
     reg  [7:0]  core_rdata;
+    reg  [3:0]  core_rdata_mask;
     reg         core_refused;
 
     wire        core_running;
@@ -108,7 +109,7 @@ module lcm_register_bridge (
             ring_refused <= 1'b1;
         end else if (finish) begin
             ring_refused <= core_refused;
-            ring_rdata <= core_rdata | {4'd0, reg_rdata_mask};
+            ring_rdata <= core_rdata | {4'd0, core_rdata_mask};
         end
     end
 
@@ -148,8 +149,11 @@ module lcm_register_bridge (
             core_wdata <= access_wdata;
         end
 
+        // Hold ERROR_MASK's read-back apart, so that it joins the answer on the ring side
+        // and adds no gate to the core's register read path.
         if (valid) begin
             core_rdata <= reg_rdata;
+            core_rdata_mask <= reg_rdata_mask;
             core_refused <= reg_refused;
         end
     end
