@@ -320,6 +320,7 @@ module brunig_lcm #(
     // enable, so its registers keep their load enables and stay ungated.
     wire [1:0] write_stage_load;
     wire write_address_busy;
+    wire [1:0] write_address_valid;
 
     /* verilator lint_off PINCONNECTEMPTY */
     lcm_address_unit #(
@@ -351,6 +352,7 @@ module brunig_lcm #(
         .entry_stage0 (write_entry_stage0),
         .entry_stage1 (write_entry_stage1),
         .entry_stage2 (write_entry_stage2),
+        .stage_valid  (write_address_valid),
         .busy         (write_address_busy)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -365,6 +367,7 @@ module brunig_lcm #(
         .clk         (clk),
         .test_enable (scan_en),
         .data_in     (write_head_data),
+        .offer       ({write_address_valid, write_head_valid}),
         .load        ({hold_load, write_stage_load}),
         .settings    (scatter_settings),
         .b0          (hold_b0),
@@ -449,6 +452,7 @@ module brunig_lcm #(
         .entry_stage0 (),
         .entry_stage1 (),
         .entry_stage2 (),
+        .stage_valid  (),
         .busy         ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -619,6 +623,7 @@ module brunig_lcm #(
         .clk         (clk),
         .test_enable (scan_en),
         .data_in     (bank_rdata),
+        .offer       (gather_load),
         .load        (gather_load),
         .settings    (gather_settings),
         .b0          (gather_b0),

@@ -29,6 +29,7 @@ module lcm_address_unit #(
     output [3:0]           entry_stage0,
     output [3:0]           entry_stage1,
     output [3:0]           entry_stage2,
+    output [1:0]           stage_valid,
     output                 busy
 );
 
@@ -41,6 +42,7 @@ module lcm_address_unit #(
 
     assign in_ready = !s1_valid | s2_can_load;
     assign stage_load = {s2_load, s1_load};
+    assign stage_valid = {s2_valid, s1_valid};
     assign busy = s1_valid | s2_valid;
 
     always @(posedge clk) begin

@@ -5,6 +5,7 @@ module lcm_benes #(
     input          clk,
     input          test_enable,
     input  [511:0] data_in,
+    input  [2:0]   offer,
     input  [2:0]   load,
     input  [143:0] settings,
     input  [2:0]   b0,
@@ -52,23 +53,28 @@ module lcm_benes #(
     wire clock_r2;
     wire clock_r3;
 
+    // Open each gate on the data on offer, and load at the D pins
+    // The scatter network's loads wait for the bank arbiter's write issue, which settles too late
+    // for a gate's enable, so its gates open whenever the stage before holds data, and a register
+    // keeps its word at D when the stage does not advance. The gather network is offered exactly
+    // what it loads.
     lcm_clock_gate u_gate_r1 (
         .clk(clk),
-        .enable(load[0]),
+        .enable(offer[0]),
         .test_enable(test_enable),
         .gated_clk(clock_r1)
     );
 
     lcm_clock_gate u_gate_r2 (
         .clk(clk),
-        .enable(load[1]),
+        .enable(offer[1]),
         .test_enable(test_enable),
         .gated_clk(clock_r2)
     );
 
     lcm_clock_gate u_gate_r3 (
         .clk(clk),
-        .enable(load[2]),
+        .enable(offer[2]),
         .test_enable(test_enable),
         .gated_clk(clock_r3)
     );
@@ -115,15 +121,15 @@ module lcm_benes #(
             assign data_out = step_out[8];
 
             always @(posedge clock_r1) begin
-                r1 <= step_out[1];
+                r1 <= load[0] ? step_out[1] : r1;
             end
 
             always @(posedge clock_r2) begin
-                r2 <= step_out[3];
+                r2 <= load[1] ? step_out[3] : r2;
             end
 
             always @(posedge clock_r3) begin
-                r3 <= step_out[5];
+                r3 <= load[2] ? step_out[5] : r3;
             end
         end
     endgenerate
