@@ -3,12 +3,14 @@ Brunig-LCM design review
 
 The plan of Brunig-LCM was reviewed before design work by reviewers who had no part in it and got only the requirements
 and the plan. They tried to break it by working concrete cases through it step by step, for ordinary operation, for
-limits, errors and mode changes, and for the budgets, and reported only faults that they could show with a failing
-case. The plan was then fixed, and the revised plan was reviewed again in the same way. Rows 1.1 to 1.9 come from the
-first review and rows 2.1 to 2.5 from the second. Rows 3.1 to 3.8 come from the review of ERROR_MASK, added in release
-1.4, whose reviewer got only the specification's register and error sections. The fixes stand in the Brunig-LCM
-specification and the interface notes, and the last column names the testbench run (``+test=NAME``) or the flow run
-that covers each row.
+limits, errors and mode changes, and for the budgets, and reported only faults that they could show with a failing case.
+The plan was then fixed, and the revised plan was reviewed again in the same way. Rows 1.1 to 1.9 come from the first
+review and rows 2.1 to 2.5 from the second. Rows 3.1 to 3.8 come from the review of ERROR_MASK, added in release 1.4,
+whose reviewer got only the specification's register and error sections. Rows 4.1 to 4.3 come from the review of the 1.2
+GHz speed grade's budgets before design work, rows 4.4 to 4.9 from a review of the grade's budgets and pipeline changes,
+whose reviewer got the specification, the 833 ps trial's record and the changes to the RTL and the flow. Row 4.10 comes
+from the trial itself. The fixes stand in the Brunig-LCM specification and the interface notes, and the last column
+names the testbench run (``+test=NAME``) or the flow run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,86 @@ that covers each row.
      - minor
      - Bit 4 is set while ERROR_KIND is not zero, whatever ERROR_MASK holds.
      - ``+test=errors,error_count,error_mask`` (STATUS after masked and unmasked errors)
+   * - 4.1
+     - ``rd_ready`` (400 ps in) reaches the enables of the twelve entry slot gates and the output register's gate
+       through ``can_load`` and the bypass. At a slot gate's clock pin, which sits ahead of its flops in the tree, about
+       190 ps remain against the port buffer, five gate levels and 200 um of spread. In the 833 ps trial
+       ``rd_ready`` -> ``u_scoreboard.g_entry[7].u_slot_gate`` missed by 12.1 ps with the gate 241 ps ahead.
+     - serious
+     - ``rd_ready`` reaches no gate enable. The output register's gate opens on the word on offer and ``rd_ready``
+       chooses at its D pins between the new word and the held one. A slot gate opens on the returning read unless the
+       output register is empty and the data goes straight out (``bypass_sure``), and ``slot_valid`` follows the exact
+       fill. Budgets to a gate's enable are counted at the gate's clock pin.
+     - ``make timing-paths`` on the tree stage (no ``rd_`` path ends at a gate), the sign-off's setup at SS,
+       ``+test=random +seed=3`` and ``+test=latency``
+   * - 4.2
+     - The hazard compare and the bank arbiter's write issue set the write pipeline's loads, which were the enables of
+       the scatter network's three gates (1,536 flops). About 375 ps remain at such an enable. The trial kept 12.7 ps at
+       the third stage's gate after repair and missed by 86 ps before it, and the later review found the same path with
+       those figures.
+     - serious
+     - Each scatter gate opens when the stage before holds a write, and each register keeps its word at its D pins when
+       the stage does not advance, as the write address stages already did without a gate.
+     - ``make timing-paths`` on the tree stage, the sign-off's setup at SS, ``+test=ordering`` (held writes)
+   * - 4.3
+     - ``wr_data[100]`` in release 1.3 takes 87.5 ps at FF through its port buffer and two hold cells, about 170 ps at SS.
+       At 833 ps the ``wr_`` inputs keep about 220 ps, so the chains pass at the slot flops' release arrival and fail if
+       those flops are clocked 35 ps early.
+     - moderate
+     - The write slot flops take their clock at the mean arrival, sized for FF and SS together, and hold repair keeps
+       10 ps of setup slack (``hold_setup_margin``).
+     - ``make hold-buffers`` (classes and the worst ``wr_`` slacks), the sign-off's port budget at SS and hold at FF
+   * - 4.4
+     - The port table counted only the uncertainty and a 31 ps derate. A port path shares no clock path with its
+       register, so the 5% derates act on the whole tree: launch at the reference's late arrival (377.8 ps on the trial's
+       tree), capture at the register's early arrival, about 49 ps in all. The trial's ``wr_data[63]`` path fitted the
+       stated 222 ps and still failed by 13.6 ps.
+     - serious
+     - The specification's port table gives the clock term and what is left behind each port: 354 ps for ``rd_``,
+       304 ps for ``rq_`` and 204 ps for ``wr_`` at 1.2 GHz.
+     - ``make timing-paths`` on the tree stage (port classes), the sign-off's port budgets at SS
+   * - 4.5
+     - On the trial's tree both slot gates' flops already sat at the mean on average, yet ``slot1[63]`` was 13 ps early
+       under its gate. With the setup margin of 10 ps no delay cell fits some ``wr_`` inputs, so hold there can end
+       under the flow's margin, and in the shift mode at SS four inputs into slot 0 missed hold by up to 25 ps on the
+       first global route at 833 ps.
+     - serious
+     - The slot gates take the buffer with the least sum of offsets from the mean at FF and SS. A minimum input delay
+       above 0 on ``wr_`` would cut the hold need, but the specification's limits hold it at 0, so it is not used.
+     - ``make hold-buffers``, the sign-off's hold at SS and FF in both modes
+   * - 4.6
+     - Moving ``u_write_port.ready`` later on the tree, as the first handshake change did, takes about 20 ps from the
+       path ``ready`` -> ``wr_ready``, which had 10.9 ps in the trial.
+     - serious
+     - ``ready`` leaves the handshake registers that the tree stage may move. Its ``wr_valid`` path is shortened in the
+       RTL instead (the next state is chosen by ``wr_valid`` at the flop).
+     - the sign-off's port budget of ``wr_ready`` at SS
+   * - 4.7
+     - At periods that are not a whole fraction of the 4 ns ring period, a ring write lands one ``clk`` cycle earlier or
+       later with the clocks' phase. The testbench's ERROR_MASK sweep tries 20 to 27 cycles after the ring edge, and the
+       landing is at 22 at 1.0 ns and at 27 at 0.833 ns, so it passes at both grades but fails at 0.840 ns.
+     - moderate
+     - No change of function. The interface notes give the landing cycle at each grade and the one-cycle spread. The
+       locked testbench fixes the window, and the design meets it only at the two grades' periods.
+     - ``+test=errors,error_count,error_mask`` at 0.833 ns and 1.0 ns
+   * - 4.8
+     - In the trial the banks' clock pins spread from 254.9 to 381.1 ps at SS, 126 ps against the 80 ps skew limit.
+     - moderate
+     - No change. The trial's tree came before the spare islands stood, and on the tree of the following runs the
+       banks' copied drivers put every bank within 11 ps of the registers' mean at SS and 7 ps at FF.
+     - ``make clock-skew`` on the final layout, the clock tree stage's bank clock lines
+   * - 4.9
+     - A ring read of ERROR_MASK took the read-back from the core's mask register at the ring side's finish edge. A core
+       reset between the acknowledge and that edge clears the mask while the ring side samples it, with no
+       synchronizer.
+     - minor
+     - The bridge captures the read-back into ``core_rdata_mask`` when the access is valid, as it captures
+       ``core_rdata``, and the ring side ORs the two held registers.
+     - the sign-off's crossing check (``u_register_bridge.core_rdata*`` qualified); not tested with a reset in mid-read
+   * - 4.10
+     - The write port's next-state logic after ``wr_valid`` took six gates, and ``wr_valid`` -> ``valid1`` missed by
+       42.2 ps in the trial; the accepted-write count missed by 23.4 ps.
+     - serious
+     - ``wr_valid`` selects between precomputed next states at the flops, and the accepted-write count lags the
+       handshake by a cycle and is corrected where a read's lead starts, which gives the same leads in every cycle.
+     - ``+test=ordering``, ``+test=random +seed=3``, ``make timing-paths`` (``wr_`` class)
