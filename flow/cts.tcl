@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 
 # Build the trees
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -buf_list $clock_buffers
 report_cts -out_file $::env(STAGE_OUTPUT).cts.rpt
 
 # Hang each bank on the register tree

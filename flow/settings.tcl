@@ -146,6 +146,12 @@ set clock_max_skew 50
 # Leaves are sized to a 65 ps slew at SS, which reads about 45 ps at TT. A 45 ps target there took
 # up to two more levels and 31 more buffers, for 0.33 mW more clock power on the workload.
 set clock_max_slew 65
+# The tree is built of LVT buffers. At 833 ps the port paths pay the 5% derates on the whole tree,
+# with no common part, and the RVT tree's 337 ps of mean latency at SS left the wr_ inputs too
+# little room between setup at SS and hold at FF. LVT buffers took the mean to 278 ps at SS and
+# 162 ps at FF on the same placement, and hold at FF in the shift mode from -12.9 to -0.3 ps
+# after global routing, with setup unchanged.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set bank_clock_pin clk
 # The write skid slots are clocked at the registers' mean arrival, since the wr_ budget at 1.2 GHz
 # leaves no room to clock them early, and never further than the bound at SS, which keeps them
