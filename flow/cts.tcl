@@ -372,7 +372,7 @@ report_clock_latency
 report_scenes
 
 # Repair setup, then hold in both modes and at every corner
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 repair_hold $hold_margin

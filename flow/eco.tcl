@@ -70,7 +70,7 @@ set loads [sta::max_capacitance_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps (margin %.1f), %d slew and %d load violations" \
   $setup_worst $hold_worst $eco_hold_margin $slews $loads]
 
-if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0 && $loads == 0} {
+if {$setup_worst >= $setup_margin && $hold_worst >= $eco_hold_margin && $slews == 0 && $loads == 0} {
   puts "eco: nothing to repair"
 } else {
   # Keep the cells and the pins of every net
@@ -91,8 +91,8 @@ if {$setup_worst >= 0 && $hold_worst >= $eco_hold_margin && $slews == 0 && $load
   if {$slews > 0 || $loads > 0} {
     repair_design
   }
-  if {$setup_worst < 0} {
-    repair_timing -setup
+  if {$setup_worst < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
   repair_hold $eco_hold_margin
 

@@ -17,7 +17,7 @@ report_scenes
 # Repair what the routes broke
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUTPUT).congestion_repair.rpt

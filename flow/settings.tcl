@@ -153,10 +153,13 @@ set clock_max_slew 65
 # after global routing, with setup unchanged.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set bank_clock_pin clk
-# The write skid slots are clocked at the registers' mean arrival, since the wr_ budget at 1.2 GHz
-# leaves no room to clock them early, and never further than the bound at SS, which keeps them
-# inside the sign-off's bound for port registers.
-set slot_clock_offset 0
+# The write skid slots are clocked this far before the registers' mean arrival at FF and SS, and
+# never further than the bound at SS, which keeps them inside the sign-off's bound for port
+# registers. A wr_ input's setup at SS and hold at FF share one window, and a picosecond of clock
+# moves hold at FF by about 0.6 ps, where a delay cell moves it by 1/2.3 of its delay at SS, so an
+# early clock widens the window. At the mean the slots ended about 12 ps late after routing, and
+# hold in the shift mode at FF kept 1 to 3 ps on the tightest inputs.
+set slot_clock_offset -15
 set slot_clock_bound 35
 set slot_clock_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 # The write port's handshake registers are moved later on the tree when they are clocked more
@@ -169,6 +172,9 @@ set handshake_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t
 # Hold is repaired to 14 ps at the tree and global route and to 12 ps on the routed design, so
 # that sign-off reads at least 10 ps at FF. A block's hold reads a few ps worse in the chip's
 # flat timing than alone.
+# Setup repair aims this far past zero, since the sign-off's extraction differs from the flow's
+# by several ps either way.
+set setup_margin 5
 set hold_margin 14
 set eco_hold_margin 12
 # Hold repair keeps this much setup slack, so that the hold buffers on the wr_ inputs leave the
