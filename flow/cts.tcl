@@ -136,14 +136,14 @@ foreach mode {func shift} {
 }
 set_mode func
 
-# Clock the write skid slots at the registers' mean arrival
+# Clock the write skid slots near the registers' mean arrival
 # The wr_ inputs have no minimum delay outside the block, counted from the registers' mean clock
 # arrival, and at 1.2 GHz keep about 200 ps for setup. The tree builder puts each slot's gate on a
 # leaf and two levels below it, so the 1,122 slot flops may be clocked after the mean, which hold
-# repair pays for on every wr_ input out of that setup budget. Each slot gate therefore gets a
-# clock buffer of its own on the net one level up, sized so that its flops arrive nearest the
-# target offset at FF and SS together, within the bound at SS. A whole level up was 29 ps early at
-# FF but 53 ps at SS, beyond the sign-off's bound for port registers.
+# repair pays for on every wr_ input out of that setup budget. Each slot gate therefore stays on
+# its leaf, moves onto the net one level up, or takes a clock buffer of its own on that net,
+# whichever brings its flops nearest the target offset at FF and SS together, within the bound at
+# SS. A whole level further up was 29 ps early at FF but 53 ps at SS in release 1.3.
 proc clock_arrival_at {pin_name scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 2 [get_pins $pin_name]}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -184,6 +184,11 @@ proc slot_offsets {gate_name flops} {
   return $offsets
 }
 
+proc slot_miss {ff ss} {
+  global slot_clock_offset
+  return [expr {abs($ff - $slot_clock_offset) + abs($ss - $slot_clock_offset)}]
+}
+
 set index 0
 foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_icg} {
   set gate [$block findInst $gate_name]
@@ -212,31 +217,49 @@ foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_i
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
 
-  # Size it for the target
+  # Choose between the old leaf, the net above it and a buffer of each size on that net
   set best ""
-  foreach master_name $slot_clock_buffers {
-    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  if {abs($late(ss)) <= $slot_clock_bound} {
+    set best leaf
+    set best_offset $late(ff)
+    set best_miss [slot_miss $late(ff) $late(ss)]
+  }
+  foreach choice [concat parent $slot_clock_buffers] {
+    $clock_pin disconnect
+    if {$choice eq "parent"} {
+      $clock_pin connect $parent_net
+    } else {
+      $clock_pin connect $net
+      $buffer swapMaster [[ord::get_db] findMaster $choice]
+    }
     estimate_parasitics -placement
     foreach scene {ff ss} {
       set offset($scene) [expr {$late($scene) + [clock_arrival_at "$gate_name/CLK" $scene] - $before($scene)}]
     }
-    puts [format "clock tree: %s behind %s would be %.1f ps from the mean at FF and %.1f at SS" \
-      $gate_name $master_name $offset(ff) $offset(ss)]
-    set miss [expr {abs($offset(ff) - $slot_clock_offset) + abs($offset(ss) - $slot_clock_offset)}]
+    puts [format "clock tree: %s on %s would be %.1f ps from the mean at FF and %.1f at SS" \
+      $gate_name $choice $offset(ff) $offset(ss)]
+    set miss [slot_miss $offset(ff) $offset(ss)]
     if {abs($offset(ss)) <= $slot_clock_bound && ($best eq "" || $miss < $best_miss)} {
-      set best $master_name
+      set best $choice
       set best_offset $offset(ff)
       set best_miss $miss
     }
   }
-  if {$best eq ""} {
-    $clock_pin disconnect
+  $clock_pin disconnect
+  if {$best eq "" || $best eq "leaf"} {
     $clock_pin connect $old_net
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     puts [format "clock tree: %s stays on %s, %.1f ps from the mean at FF and %.1f at SS" \
       $gate_name [$old_net getName] $late(ff) $late(ss)]
+  } elseif {$best eq "parent"} {
+    $clock_pin connect $parent_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts [format "clock tree: %s moved from %s onto %s, from %.1f to %.1f ps off the mean at FF" \
+      $gate_name [$old_net getName] [$parent_net getName] $late(ff) $best_offset]
   } else {
+    $clock_pin connect $net
     $buffer swapMaster [[ord::get_db] findMaster $best]
     puts [format "clock tree: %s moved from %s behind %s on %s, from %.1f to %.1f ps off the mean at FF" \
       $gate_name [$old_net getName] $best [$parent_net getName] $late(ff) $best_offset]

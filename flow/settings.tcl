@@ -161,14 +161,14 @@ set bank_clock_pin clk
 # hold in the shift mode at FF kept 1 to 3 ps on the tightest inputs.
 set slot_clock_offset -15
 set slot_clock_bound 35
-set slot_clock_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
+set slot_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 # The write port's handshake registers are moved later on the tree when they are clocked more
 # than the slack ahead of the mean at SS, never past the bound after it at FF.
 # The ready register drives wr_ready too, whose output budget a later clock would cut, so it stays.
 set handshake_registers {u_write_port.valid0* u_write_port.valid1* u_write_port.write_pointer*}
 set handshake_clock_slack 8
 set handshake_clock_bound 10
-set handshake_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set handshake_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # Hold is repaired to 14 ps at the tree and global route and to 12 ps on the routed design, so
 # that sign-off reads at least 10 ps at FF. A block's hold reads a few ps worse in the chip's
 # flat timing than alone.
