@@ -146,12 +146,13 @@ set clock_max_skew 50
 # Leaves are sized to a 65 ps slew at SS, which reads about 45 ps at TT. A 45 ps target there took
 # up to two more levels and 31 more buffers, for 0.33 mW more clock power on the workload.
 set clock_max_slew 65
-# The tree is built of LVT buffers. At 833 ps the port paths pay the 5% derates on the whole tree,
+# The tree is built of SLVT buffers. At 833 ps the port paths pay the 5% derates on the whole tree,
 # with no common part, and the RVT tree's 337 ps of mean latency at SS left the wr_ inputs too
 # little room between setup at SS and hold at FF. LVT buffers took the mean to 278 ps at SS and
 # 162 ps at FF on the same placement, and hold at FF in the shift mode from -12.9 to -0.3 ps
-# after global routing, with setup unchanged.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# after global routing, with setup unchanged. The wr_ inputs still kept only 5 ps of hold at FF in
+# the shift mode with 8 ps of setup at SS after routing, so the tree takes SLVT buffers.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set bank_clock_pin clk
 # The write skid slots are clocked this far before the registers' mean arrival at FF and SS, and
 # never further than the bound at SS, which keeps them inside the sign-off's bound for port
@@ -161,14 +162,14 @@ set bank_clock_pin clk
 # hold in the shift mode at FF kept 1 to 3 ps on the tightest inputs.
 set slot_clock_offset -15
 set slot_clock_bound 35
-set slot_clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set slot_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
 # The write port's handshake registers are moved later on the tree when they are clocked more
 # than the slack ahead of the mean at SS, never past the bound after it at FF.
 # The ready register drives wr_ready too, whose output budget a later clock would cut, so it stays.
 set handshake_registers {u_write_port.valid0* u_write_port.valid1* u_write_port.write_pointer*}
 set handshake_clock_slack 8
 set handshake_clock_bound 10
-set handshake_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set handshake_clock_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 # Hold is repaired to 14 ps at the tree and global route and to 12 ps on the routed design, so
 # that sign-off reads at least 10 ps at FF. A block's hold reads a few ps worse in the chip's
 # flat timing than alone.
@@ -178,9 +179,13 @@ set setup_margin 5
 set hold_margin 14
 set eco_hold_margin 12
 # Hold repair keeps this much setup slack, so that the hold buffers on the wr_ inputs leave the
-# write slots a margin at SS.
-set hold_setup_margin 10
-set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# write slots a margin at SS. The sign-off read the wr_ inputs' setup about 4 ps above the flow's
+# figure on the routed layout of 4a39c5c.
+set hold_setup_margin 6
+# Hold repair's delay cells are SLVT: their delay at SS is 1.6 times that at FF in the kit's tables,
+# against 1.85 for RVT, so each picosecond of hold that they give at FF costs a wr_ input less of
+# its setup at SS.
+set hold_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
