@@ -423,18 +423,24 @@ read data output register              1      a slot or the returning read offer
 The write address unit's stages stay ungated. Their loads wait for the bank arbiter's issue, which settles too late in
 the cycle for a gate's enable.
 
-The two gates of the write skid slots each clock 561 flops that capture the ``wr_`` inputs, whose minimum delay
-outside the block is 0 from the registers' mean clock arrival. Every picosecond by which those flops are clocked after
-the mean must be paid as hold delay on all 561 inputs. Every picosecond before it comes out of the inputs' setup
-budget, the smallest in the block at 1.2 GHz (section Timing budgets), and out of the port skew, which the sign-off
-bounds at 50 ps from the mean at each corner. After the tree is built, each slot gate therefore takes its clock from a
-buffer of its own on the net one level above its leaf, and the flow picks the buffer size (``slot_clock_buffers`` in
-``flow/settings.tcl``) that brings the slot flops nearest the mean at FF (``slot_clock_offset``, 0 ps) while keeping
-them within 35 ps of it at SS. The layout of releases 1.3 and 1.4 aimed 20 ps before the mean at FF, which saved hold
-buffers but takes time that the ``wr_`` inputs no longer have at 1.2 GHz. A gate moved a whole level up would put its flops
-about 30 ps early at FF but over 50 ps early at SS, so the level is kept and only the last buffer is chosen. Hold
-repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the dont-use list otherwise bars with
-every ``xp`` size. One ``HB4xp67`` gives 35 to 42 ps at FF against 14 to 17 ps for a ``BUFx2``.
+The tree is built of SLVT buffers (``clock_buffers`` in ``flow/settings.tcl``), to a 65 ps slew at the register clock
+pins. A port path shares no clock path with its register, so the 5% derates act on the whole latency of both the
+register and the reference register that the port budget counts from. The RVT tree of releases 1.0 to 1.4 had a mean
+latency of 337 ps at SS on the first layouts at 833 ps, an LVT tree 278 ps, and the SLVT tree is shorter again.
+
+The two gates of the write skid slots each clock 561 flops that capture the ``wr_`` inputs, whose minimum delay outside
+the block is 0 from the registers' mean clock arrival. A ``wr_`` input's setup at SS and its hold at FF share one
+window: delay that the input needs for hold at FF comes out of its setup at SS, at 1.6 to 1.9 times its value there.
+Moving the slot flops' clock moves both checks by nearly the same amount at the two corners, so a clock a few
+picoseconds early widens the window slightly, within the sign-off's bound on port registers (5% of the period from the
+mean at each corner). After the tree is built, each slot gate therefore stays on its leaf, moves onto the net one
+level above it, or takes an SLVT buffer of its own on that net (``slot_clock_buffers``), whichever brings its flops
+nearest 15 ps before the mean (``slot_clock_offset``) at FF and SS together, within 35 ps of it at SS. The write port's
+valid flags and write pointer, which take ``wr_valid`` at their D pins, may get a buffer of their own behind their leaf
+when they are clocked more than 8 ps before the mean at SS (``handshake_registers``). Hold repair may use the kit's
+delay cells (``HB1xp67`` to ``HB4xp67``), which the dont-use list otherwise bars with every ``xp`` size, in their SLVT
+flavour, whose delay at SS is 1.6 times that at FF against 1.85 for RVT. It keeps 6 ps of setup slack in the flow's
+timing on every path that it pads (``hold_setup_margin``).
 
 In the functional mode both test pins are held at 0, and the timer cuts the mux's test input. In the shift mode
 ``scan_mode`` is held at 1 and ``scan_en`` is left free, so one 10 ns clock times the shift paths through the flops'
@@ -890,11 +896,12 @@ and at FF in both grades.
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis maps the logic over the kit's RVT, LVT and SLVT cells. Flops are never SLVT (``DFFHQN*_SL`` is on the
-dont-use list), and the clock tree is built of RVT buffers. Repair after placement may use all three flavours. SLVT
-must stay at or below 35% of the standard cells, with taps, fill and banks not counted. ``make slvt-share`` checks
-that limit on a layout and reports the LVT share beside it. About 4,550 cells of the trial's placed netlist are SLVT.
-The exact shares come from ``make slvt-share`` on the final layout and are given in the release record.
+Synthesis maps the logic over the kit's RVT, LVT and SLVT cells, and repair after placement may use all three. Flops
+are never SLVT (``DFFHQN*_SL`` is on the dont-use list). Three groups are SLVT by plan: the clock tree's buffers, which
+set the latency that the derates act on, the hold repair's delay cells, for their lower ratio of delay at SS to delay
+at FF, and whatever repair picks on the deepest stages. SLVT must stay at or below 35% of the standard cells, with
+taps, fill and banks not counted. ``make slvt-share`` checks that limit on a layout and reports the LVT and RVT shares
+beside it. The shares of the final layout are given in the release record.
 
 Ports
 -----
