@@ -22,6 +22,25 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# Make the write inputs' buffers SLVT and keep them
+# A wr_ input's setup at SS and hold at FF share one window. The port buffer takes the slow edge of
+# the outside driver, and an SLVT buffer loses more of its delay at SS than at FF, so hold cells
+# after it can buy back the hold at less setup. Repair would size the buffers again for hold, so
+# they are kept as they are.
+set count 0
+foreach port [get_ports wr_* -filter "direction == input"] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+      set_dont_touch [get_cells [$inst getName]]
+      incr count
+    }
+  }
+}
+puts "detail place: $count wr_ input buffers are BUFx2_ASAP7_75t_SL"
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

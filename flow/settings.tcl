@@ -177,14 +177,16 @@ set handshake_clock_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_7
 # by several ps either way.
 set setup_margin 5
 set hold_margin 14
-set eco_hold_margin 12
+# The routed design is repaired to the same hold margin as the tree and the global route.
+set eco_hold_margin 14
 # Hold repair keeps this much setup slack, so that the hold buffers on the wr_ inputs leave the
 # write slots a margin at SS. The sign-off read the wr_ inputs' setup about 4 ps above the flow's
 # figure on the routed layout of 4a39c5c.
 set hold_setup_margin 6
-# Hold repair's delay cells are SLVT: their delay at SS is 1.6 times that at FF in the kit's tables,
-# against 1.85 for RVT, so each picosecond of hold that they give at FF costs a wr_ input less of
-# its setup at SS.
+# Hold repair may use these delay cells besides the buffers. With the SLVT delay cells named here,
+# whose delay at SS is 1.6 times that at FF in the kit's tables against 1.85 for RVT, the repair
+# chose RVT BUFx2 and BUFx4 on every path of the 1.2 GHz layouts, which left the wr_ inputs more
+# setup for the same hold than the RVT delay cells had.
 set hold_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # Fill
