@@ -287,10 +287,11 @@ spare-reach:
 	  --channel-reach-um=$(SPARE_CHANNEL_REACH_UM) --patch-islands=$(SPARE_PATCH_ISLANDS) --patch-um=$(SPARE_PATCH_UM)
 
 # Hold buffers of a layout by the endpoints that they serve
-# Release 1.3's goals: half of release 1.2's 2,090 buffers on the wr_ inputs, and fewer than its
-# 2,876 in all.
+# Release 1.5's goals. At 833 ps the write slots are clocked near the mean, and each of their 1,122
+# flops needs about one buffer on its wr_ input, so the goal allows 10% over that. In all, fewer
+# than release 1.2's 2,876, as in release 1.3.
 HOLD_DEF ?= $(LAYOUT_DEF)
-HOLD_WR_MAX ?= 1045
+HOLD_WR_MAX ?= 1234
 HOLD_ALL_MAX ?= 2875
 hold-buffers:
 	@echo "hold buffers: $(HOLD_DEF) (log $(SCRIPTS_WORK)/hold_buffers.log)"
