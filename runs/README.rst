@@ -38,6 +38,18 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 25    ECO 1.4, island price     +16.0        0      +14.1     0         0         --      17,024      15_release_1_4.rst
 26    release 1.4, PASS twice   +16.0        0      +14.1     0         0         1.58%   17,024      15_release_1_4.rst
 27    clock tree, 833 ps trial  -39.2        -343   +0.8      --        --        --      16,893      17_timing_trial_1_5.rst
+28    clock tree, RTL changes   -18.5        -266   +0.8      --        --        --      17,008      18_closure_1_5.rst
+29    global route              +1.0         0      -8.7      --        --        --      17,091      18_closure_1_5.rst
+30    GDS, sign-off timing      +1.9         0      -9.0      --        0         --      17,322      18_closure_1_5.rst
+31    GDS, LVT tree             +2.3         0      +2.6      --        0         --      17,303      18_closure_1_5.rst
+32    GDS, BUFx4f write inputs  +3.0         0      +1.6      --        0         --      17,334      18_closure_1_5.rst
+33    GDS, slots early          +6.5         0      +3.5      --        0         --      17,309      18_closure_1_5.rst
+34    GDS, slot gate choices    +7.8         0      +5.3      --        0         --      17,258      18_closure_1_5.rst
+35    GDS, SLVT tree            +5.5         0      +8.8      --        0         --      17,255      18_closure_1_5.rst
+36    GDS, SLVT hold cells      +11.1        0      +8.4      1         0         --      17,338      18_closure_1_5.rst
+37    GDS, LVT slot flops       +6.0         0      +7.0      --        0         --      17,319      18_closure_1_5.rst
+38    GDS, SLVT write buffers   +19.3        0      +10.1     --        0         --      17,317      18_closure_1_5.rst
+39    GDS, hold margin 14       +12.2        0      +12.0     --        0         --      17,322      18_closure_1_5.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
@@ -58,3 +70,9 @@ Run 27 is the first trial of the 1.2 GHz grade: release 1.4's RTL synthesized an
 taken through the clock tree, without spare cells and without routing. Its slack is at 833 ps, where every other run's
 is at 1.0 ns, and its area is the flow's design area at the tree stage. Its hold column is the shift mode's FF scene,
 and the functional FF scene read +12.1 ps.
+
+Runs 28 to 39 close the 1.2 GHz grade (``18_closure_1_5.rst``). Their slack is at 833 ps and their hold column is the
+shift mode's FF scene, the worse of the two modes on these layouts. Their overflow was read only for run 36, whose log
+was kept, and the others' global route logs were overwritten by the next run. Runs 35 to 39 ran in scratch copies of
+the repository.
+
