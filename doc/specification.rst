@@ -433,14 +433,16 @@ the block is 0 from the registers' mean clock arrival. A ``wr_`` input's setup a
 window: delay that the input needs for hold at FF comes out of its setup at SS, at 1.6 to 1.9 times its value there.
 Moving the slot flops' clock moves both checks by nearly the same amount at the two corners, so a clock a few
 picoseconds early widens the window slightly, within the sign-off's bound on port registers (5% of the period from the
-mean at each corner). After the tree is built, each slot gate therefore stays on its leaf, moves onto the net one
-level above it, or takes an SLVT buffer of its own on that net (``slot_clock_buffers``), whichever brings its flops
-nearest 15 ps before the mean (``slot_clock_offset``) at FF and SS together, within 35 ps of it at SS. The write port's
-valid flags and write pointer, which take ``wr_valid`` at their D pins, may get a buffer of their own behind their leaf
-when they are clocked more than 8 ps before the mean at SS (``handshake_registers``). Hold repair may use the kit's
-delay cells (``HB1xp67`` to ``HB4xp67``), which the dont-use list otherwise bars with every ``xp`` size, in their SLVT
-flavour, whose delay at SS is 1.6 times that at FF against 1.85 for RVT. It keeps 6 ps of setup slack in the flow's
-timing on every path that it pads (``hold_setup_margin``).
+mean at each corner). After the tree is built, each slot gate therefore stays on its leaf, moves onto the net one level
+above it, or takes an SLVT buffer of its own on that net (``slot_clock_buffers``), whichever brings its flops nearest 15
+ps before the mean (``slot_clock_offset``) at FF and SS together, within 35 ps of it at SS. The write port's valid flags
+and write pointer, which take ``wr_valid`` at their D pins, may get a buffer of their own behind their leaf when they
+are clocked more than 8 ps before the mean at SS (``handshake_registers``). Each ``wr_`` input's port buffer is an SLVT
+``BUFx2`` that repair may not size again, because it takes the outside driver's slow edge at SS and a fast one at FF,
+and the SLVT cell loses more of its delay at SS. Hold repair may use the kit's SLVT delay cells (``HB1xp67`` to
+``HB4xp67``), which the dont-use list otherwise bars with every ``xp`` size, but on the 1.2 GHz layouts it chose RVT
+``BUFx2`` and ``BUFx4`` on every path. It keeps 6 ps of setup slack in the flow's timing on every path that it pads
+(``hold_setup_margin``), and aims at 14 ps of hold at every stage.
 
 In the functional mode both test pins are held at 0, and the timer cuts the mux's test input. In the shift mode
 ``scan_mode`` is held at 1 and ``scan_en`` is left free, so one 10 ns clock times the shift paths through the flops'
@@ -898,8 +900,8 @@ Threshold voltages
 
 Synthesis maps the logic over the kit's RVT, LVT and SLVT cells, and repair after placement may use all three. Flops
 are never SLVT (``DFFHQN*_SL`` is on the dont-use list). Three groups are SLVT by plan: the clock tree's buffers, which
-set the latency that the derates act on, the hold repair's delay cells, for their lower ratio of delay at SS to delay
-at FF, and whatever repair picks on the deepest stages. SLVT must stay at or below 35% of the standard cells, with
+set the latency that the derates act on, the ``wr_`` inputs' port buffers, for their lower ratio of delay at SS to
+delay at FF, and whatever repair picks on the deepest stages. SLVT must stay at or below 35% of the standard cells, with
 taps, fill and banks not counted. ``make slvt-share`` checks that limit on a layout and reports the LVT and RVT shares
 beside it. The shares of the final layout are given in the release record.
 
