@@ -215,8 +215,10 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
        At 833 ps the ``wr_`` inputs keep about 220 ps, so the chains pass at the slot flops' release arrival and fail if
        those flops are clocked 35 ps early.
      - moderate
-     - The write slot flops take their clock at the mean arrival, sized for FF and SS together, and hold repair keeps
-       10 ps of setup slack (``hold_setup_margin``).
+     - The write slot flops are clocked near the mean arrival (aimed 15 ps before it at FF and SS together), the
+       clock tree is built of SLVT buffers, each ``wr_`` input's port buffer is an SLVT ``BUFx2`` kept out of repair,
+       and hold repair keeps 6 ps of setup slack (``hold_setup_margin``). The sign-off reads setup +19.5 ps at SS and
+       hold +11.7 ps at FF in the shift mode, the worse one, on run 39 of the layout runs.
      - ``make hold-buffers`` (classes and the worst ``wr_`` slacks), the sign-off's port budget at SS and hold at FF
    * - 4.4
      - The port table counted only the uncertainty and a 31 ps derate. A port path shares no clock path with its
@@ -233,8 +235,9 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
        under the flow's margin, and in the shift mode at SS four inputs into slot 0 missed hold by up to 25 ps on the
        first global route at 833 ps.
      - serious
-     - The slot gates take the buffer with the least sum of offsets from the mean at FF and SS. A minimum input delay
-       above 0 on ``wr_`` would cut the hold need, but the specification's limits hold it at 0, so it is not used.
+     - A slot gate stays on its leaf, moves onto the net above it, or takes a buffer there, whichever comes nearest
+       the target at FF and SS together. The window was widened as row 4.3 gives. A minimum input delay above 0 on
+       ``wr_`` would cut the hold need, but the specification's limits hold it at 0, so it is not used.
      - ``make hold-buffers``, the sign-off's hold at SS and FF in both modes
    * - 4.6
      - Moving ``u_write_port.ready`` later on the tree, as the first handshake change did, takes about 20 ps from the
