@@ -28,9 +28,9 @@ report_cts -out_file $::env(STAGE_OUTPUT).cts.rpt
 # and its latency follows the registers'.
 proc tree_leaves {root_net} {
   set leaves {}
-  set queue [list $root_net 0]
+  set queue [list $root_net 0 0]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue net inverted]
+    set queue [lassign $queue net inverted depth]
     set sinks 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -54,14 +54,35 @@ proc tree_leaves {root_net} {
       }
       set next [[lindex $outputs 0] getNet]
       if {$next ne "NULL"} {
-        lappend queue $next [expr {[string match *INV* $name] ? !$inverted : $inverted}]
+        lappend queue $next [expr {[string match *INV* $name] ? !$inverted : $inverted}] [expr {$depth + 1}]
       }
     }
     if {$sinks > 0 && !$inverted} {
-      lappend leaves $net
+      lappend leaves [list $net $depth $sinks]
     }
   }
   return $leaves
+}
+
+# Take only the leaves at the depth that clocks most registers
+# A leaf that stands higher in the tree clocks its registers earlier, and the one nearest bank 4
+# did so by 73 ps at SS, which put the bank 88 ps from the latest register.
+proc main_depth_leaves {root_net} {
+  set counts [dict create]
+  set leaves [tree_leaves $root_net]
+  foreach leaf $leaves {
+    lassign $leaf net depth sinks
+    dict incr counts $depth $sinks
+  }
+  set main_depth [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]
+  set nets {}
+  foreach leaf $leaves {
+    if {[lindex $leaf 1] == $main_depth} {
+      lappend nets [lindex $leaf 0]
+    }
+  }
+  puts "clock tree: [llength $nets] of [llength $leaves] register leaves of [$root_net getName] stand at depth $main_depth"
+  return $nets
 }
 
 set index 0
@@ -69,7 +90,7 @@ foreach {pin root_name} $bank_clocks {
   lassign [$pin getAvgXY] found x y
   set best NULL
   set best_distance 1e30
-  foreach net [tree_leaves [$block findNet $root_name]] {
+  foreach net [main_depth_leaves [$block findNet $root_name]] {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         continue
