@@ -194,11 +194,15 @@ SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views spare-reach
 
+# Each grade's run and scripts go on when the other grade's fail, and the target fails at the end.
 signoff: final views design-grade
-	$(SIGNOFF) run signoff/$(TOP)_1200mhz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1200mhz
-	$(MAKE) -k GRADE=1200mhz $(SIGNOFF_SCRIPTS)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	$(MAKE) -k GRADE=1000mhz $(SIGNOFF_SCRIPTS)
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP)_1200mhz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1200mhz || status=1; \
+	$(MAKE) -k GRADE=1200mhz $(SIGNOFF_SCRIPTS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) -k GRADE=1000mhz $(SIGNOFF_SCRIPTS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a run or a script failed"; fi; \
+	exit $$status
 
 # Design description of the 1.2 GHz grade, design.json with clk at 0.833 ns
 # make design-grades writes it, and design-grade fails when the committed copy differs.
