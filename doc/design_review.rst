@@ -257,8 +257,10 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
    * - 4.8
      - In the trial the banks' clock pins spread from 254.9 to 381.1 ps at SS, 126 ps against the 80 ps skew limit.
      - moderate
-     - No change. The trial's tree came before the spare islands stood, and on the tree of the following runs the
-       banks' copied drivers put every bank within 11 ps of the registers' mean at SS and 7 ps at FF.
+     - Each bank takes a copy of the nearest register leaf driver among those at the depth that clocks the most
+       registers. Before that change, the layout of ``dc858e6`` hung bank 4 on a leaf of the tree's fourth level,
+       73 ps before the registers' mean at SS, and ``make clock-skew`` read 88.4 ps. With it, every bank lies within
+       11 ps of the mean at SS and the skew is 34.3 ps at SS and 28.6 ps at FF.
      - ``make clock-skew`` on the final layout, the clock tree stage's bank clock lines
    * - 4.9
      - A ring read of ERROR_MASK took the read-back from the core's mask register at the ring side's finish edge. A core

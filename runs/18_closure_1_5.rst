@@ -1,8 +1,8 @@
 Closure at 833 ps
 =================
 
-Runs 28 to 39 of the layout runs took the 1.2 GHz grade from the trial's miss of 39 ps (``17_timing_trial_1_5.rst``)
-to a routed layout on which the sign-off reads setup +19.5 ps at SS and hold +11.7 ps at FF in the worse mode, over
+Runs 28 to 40 of the layout runs took the 1.2 GHz grade from the trial's miss of 39 ps (``17_timing_trial_1_5.rst``)
+to a routed layout on which the sign-off reads setup +20.1 ps at SS and hold +15.8 ps at FF in the worse mode, over
 the goals of +10 ps. Each run
 was judged after the clock tree or global routing, and routed only when setup was near zero or better. Slack is the
 flow's own unless a line says sign-off. Hold is given for the functional FF scene and the shift mode's FF scene
@@ -114,8 +114,18 @@ Flow runs
      - +12.2
      - +16.7
      - +12.0
+   * - 40
+     - banks hung on leaves at the main depth of the tree; sign-off: +20.1, hold +15.8 in the worse mode
+     - final
+     - +18.8
+     - +16.5
+     - +16.1
 
-Run 39 is the layout of 3d5bc37, which ``make signoff`` from a clean checkout rebuilds (``19_release_1_5.rst``).
+Run 39 is the layout of 3d5bc37. ``make signoff`` from a clean checkout of ``dc858e6`` rebuilt it and passed the 1.2 GHz
+sign-off, but ``make clock-skew`` read 88.4 ps at SS against 80 ps: bank 4 hung on a register leaf of the tree's fourth
+level, 73 ps before the registers' mean. Run 40 hangs each bank on a leaf at the depth that clocks most registers
+(``9b9ee53``). It reads skew 34.3 ps at SS and 28.6 ps at FF, and the sign-off reads setup +20.1 ps and hold +15.8 ps;
+``make signoff`` rebuilds it (``19_release_1_5.rst``).
 
 The write inputs
 ----------------
@@ -165,6 +175,6 @@ setup in the flow and +5.5 ps in the sign-off, run 33 +6.5 and +10.4), so the fl
 sign-off's figures of the previous run, not computed.
 
 The runs of this record were each read with the flow's reports and, where a sign-off line is given, with ``signoff run
---only parasitics,slack,clocks`` on its final layout. Runs 35 to 39 were built in scratch copies of the repository with
-their own build folders, and their changes were taken into the flow as 3f5e757 and d76a590 state. The slot inputs'
-hold in the shift mode is the goal with the least room, 1.7 ps over it on run 39.
+--only parasitics,slack,clocks`` on its final layout. Runs 35 to 40 were built in scratch copies of the repository with
+their own build folders, and their changes were taken into the flow as 3f5e757, d76a590 and 9b9ee53 state. The slot inputs'
+hold in the shift mode was the goal with the least room, 1.7 ps over it on run 39.

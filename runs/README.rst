@@ -50,6 +50,7 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 37    GDS, LVT slot flops       +6.0         0      +7.0      --        0         --      17,319      18_closure_1_5.rst
 38    GDS, SLVT write buffers   +19.3        0      +10.1     --        0         --      17,317      18_closure_1_5.rst
 39    GDS, hold margin 14       +12.2        0      +12.0     --        0         --      17,322      18_closure_1_5.rst
+40    GDS, bank clock leaves    +18.8        0      +16.1     --        0         --      17,324      18_closure_1_5.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
@@ -71,8 +72,8 @@ taken through the clock tree, without spare cells and without routing. Its slack
 is at 1.0 ns, and its area is the flow's design area at the tree stage. Its hold column is the shift mode's FF scene,
 and the functional FF scene read +12.1 ps.
 
-Runs 28 to 39 close the 1.2 GHz grade (``18_closure_1_5.rst``). Their slack is at 833 ps and their hold column is the
+Runs 28 to 40 close the 1.2 GHz grade (``18_closure_1_5.rst``). Their slack is at 833 ps and their hold column is the
 shift mode's FF scene, the worse of the two modes on these layouts. Their overflow was read only for run 36, whose log
-was kept, and the others' global route logs were overwritten by the next run. Runs 35 to 39 ran in scratch copies of
+was kept, and the others' global route logs were overwritten by the next run. Runs 35 to 40 ran in scratch copies of
 the repository.
 
