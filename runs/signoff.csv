@@ -29,20 +29,20 @@ brunig_lcm_1200mhz,bench_virus_end_ns,9064
 brunig_lcm_1200mhz,bench_virus_start_ns,7064
 brunig_lcm_1200mhz,bench_workload_window_end_ns,6035
 brunig_lcm_1200mhz,bench_workload_window_start_ns,3533
-brunig_lcm_1200mhz,cell_area_um2,11569.9
+brunig_lcm_1200mhz,cell_area_um2,11572.2
 brunig_lcm_1200mhz,core_area_um2,43706.5
 brunig_lcm_1200mhz,die_area_um2,45582.2
 brunig_lcm_1200mhz,excepted_endpoints,128
 brunig_lcm_1200mhz,exceptions,13
-brunig_lcm_1200mhz,hold_slack_ns,0.011712
+brunig_lcm_1200mhz,hold_slack_ns,0.015822
 brunig_lcm_1200mhz,max_delays_ns,0.833
 brunig_lcm_1200mhz,period_ns,0.833
-brunig_lcm_1200mhz,power_mw,86.4136
-brunig_lcm_1200mhz,setup_slack_ns,0.019513
+brunig_lcm_1200mhz,power_mw,86.3765
+brunig_lcm_1200mhz,setup_slack_ns,0.020126
 brunig_lcm_1200mhz,synth_cells,59038
 brunig_lcm_1200mhz,timed_endpoints,86936
-brunig_lcm_1200mhz,virus_cell_power_mw,29.5442
-brunig_lcm_1200mhz,wire_length_um,710849
+brunig_lcm_1200mhz,virus_cell_power_mw,29.4895
+brunig_lcm_1200mhz,wire_length_um,712956
 brunig_lcm_eco,bench_power_window_end_ns,9497
 brunig_lcm_eco,bench_power_window_start_ns,7099
 brunig_lcm_eco,bench_read_latency_cycles,10
