@@ -15,6 +15,11 @@ DATA_PINS = {"D", "Q", "QN", "SI", "SE"}
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_(\d+)_tie$")
 SPARE_TYPES = {"inv", "nand2", "nor2", "aoi21", "oai21", "flop"}
+# Buffers and inverters that repair inserts, by the names that it gives them
+REPAIR = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|fanout|load_slew|input|output)\d+$")
+# Threshold voltage of a kit cell, by the suffix of its name
+VT = re.compile(r"^(.+_ASAP7_75t_)(SL|L|R)$")
+VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
 UNITS = {
     "u_scatter": "write Benes (u_scatter)",
@@ -86,6 +91,77 @@ foreach {{run annotate}} $runs {{
     close $table
     puts "$run: clock pins [clock format [clock seconds] -format %T]"
 }}
+
+}} error]}} {{ puts "Error: $error"; exit 1 }}
+puts "SCRIPT FINISHED"
+"""
+
+
+RVT_TCL = r"""
+# Power with LVT and SLVT cells at RVT
+
+namespace eval ::so {{}}
+set libs [list {libs}]
+set run {run}
+if {{[catch {{
+
+foreach lib $libs {{ read_liberty $lib }}
+read_db "{odb}"
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER "{spef}"] 1]
+read_spef "{spef}"
+sta::set_path_divider /
+set_cmd_units -time ns -capacitance pF -resistance kOhm
+source "{ports}"
+
+proc ::so::cell_power {{}} {{
+    set sums {{0.0 0.0 0.0}}
+    foreach inst [sta::network_leaf_instances] {{
+        if {{[$inst liberty_cell] eq "NULL" || [get_property $inst ref_name] eq "{macro}"}} continue
+        lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage
+        lassign $sums a b c
+        set sums [list [expr {{$a + $internal}}] [expr {{$b + $switching}}] [expr {{$c + $leakage}}]]
+    }}
+    return [format "internal %.6f, switching %.6f, leakage %.6f mW" {{*}}[lmap value $sums {{expr {{$value * 1e3}}}}]]
+}}
+
+array unset ::so::activity
+source "{annotate}"
+puts "$run: annotated [clock format [clock seconds] -format %T]"
+puts "$run: standard cells as signed off: [::so::cell_power]"
+
+# Give each listed cell its RVT master
+set swap [dict create]
+set handle [open "{swap}"]
+gets $handle
+while {{[gets $handle line] >= 0}} {{
+    lassign [split $line \t] name master
+    dict set swap $name $master
+}}
+close $handle
+set masters [dict create]
+set swapped 0
+foreach inst [sta::network_leaf_instances] {{
+    set name [string map {{\\ {{}}}} [get_full_name $inst]]
+    if {{![dict exists $swap $name]}} continue
+    set master [dict get $swap $name]
+    if {{![dict exists $masters $master]}} {{ dict set masters $master [lindex [get_lib_cells */$master] 0] }}
+    if {{![replace_cell $inst [dict get $masters $master]]}} {{ error "cannot give $name the master $master" }}
+    incr swapped
+}}
+if {{$swapped != [dict size $swap]}} {{ error "swapped $swapped cells of [dict size $swap] listed" }}
+puts "$run: $swapped cells at RVT [clock format [clock seconds] -format %T]"
+
+# Set the activity again on the pins of the new masters
+source "{annotate}"
+puts "$run: annotated again [clock format [clock seconds] -format %T]"
+set table [open rvt_$run.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach inst [sta::network_leaf_instances] {{
+    if {{[$inst liberty_cell] eq "NULL"}} continue
+    puts $table [join [list [string map {{\\ {{}}}} [get_full_name $inst]] [get_property $inst ref_name] {{*}}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+}}
+close $table
+puts "$run: standard cells at RVT: [::so::cell_power]"
 
 }} error]}} {{ puts "Error: $error"; exit 1 }}
 puts "SCRIPT FINISHED"
@@ -188,8 +264,10 @@ def signoff_inputs(folder):
             "libs": [move(path) for path in re.findall(r'"([^"]+)"', match.group(1))]}
 
 
-def read_liberty(paths, wanted):
+def read_liberty(paths, wanted, optional=()):
     cells = {}
+    wanted = set(wanted)
+    optional = set(optional) - wanted
     group = re.compile(r'^\s*(cell|pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)')
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -202,7 +280,7 @@ def read_liberty(paths, wanted):
                     kind, name = match.groups()
                     if kind == "cell":
                         cell = cells.setdefault(name, {"pins": {}, "sequential": False, "gate": False,
-                                                       "clock_energy": None}) if name in wanted else None
+                                                       "clock_energy": None}) if name in wanted or name in optional else None
                         pin = None
                     elif cell is not None:
                         pin = name
@@ -610,6 +688,10 @@ def milliwatts(value):
     return "n/a" if value is None else f"{value * 1e3:.3f}"
 
 
+def leakage_mw(value):
+    return f"{value * 1e3:.4f}"
+
+
 def gate_ratio(activity, gate):
     clock = activity.get(f"{gate}.CLK")
     gated_clock = activity.get(f"{gate}.GCLK")
@@ -658,6 +740,58 @@ def write_tcl(path, runs):
         say(f"wrote {script}; run it in {path} with openroad -no_splash -no_init -threads 1 -exit {script}")
 
 
+def vt_of(cell):
+    match = VT.match(cell)
+    return match.group(2) if match else None
+
+
+def rvt_master(cell):
+    match = VT.match(cell)
+    return match.group(1) + "R" if match else None
+
+
+def repair_buffers(design):
+    """Buffers and inverters that repair inserted, outside the clock tree."""
+    return {name for name in design.cells if REPAIR.match(name) and re.match(r"(BUF|INV|CKINV|HB)", design.cells[name])}
+
+
+def rvt_swaps(design, clock_tree, repair):
+    """LVT and SLVT cells outside the clock network and the buffers, with the RVT master of each."""
+    swaps = {}
+    for name, cell in design.cells.items():
+        if vt_of(cell) not in ("SL", "L") or name in clock_tree or name in repair or name.startswith("hold"):
+            continue
+        if cell == MACRO or design.gate(name):
+            continue
+        target = rvt_master(cell)
+        if target not in design.liberty:
+            fail(f"{name}: no RVT master {target} for {cell}")
+        swaps[name] = target
+    return swaps
+
+
+def write_rvt_tcl(path, runs, swaps):
+    """Write the OpenSTA scripts that give the listed cells their RVT masters."""
+    os.makedirs(path, exist_ok=True)
+    listing = os.path.join(path, "rvt_swaps.tsv")
+    with open(listing, "w") as handle:
+        handle.write("instance\trvt_master\n")
+        for name in sorted(swaps):
+            handle.write(f"{name}\t{swaps[name]}\n")
+    say(f"wrote {listing}, {len(swaps)} cells")
+    for run, folder in runs:
+        folder = os.path.abspath(folder)
+        found = signoff_inputs(folder)
+        libraries = " ".join(f'"{need(library)}"' for library in found["libs"])
+        script = os.path.join(path, f"rvt_{run}.tcl")
+        with open(script, "w") as handle:
+            handle.write(RVT_TCL.lstrip("\n").format(
+                libs=libraries, run=run, odb=need(found["odb"]), spef=need(found["spef"]), macro=MACRO,
+                ports=need(os.path.join(folder, "power", "ports.sdc")),
+                annotate=need(os.path.join(folder, "activity", "activity.tcl")), swap=os.path.abspath(listing)))
+        say(f"wrote {script}; run it in {path} with openroad -no_splash -no_init -threads 1 -exit {script}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Break the standard-cell power down into clock, flops and units.")
     parser.add_argument("--power", action="append", required=True,
@@ -666,7 +800,9 @@ def main():
     parser.add_argument("--clock-pins", help="folder with clock_pins_<run>.tsv from the quiet-data OpenSTA run")
     parser.add_argument("--hold-log", help="output of the hold buffer script, to check the classes against")
     parser.add_argument("--output", help="CSV to write")
-    parser.add_argument("--write-tcl", help="folder to write the OpenSTA scripts of the clock-pin estimate to, then stop")
+    parser.add_argument("--write-tcl", help="folder to write the OpenSTA scripts of the clock-pin estimate to, then stop; "
+                        "with --netlist also those of the RVT estimate")
+    parser.add_argument("--rvt", help="folder with rvt_<run>.tsv from the OpenSTA run with LVT and SLVT cells at RVT")
     args = parser.parse_args()
 
     runs = []
@@ -677,12 +813,15 @@ def main():
         runs.append((run, folder))
     if args.write_tcl:
         write_tcl(args.write_tcl, runs)
-        return
-    if not args.netlist or not args.output:
+        if not args.netlist:
+            return
+    elif not args.netlist or not args.output:
         fail("--netlist and --output are needed for the breakdown")
     for run, folder in runs:
         if args.clock_pins:
             need(os.path.join(args.clock_pins, f"clock_pins_{run}.tsv"))
+        if args.rvt:
+            need(os.path.join(args.rvt, f"rvt_{run}.tsv"))
 
     # Read the netlist and cells
     say(f"reading {args.netlist}")
@@ -690,7 +829,7 @@ def main():
     wanted = {cell for cell, pins in instances.values() if pins}
     libraries = signoff_inputs(runs[0][1])["libs"]
     say(f"reading {len(libraries)} Liberty files for {len(wanted)} cells")
-    liberty = read_liberty(libraries, wanted)
+    liberty = read_liberty(libraries, wanted, {rvt_master(cell) for cell in wanted if vt_of(cell) in ("SL", "L")})
     design = Design(instances, ports, aliases, liberty)
     say(f"{len(instances)} instances, {len(design.driver)} driven nets")
 
@@ -714,6 +853,14 @@ def main():
         used_flops = sum(1 for name in spare_flops if spares[name] == "used")
         say(f"spare cells: {len(spares)}, {counted['used']} used ({used_flops} flops), "
             f"{counted['free flops']} free flops, {counted['free gates']} free gates, {counted['tie cells']} tie cells")
+
+    # Repair buffers, and the cells that the RVT estimate changes
+    repair = repair_buffers(design)
+    swaps = rvt_swaps(design, clock_tree, repair)
+    say(f"{len(repair)} repair buffers, {len(swaps)} LVT and SLVT cells outside the clock network and the buffers")
+    if args.write_tcl:
+        write_rvt_tcl(args.write_tcl, runs, swaps)
+        return
 
     # Attribute logic to units
     say("walking combinational cells forward to their endpoints")
@@ -830,15 +977,77 @@ def main():
         if abs(summed - standard) > 1e-6 * max(standard, 1e-9) + 1e-9:
             fail(f"{run}: groups do not add up to the standard-cell total")
 
+        # Standard cells by threshold voltage, and the repair buffers
+        by_vt = defaultdict(Sum)
+        repaired = Sum()
+        for name in design.cells:
+            cell, internal, switching, leakage, _ = power[name]
+            if cell == MACRO:
+                continue
+            by_vt[vt_of(cell) or "other"].add(internal, switching, leakage)
+            if name in repair:
+                repaired.add(internal, switching, leakage)
+        for vt in ("SL", "L", "R", "other"):
+            if vt not in by_vt:
+                continue
+            entry = by_vt[vt]
+            label = VT_NAMES.get(vt, "other")
+            say(f"{run}: {label} cells: {entry.count:.0f}, internal {entry.internal * 1e3:.3f}, switching "
+                f"{entry.switching * 1e3:.3f}, leakage {entry.leakage * 1e3:.4f}, total {entry.total * 1e3:.3f} mW")
+            rows.append({"run": run, "section": "threshold voltage", "group": f"{label} cells", "count": round(entry.count),
+                         "internal_mw": milliwatts(entry.internal), "switching_mw": milliwatts(entry.switching),
+                         "leakage_mw": leakage_mw(entry.leakage), "total_mw": milliwatts(entry.total), "note": ""})
+        say(f"{run}: repair buffers: {repaired.count:.0f}, internal {repaired.internal * 1e3:.3f}, switching "
+            f"{repaired.switching * 1e3:.3f}, leakage {repaired.leakage * 1e3:.4f}, total {repaired.total * 1e3:.3f} mW")
+        rows.append({"run": run, "section": "buffers", "group": "repair buffers", "count": round(repaired.count),
+                     "internal_mw": milliwatts(repaired.internal), "switching_mw": milliwatts(repaired.switching),
+                     "leakage_mw": leakage_mw(repaired.leakage), "total_mw": milliwatts(repaired.total), "note": ""})
+
+        # What the LVT and SLVT cells outside the clock network and the buffers draw over RVT
+        if args.rvt:
+            rvt = read_instances(os.path.join(args.rvt, f"rvt_{run}.tsv"))
+            lost = [name for name in swaps if name not in rvt or rvt[name][0] != swaps[name]]
+            if lost:
+                fail(f"{run}: {len(lost)} listed cells are not at RVT in the estimate, first {lost[0]}")
+            changed = [name for name in design.cells if name not in swaps and name in rvt and rvt[name][0] != power[name][0]]
+            if changed:
+                fail(f"{run}: {len(changed)} cells changed master in the estimate without being listed, first {changed[0]}")
+            extra = {"SL": Sum(), "L": Sum(), "rest": Sum()}
+            standard_rvt = 0.0
+            for name, (cell, internal, switching, leakage, total) in power.items():
+                if cell == MACRO:
+                    continue
+                if name not in rvt:
+                    if total:
+                        fail(f"{run}: {name} draws power but is not in the RVT estimate")
+                    continue
+                standard_rvt += rvt[name][4]
+                key = vt_of(cell) if name in swaps else "rest"
+                extra[key].add(internal - rvt[name][1], switching - rvt[name][2], leakage - rvt[name][3])
+            summed_extra = sum(entry.total for entry in extra.values())
+            say(f"{run}: at RVT the standard cells draw {standard_rvt * 1e3:.3f} mW, {summed_extra * 1e3:.3f} mW less")
+            if abs(summed_extra - (standard - standard_rvt)) > 1e-6 * max(standard, 1e-9) + 1e-9:
+                fail(f"{run}: the RVT differences do not add up")
+            for key, label in (("SL", "SLVT cells given RVT"), ("L", "LVT cells given RVT"), ("rest", "cells kept")):
+                entry = extra[key]
+                count = entry.count if key != "rest" else 0
+                say(f"{run}: over RVT, {label}" + (f" ({count:.0f})" if count else "")
+                    + f": internal {entry.internal * 1e3:.3f}, switching {entry.switching * 1e3:.3f}, "
+                    f"leakage {entry.leakage * 1e3:.4f}, total {entry.total * 1e3:.3f} mW")
+                rows.append({"run": run, "section": "over RVT", "group": label, "count": round(count) if count else "",
+                             "internal_mw": milliwatts(entry.internal), "switching_mw": milliwatts(entry.switching),
+                             "leakage_mw": leakage_mw(entry.leakage), "total_mw": milliwatts(entry.total), "note": ""})
+
         for group in sorted(order, key=lambda key: (key.split(":")[0], -groups[key].total)):
             entry = groups[group]
             note = f"clock pins {milliwatts(spare_clock[group])} mW" if group in spare_clock else ""
             rows.append({"run": run, "section": "groups", "group": group, "count": round(entry.count),
                          "internal_mw": milliwatts(entry.internal), "switching_mw": milliwatts(entry.switching),
-                         "total_mw": milliwatts(entry.total), "note": note})
+                         "leakage_mw": leakage_mw(entry.leakage), "total_mw": milliwatts(entry.total), "note": note})
         rows.append({"run": run, "section": "groups", "group": "standard cells", "count": "",
                      "internal_mw": milliwatts(sum(g.internal for g in groups.values())),
                      "switching_mw": milliwatts(sum(g.switching for g in groups.values())),
+                     "leakage_mw": leakage_mw(sum(g.leakage for g in groups.values())),
                      "total_mw": milliwatts(standard), "note": ""})
         rows.append({"run": run, "section": "groups", "group": "bank clock pins (in the macro power)",
                      "count": len(macros), "internal_mw": milliwatts(bank_clock), "switching_mw": "n/a",
@@ -930,7 +1139,7 @@ def main():
 
     with open(args.output, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=["run", "section", "group", "count", "internal_mw",
-                                                    "switching_mw", "total_mw", "note"])
+                                                    "switching_mw", "leakage_mw", "total_mw", "note"])
         writer.writeheader()
         writer.writerows(rows)
     say(f"wrote {args.output}")
