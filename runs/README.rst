@@ -75,5 +75,5 @@ and the functional FF scene read +12.1 ps.
 Runs 28 to 40 close the 1.2 GHz grade (``18_closure_1_5.rst``). Their slack is at 833 ps and their hold column is the
 shift mode's FF scene, the worse of the two modes on these layouts. Their overflow was read only for run 36, whose log
 was kept, and the others' global route logs were overwritten by the next run. Runs 35 to 40 ran in scratch copies of
-the repository.
+the repository. Power breakdown of release 1.5 ran on run 39's sign-off at 1.2 GHz and is not a layout run.
 
