@@ -1,8 +1,9 @@
 Brunig-LCM integration notes
 ============================
 
-``brunig_lcm`` is a flat hardened block in ASAP7 at 1.0 GHz with an L-shaped outline, a 213.5 by 213.5 um square less
-a 106.75 by 106.75 um northeast notch. The die carries 32 instances, one beside each tensor core. Each instance takes
+``brunig_lcm`` is a flat hardened block in ASAP7 with an L-shaped outline, a 213.5 by 213.5 um square less a 106.75 by
+106.75 um northeast notch. Release 1.5 is built for ``clk`` at 833 ps (1.2 GHz) and signed off at 833 ps and at 1.0 ns
+on one routed database, so one layout serves both speed grades. The die carries 32 instances, one beside each tensor core. Each instance takes
 vector writes from the DMA fabric on its west edge, serves its tensor core through the notch and is programmed over a
 byte-wide register ring that runs through all 32. The function at the ports is described in the Brunig-LCM interface,
 and the outline, power grid and budgets are derived in the Brunig-LCM specification.
@@ -20,8 +21,10 @@ placed layout and netlist      ``build/flow/6_detail_place.def`` and ``.v``     
 scan chain order               ``build/flow/7_cts.chains``                       built by ``make cts``
 flow constraints, functional   ``constraints/func.sdc``                          in the repository
 flow constraints, scan shift   ``constraints/shift.sdc``                         in the repository
-hand-off constraints, both     ``build/views/func.sdc``, ``shift.sdc``           built by ``make views``
-modes
+hand-off constraints, both     ``build/views/1200mhz/func.sdc``, ``shift.sdc``   built by ``make views``
+modes, 1.2 GHz
+hand-off constraints, both     ``build/views/1000mhz/func.sdc``, ``shift.sdc``   built by ``make views``
+modes, 1.0 GHz
 constraints of the models      ``build/views/func_model.sdc``                    built by ``make views``
 routed layout                  ``build/flow/11_final.def`` and ``.odb``          built by ``make final``
 GDS                            ``build/flow/11_final.gds``                       built by ``make final``
@@ -38,8 +41,9 @@ SPEF, SS, FF and TT            ``build/views/brunig_lcm_ss.spef`` (``_ff``,     
 
 All views under ``build/views`` come from one routed database, ``build/flow/11_final`` unless you
 set ``VIEWS_STAGE``, and ``make views-commit`` copies the abstract and the pin order into
-``views/``. Releases 1.0 to 1.3 share the abstract, the pins and the pin order, and only the
-netlists, Liberty models and SPEF differ. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
+``views/``. Releases 1.0 to 1.5 share the abstract, the pins and the pin order, and only the
+netlists, Liberty models and SPEF differ. The models serve both grades, since no arc of the block
+depends on the period. The abstract has the L outline. Its obstructions cover the L on M1 to M7 and leave
 the northeast notch free, and the supply pins ``VDD`` and ``VSS`` carry both the M8 and the M9
 mesh straps. The pin order lists every signal pin by edge, numbered south to north and west to
 east. Each Liberty model is written in a session that loads its corner alone, on the wires
@@ -49,17 +53,18 @@ files agree). The models are written from ``build/views/func_model.sdc``, which 
 arcs come without the on-chip variation derates, so time it under your own ``set_timing_derate``
 as you time your own cells. Its setup and hold checks already hold the block's derated paths.
 The arcs count from the clock ports and include the block's clock insertion delay, which the
-models of release 1.3 give as clock tree paths for the rising edge, at the smallest input slew:
+models of release 1.5 give as clock tree paths for the rising edge, at the smallest input slew:
 
 ========  ============  ============  ============
 clock     SS (ps)       TT (ps)       FF (ps)
 ========  ============  ============  ============
-clk       297 to 342    208 to 243    157 to 189
-ring_clk  120 to 140    84 to 99      64 to 76
+clk       157 to 251    120 to 192    101 to 160
+ring_clk  115 to 132    84 to 97      67 to 78
 ========  ============  ============  ============
 
-Release 1.2's models gave 294 to 353, 208 to 248 and 159 to 193 ps on ``clk``, and 148 to 168, 105 to 118 and 79 to
-89 ps on ``ring_clk``.
+Release 1.3's models, whose tree was built of RVT buffers, gave 297 to 342, 208 to 243 and 157 to 189 ps on ``clk``,
+and 120 to 140, 84 to 99 and 64 to 76 ps on ``ring_clk``. Release 1.5's tree is built of SLVT buffers, and its shortest
+clock paths lead to the clock gates that stand one level above their leaves.
 
 Because of that, a bound with ``-ignore_clock_latency`` does not read on a model as it does on
 the block. This concerns ``rst_n``, ``ring_rst_n``, ``scan_in``, ``scan_out`` and the scan pins of
@@ -76,17 +81,18 @@ lost and memory BIST fails.
 Constraints
 ~~~~~~~~~~~
 
-Read the hand-off constraints ``build/views/func.sdc`` and ``shift.sdc`` when you time the block at the chip level. The
-flow's own files in ``constraints/`` pick, each time they are read, the register clock pin nearest the mean clock
-arrival and count every port budget from it, with procedures of the sign-off installation. That pick moves with the
-corners loaded and with the netlist, so the flow's files give other budgets in another timer. ``make views`` evaluates
-them on the routed database with every corner and both modes loaded, as the flow's last stage read them, and writes
-each mode's file with the result in place. Every ``set_input_delay`` and ``set_output_delay`` then names its clock and
-a fixed ``-reference_pin``, ``set_propagated_clock`` stands where the procedures propagated the clocks, and the files
-source nothing. On release 1.3's layout the functional mode counts ``clk`` budgets from
-``u_switch_table.g_entry[8].settings[52]$_SDFFE_PP0P_/CLK`` and ``ring_clk`` budgets from
-``u_ring_node.out_data_reg[7]$_DFFE_PP_/CLK``, and the shift mode counts ``clk`` budgets from
-``u_switch_table.g_entry[8].settings[52]$_SDFFE_PP0P_/CLK``.
+Read the hand-off constraints of your grade, ``build/views/1200mhz`` or ``build/views/1000mhz``, when you time the
+block at the chip level. The two differ only in the core clock's period and in the bounds on crossings and static pins,
+one core period each. The flow's own files in ``constraints/`` take the period from ``CLK_PERIOD_PS`` (833 unless you
+set 1000) and pick, each time they are read, the register clock pin nearest the mean clock arrival and count every port
+budget from it, with procedures of the sign-off installation. That pick moves with the corners loaded and with the
+netlist, so the flow's files give other budgets in another timer. ``make views`` evaluates them on the routed database
+with every corner and both modes loaded, as the flow's last stage read them, and writes each mode's file for each grade
+with the result in place. Every ``set_input_delay`` and ``set_output_delay`` then names its clock and a fixed
+``-reference_pin``, ``set_propagated_clock`` stands where the procedures propagated the clocks, and the files source
+nothing. On release 1.5's layout the functional mode counts ``clk`` budgets from
+``u_scoreboard.g_entry[1].slot[331]$_DFF_P_/CLK`` and ``ring_clk`` budgets from
+``u_ring_node.request_wdata[3]$_DFFE_PP_/CLK``, and the shift mode counts ``clk`` budgets from the same slot register.
 
 ``make check-views`` times the routed block with the flow's constraints and with the hand-off constraints, every corner
 and both modes loaded, and fails where any port's setup or hold slack in the SS, FF, shift SS or shift FF scene differs
@@ -100,7 +106,8 @@ picks lies a few ps from the functional mean at a single corner.
 
 What your timer must give the block:
 
-* ``clk`` at the block's clock port with the source latency that your clock tree gives it. The port budgets count from
+* ``clk`` at 833 ps or 1.0 ns, as your grade has it, at the block's clock port with the source latency that your clock
+  tree gives it. The port budgets count from
   a register inside the block, so the tensor core's and the fabric's clock must arrive at their registers balanced
   against that register, whose insertion delay is in the table above.
 * ``ring_clk`` likewise, balanced between neighbouring instances as described under Register ring.
@@ -220,6 +227,10 @@ tie net           ``spare_<island>_low``           dont_touch
 
 The type is ``inv``, ``nand2``, ``nor2``, ``aoi21``, ``oai21`` or ``flop``. Every island cell is placed FIXED.
 
+Release 1.5 is a new layout, and its 67 islands stand where release 1.3's stood, none of them used. ``make
+spare-reach`` on it reads a reach of 28.5 um for the worst type (INVx1), eight islands within 94.0 um of every open point in the open area (limit 30 um). The rest of this section describes
+release 1.4, which used spares of release 1.3's layout.
+
 Release 1.4 uses 58 of the 1,005 spare gates and flops, in ten islands, for ERROR_MASK. ``make spare-reach`` on its
 layout lists them. The free set is 179 ``INVx1``, 249 ``NAND2x1``, 198 ``NOR2x1``, 132 ``AOI21x1``, 126 ``OAI21x1``
 and 63 ``SDFHx1``, and every point of the open area still has a free spare of each type within 28.7 um (limit 30) and
@@ -291,6 +302,32 @@ smaller share and have it signed off again against that share.
 
 Sign-off status
 ---------------
+
+Release 1.5 is the 1.2 GHz speed grade of release 1.4 and a drop-in for it: the outline, the pins, the pin order, the
+abstract, the bump sites and the function at the ports are release 1.4's, the read latency stays 10 cycles, and the
+block moves one vector a cycle at either grade. Inside the outline it is a new layout from synthesis, so every mask of
+the block changes, base layers included, and so do the netlists, the SPEF and the Liberty models. Release 1.4's
+ERROR_MASK is part of the RTL. Software sees one change: a ring register write takes effect a few core cycles later
+than at release 1.4, which the interface notes give for each grade.
+
+``make signoff`` from a clean checkout at commit ``e7c88a0`` signed off the layout at 1.2 GHz
+(``signoff/brunig_lcm_1200mhz.toml``), SIGNOFF PASS with the project's own checks at that grade. Its 1.0 GHz run
+(``signoff/brunig_lcm.toml``) and the release run on the 1.2 GHz configuration were running when this was written
+(``runs/19_release_1_5.rst``). Its figures:
+
+=========================================  ==========================  ==========================
+figure                                     1.2 GHz                     1.0 GHz
+=========================================  ==========================  ==========================
+setup at SS, worst of both modes           +20.1 ps                    running
+hold at FF, functional and shift           +16.5 and +15.8 ps          +16.5 and +15.8 ps
+standard-cell power, sustained workload    26.27 mW                    running
+standard-cell power, power virus           29.49 mW                    running
+static IR drop, virus, worst rail          1.89% (VDD)                 running
+=========================================  ==========================  ==========================
+
+Use the hand-off constraints of your grade (``build/views/1200mhz`` or ``build/views/1000mhz``). The Liberty models,
+SPEF, abstract and netlists serve both. Each SRAM counts 3.6 mW at one access a cycle at 1.2 GHz (3 pJ an access) in the
+1.2 GHz sign-off's drop analysis, and 3 mW at 1.0 GHz.
 
 Release 1.4 is release 1.3's routed database with ERROR_MASK added in metal (``build/eco/4_eco_final``, ``make
 eco-final``). For software, 0x0006 is now mapped: ERROR_MASK keeps chosen error kinds out of ERROR_KIND, ERROR_TENSOR,
