@@ -13,7 +13,7 @@ run                                         verdict
 own scripts, ``GRADE=1200mhz``              all pass: scan-shift, xcheck, slvt-share, clock-skew, ir-scaled, power-compare, hold-buffers, check-views, spare-reach
 ``signoff/brunig_lcm.toml`` (1.0 GHz)       running when this record was written
 own scripts, ``GRADE=1000mhz``              running when this record was written
-``signoff run --release``, 1.2 GHz          running when this record was written
+``signoff run --release``, 1.2 GHz          SIGNOFF PASS, 30 passed
 ==========================================  ================================================
 
 The release run ran at ``80bdd30``, which commits the figures of the first run into ``runs/signoff.csv``, on the
