@@ -311,18 +311,18 @@ ERROR_MASK is part of the RTL. Software sees one change: a ring register write t
 than at release 1.4, which the interface notes give for each grade.
 
 ``make signoff`` from a clean checkout at commit ``e7c88a0`` signed off the layout at 1.2 GHz
-(``signoff/brunig_lcm_1200mhz.toml``), SIGNOFF PASS with the project's own checks at that grade. Its 1.0 GHz run
-(``signoff/brunig_lcm.toml``) and the release run on the 1.2 GHz configuration were running when this was written
+(``signoff/brunig_lcm_1200mhz.toml``) and at 1.0 GHz (``signoff/brunig_lcm.toml``), SIGNOFF PASS for both with the
+project's own checks at each grade, and the release run passed on the 1.2 GHz configuration
 (``runs/19_release_1_5.rst``). Its figures:
 
 =========================================  ==========================  ==========================
 figure                                     1.2 GHz                     1.0 GHz
 =========================================  ==========================  ==========================
-setup at SS, worst of both modes           +20.1 ps                    running
+setup at SS, worst of both modes           +20.1 ps                    +187.1 ps
 hold at FF, functional and shift           +16.5 and +15.8 ps          +16.5 and +15.8 ps
-standard-cell power, sustained workload    26.27 mW                    running
-standard-cell power, power virus           29.49 mW                    running
-static IR drop, virus, worst rail          1.89% (VDD)                 running
+standard-cell power, sustained workload    26.27 mW                    21.95 mW
+standard-cell power, power virus           29.49 mW                    24.62 mW
+static IR drop, virus, worst rail          1.89% (VDD)                 1.58% (VDD)
 =========================================  ==========================  ==========================
 
 Use the hand-off constraints of your grade (``build/views/1200mhz`` or ``build/views/1000mhz``). The Liberty models,

@@ -4,20 +4,23 @@ Release 1.5
 Release 1.5 is the 1.2 GHz speed grade of release 1.4: ``clk`` at 833 ps at SS with release 1.4's function, outline,
 pins and pin order, on a new implementation from synthesis, signed off at 1.2 GHz and at 1.0 GHz on one routed
 database. ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``e7c88a0`` rebuilt every stage and the
-hand-off views in (the 1.2 GHz part in 55 minutes) on 8 threads and gave:
+hand-off views on 8 threads and gave:
 
 ==========================================  ================================================
 run                                         verdict
 ==========================================  ================================================
 ``signoff/brunig_lcm_1200mhz.toml``         SIGNOFF PASS, 29 passed
 own scripts, ``GRADE=1200mhz``              all pass: scan-shift, xcheck, slvt-share, clock-skew, ir-scaled, power-compare, hold-buffers, check-views, spare-reach
-``signoff/brunig_lcm.toml`` (1.0 GHz)       running when this record was written
-own scripts, ``GRADE=1000mhz``              running when this record was written
+``signoff/brunig_lcm.toml`` (1.0 GHz)       SIGNOFF PASS, 29 passed, run again alone
+own scripts, ``GRADE=1000mhz``              all pass (ir-scaled after the rerun)
 ``signoff run --release``, 1.2 GHz          SIGNOFF PASS, 30 passed
 ==========================================  ================================================
 
-The release run ran at ``80bdd30``, which commits the figures of the first run into ``runs/signoff.csv``, on the
-same database. Excerpts of the reports are in ``signoff/report_excerpt_1_5.txt`` and
+The 1.0 GHz run inside ``make signoff`` was stopped by the machine running out of memory while the release run ran
+beside it, so ``signoff run signoff/brunig_lcm.toml -j 6 --record`` was run again alone from the same checkout on the
+same database, followed by ``make GRADE=1000mhz ir-scaled``, the one script that needed its report. The release run ran
+at ``80bdd30``, which commits the figures of the first run into ``runs/signoff.csv``, on the
+same database. Excerpts of the reports are in ``signoff/report_excerpt_1_5.txt``, ``signoff/report_excerpt_1_5_1000mhz.txt`` and
 ``signoff/report_excerpt_1_5_release.txt``.
 
 How it got there
@@ -56,7 +59,7 @@ two sign-off runs and the own scripts of ``make signoff`` at ``e7c88a0`` on run 
 figure                                  1.4 at 1.0 GHz          1.5
 ======================================  ======================  ==============================================
 ``clk`` period                          1.0 ns                  0.833 ns, and 1.0 ns on the same layout
-setup at SS, worst of both modes        +37.4 ps                +20.1 ps at 0.833 ns, running at 1.0 ns
+setup at SS, worst of both modes        +37.4 ps                +20.1 ps at 0.833 ns, +187.1 ps at 1.0 ns
 hold at FF, functional and shift        +13.0 and +13.0 ps      +16.5 and +15.8 ps
 clock skew at SS and FF                 27.8 and 26.1 ps        34.3 and 28.6 ps
 mean clock latency at SS                354 ps                  257 ps (SLVT tree)
@@ -68,9 +71,9 @@ hold buffers in all                     1,321                   1,644
 cells at the size check                 55,767                  58,916
 placed standard cells                   64,863                  68,491
 standard-cell area                      11,272 um2              11,572 um2
-static IR drop, virus                   1.58%                   1.89% at 1.2 GHz, running at 1.0 GHz
-workload cell power                     18.26 mW                26.27 mW at 1.2 GHz, running at 1.0 GHz
-virus cell power                        20.86 mW                29.49 mW at 1.2 GHz, running at 1.0 GHz
+static IR drop, virus                   1.58%                   1.89% at 1.2 GHz, 1.58% at 1.0 GHz
+workload cell power                     18.26 mW                26.27 mW at 1.2 GHz, 21.95 mW at 1.0 GHz
+virus cell power                        20.86 mW                29.49 mW at 1.2 GHz, 24.62 mW at 1.0 GHz
 DRC markers, LVS                        0, clean                0, clean
 ======================================  ======================  ==============================================
 

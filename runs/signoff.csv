@@ -7,20 +7,20 @@ brunig_lcm,bench_virus_end_ns,9497
 brunig_lcm,bench_virus_start_ns,7099
 brunig_lcm,bench_workload_window_end_ns,6590
 brunig_lcm,bench_workload_window_start_ns,3590
-brunig_lcm,cell_area_um2,11272.1
+brunig_lcm,cell_area_um2,11572.2
 brunig_lcm,core_area_um2,43706.5
 brunig_lcm,die_area_um2,45582.2
 brunig_lcm,excepted_endpoints,128
 brunig_lcm,exceptions,13
-brunig_lcm,hold_slack_ns,0.013006
+brunig_lcm,hold_slack_ns,0.015822
 brunig_lcm,max_delays_ns,1
 brunig_lcm,period_ns,1
-brunig_lcm,power_mw,68.4292
-brunig_lcm,setup_slack_ns,0.036596
-brunig_lcm,synth_cells,56442
-brunig_lcm,timed_endpoints,86886
-brunig_lcm,virus_cell_power_mw,20.858
-brunig_lcm,wire_length_um,705393
+brunig_lcm,power_mw,72.2166
+brunig_lcm,setup_slack_ns,0.187126
+brunig_lcm,synth_cells,59038
+brunig_lcm,timed_endpoints,86936
+brunig_lcm,virus_cell_power_mw,24.6201
+brunig_lcm,wire_length_um,712956
 brunig_lcm_1200mhz,bench_power_window_end_ns,9064
 brunig_lcm_1200mhz,bench_power_window_start_ns,7064
 brunig_lcm_1200mhz,bench_read_latency_cycles,10
