@@ -7,13 +7,14 @@ NCHW or channel-blocked layout and can be read and written in its own order or i
 through which the tensor core and the DMA fabric convert between layouts. FP8 data is stored as element pairs, so the block
 moves 16-bit elements in every format. The block is one flat hardened level, ``brunig_lcm``, in ASAP7 with an L-shaped
 outline, built for 1.2 GHz and signed off at 1.2 and 1.0 GHz. The die carries 32 instances, one beside each tensor
-core, joined by a byte-wide register ring.
+core, joined by a byte-wide register ring. The 8 KB derivative ``brunig_lcm_8k`` (release 1.6) takes the same RTL
+with eight 128x64 banks for a smaller accelerator die, as section 8 KB derivative describes.
 
 Data model
 ----------
 
-Memory holds 2048 quads. A quad is one 64-bit bank word of four 16-bit elements. Lane ``j`` of a quad is bits
-``[16j+15:16j]`` of the bank word. A quad address ``q`` has eleven bits and is stored at
+Memory holds 2048 quads (1024 in the 8 KB derivative). A quad is one 64-bit bank word of four 16-bit elements. Lane
+``j`` of a quad is bits ``[16j+15:16j]`` of the bank word. A quad address ``q`` has eleven bits and is stored at
 
 * row ``q[10:3]``,
 * bank ``q[2:0] ^ {p2, p1, p0}``, where ``pi`` is the parity of ``mask_i & q[10:3]``.
@@ -51,7 +52,7 @@ layout and ``w`` for NCHW. The quad address of element (n, c, h, w) is, modulo 2
 
 with ``c' = c / 4`` and ``w' = w`` for NHWC and blocked, and ``c' = c`` and ``w' = w / 4`` for NCHW. The coordinate of the
 quad dimension must be a multiple of four. All products and sums wrap at eleven bits, and coordinates are not range
-checked.
+checked. The 8 KB derivative computes the same sum modulo 1024, with ten-bit products and sums.
 
 Views and legal pairs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -329,6 +330,9 @@ Descriptor bytes: 0 ``base_row``; 1 bits 1:0 ``layout``, bit 2 ``format``, bit 7
 then 10:8); 4 and 5 ``stride_c``; 6 and 7 ``stride_h``; 8 and 9 ``stride_w``; 10, 11, 12 ``mask0``, ``mask1``, ``mask2``;
 13 bits 3:0 ``entry_c`` and 7:4 ``entry_w``; 14 bits 3:0 ``entry_b``; 15 reads 0.
 
+In the 8 KB derivative the addresses and the byte layout are the same, but the bits of ``base_row``, the strides and
+the masks above its address width read 0 (section 8 KB derivative, Registers).
+
 Table entry bytes: 0 to 17 the switch settings, byte i holding bits ``[8i+7:8i]``; 18 to 20 the pattern (bits 7:0, 15:8,
 23:16); 21 bit 0 ``valid``; 22 to 31 read 0.
 
@@ -353,8 +357,9 @@ Memory BIST
 
 Memory BIST runs March C- on all eight banks at once, with two data backgrounds (all zeros, then 0x5555555555555555). For
 each background D the elements are: any order write D; ascending read D and write ~D; ascending read ~D and write D;
-descending read D and write ~D; descending read ~D and write D; any order read D. Each operation takes one cycle, so a run
-takes 5,120 cycles and ends within 6,000. ``bist_busy`` is high throughout and both readies stay low. At the end
+descending read D and write ~D; descending read ~D and write D; any order read D. That is 20 operations a word over
+both backgrounds, and each takes one cycle, so a run takes 20 x ``BANK_ROWS`` cycles: 5,120 cycles here, ending within
+6,000, and 2,560 in the 8 KB derivative. ``bist_busy`` is high throughout and both readies stay low. At the end
 ``bist_done`` is set, ``bist_fail`` is set when any read differed, and BIST_FAIL gives the failing banks. BIST overwrites
 every bank. A new start clears ``bist_done``, ``bist_fail`` and BIST_FAIL.
 
@@ -465,7 +470,8 @@ The outline is an L, the bounding square less a northeast notch of a quarter of 
 height). The notch holds the tensor core's operand staging block, and the read data leaves on its two inner edges.
 The L is sized so that standard cells and banks fill 48% of it, which is low because the Benes networks are bound by
 wiring. The outline is fixed at RTL freeze. Until then you can derive it again with ``make outline``, which reads the
-synthesized netlist and prints the four settings for ``flow/settings.tcl``.
+synthesized netlist and prints the four settings for ``flow/settings.tcl``. The 8 KB derivative keeps this notch and
+sizes only the arms (section 8 KB derivative, Outline).
 
 The planned size is 60,000 standard cells, which is what synthesis gives at ``READ_ENTRIES`` = 12, the smallest
 accepted value. The first estimate of about 50,000 cells at 16 entries counted 950 cells an entry. Synthesis showed
@@ -508,6 +514,7 @@ the first of each pair in MY and the second in R0, so that the two face each oth
 stand back to back without a gap. The row ends flush with the east core edge and starts at x = 37.54 um, which leaves
 the southwest corner, about 35 by 42 um, free of macros. The channels open north into the logic and hold tapped
 standard-cell rows. Each bank keeps a 1 um halo. Signals cross the banks on M5 to M7, because the banks block M1 to M4.
+The 8 KB derivative's banks are 21.6 um high, and its bank row is given in section 8 KB derivative.
 
 Regions
 ~~~~~~~
@@ -583,7 +590,8 @@ notch, vertical inner edge      ``rd_data[511:256]``                            
 
 Elements 0 to 15 thus leave on the horizontal notch edge and elements 16 to 31 on the vertical one, with the handshake
 at the inner corner. The notch pins stand 0.072 um back from the inner edges, because the router's checker takes the
-notch for an obstruction and marks a pin that touches it as a short.
+notch for an obstruction and marks a pin that touches it as a short. The 8 KB derivative keeps this order and the notch
+pins' offsets from the inner corner (section 8 KB derivative, Pin spans).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -744,6 +752,7 @@ VSS   (25, 75), (25, 175), (75, 25), (75, 125), (125, 75), (175, 25)
 
 A 16 um square pad covers 15 whole M9 straps of VDD or 16 of VSS. The drop analysis feeds each bump as four points
 along each of those straps, 360 points on VDD and 384 on VSS. When the floorplan changes, run ``make sources`` to write the points into ``signoff/brunig_lcm.sources.toml`` again.
+The 8 KB derivative takes the same twelve bumps.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -754,7 +763,8 @@ scales with the activity and conservative when it does not, since the scaled cas
 current. Each bank counts 3 pJ an access, which is 3.6 mW when it is accessed every cycle at 1.2 GHz and 3 mW at
 1.0 GHz. The power virus (``+test=virus``) alternates reads and writes with complementary data and changes view and
 tensor on every access, so that every bank and every switch toggles. A project script also reports the drop with only the
-standard cells' switching and internal power scaled by 1.25, next to the sign-off figure.
+standard cells' switching and internal power scaled by 1.25, next to the sign-off figure. A bank of the 8 KB derivative
+counts the same 3 pJ an access.
 
 The sign-off's power and drop analysis counts each bank at more than that. It takes the bank's own power from its
 Liberty view at the virus's activity and adds the figure that the sign-off limits give each bank (3.6 mW at 1.2 GHz,
@@ -883,7 +893,8 @@ SRAM
 
 The SRAM's Liberty has one typical view (0.7 V, 25 C). It gives 218 ps from clock to data and 50 ps setup and hold on
 every input, whatever the slew and load. The constraints derate it by 10% each way, which makes about 240 ps from clock
-to data late and 196 ps early. Timing at the banks' pins is therefore an estimate at both grades.
+to data late and 196 ps early. Timing at the banks' pins is therefore an estimate at both grades. The 128-word bank of
+the 8 KB derivative has the same view, with one address input fewer.
 
 Crossings and skew
 ~~~~~~~~~~~~~~~~~~
@@ -943,3 +954,234 @@ port                   dir    bits  meaning
 =====================  =====  ====  =====================================================================
 
 ``READ_ENTRIES`` sets the number of read entries (12 to 32, default 12).
+
+8 KB derivative
+---------------
+
+``brunig_lcm_8k`` (release 1.6) is an 8 KB version of release 1.5 for a smaller accelerator die, beside the same tensor
+core. It is built from the RTL and flow of release 1.5's 1.2 GHz grade and keeps its function, ports and port widths,
+pin order, clocks (``clk`` at 833 ps), modes, uncertainties, derates and port budgets. A read without contention still
+offers its data in cycle 10, and the block moves one vector a cycle. The derivative is a flat level of its own with
+its own views, and it is signed off by its own configuration with the limits of the 1.2 GHz grade, in which each bank
+counts 3.6 mW.
+
+Its eight banks are the kit's ``fakeram7_128x64`` (16.72 by 21.6 um) in place of ``fakeram_256x64`` (16.72 by
+42.0 um). The 128-word macro has the same pins with one address bit fewer and the same timing view. Its Liberty view
+carries the 256-word view's access energy tables (1.345 on each clock edge, 0.013 on each input), so a bank is counted
+exactly as a bank of the 16 KB block, in half the area.
+
+Bank rows
+~~~~~~~~~
+
+The RTL parameter ``BANK_ROWS`` gives the rows of a bank, 256 or 128. The derivative's top module sets it to 128, and
+every width below follows from it. At 256 the RTL is equivalent to release 1.5's.
+
+=================================================  ======================  ======================
+quantity                                           ``BANK_ROWS`` = 256     ``BANK_ROWS`` = 128
+=================================================  ======================  ======================
+memory                                             2048 quads, 16 KB       1024 quads, 8 KB
+quad address ``q``                                 11 bits                 10 bits
+row                                                ``q[10:3]``             ``q[9:3]``
+descriptor ``base_row``                            8 bits                  7 bits
+``mask0`` to ``mask2``                             8 bits each             7 bits each
+``stride_n``, ``stride_c``, ``stride_h``,          11 bits each            10 bits each
+``stride_w``
+products, sums and slot quads                      wrap at 11 bits         wrap at 10 bits
+input registers of a bank                          74                      73
+memory BIST run, 20 x ``BANK_ROWS``                5,120 cycles            2,560 cycles
+=================================================  ======================  ======================
+
+The coordinate ports keep their eleven bits, and the register map keeps its addresses and byte layout.
+
+Address map
+~~~~~~~~~~~
+
+Quad address ``q`` has ten bits and is stored at
+
+* row ``q[9:3]``,
+* bank ``q[2:0] ^ {p2, p1, p0}``, where ``pi`` is the parity of ``mask_i & q[9:3]``.
+
+The quad address of element (n, c, h, w) is the sum of section Descriptors, taken modulo 1024::
+
+   q = (8 * base_row + n * stride_n + h * stride_h + w' * stride_w + c' * stride_c) mod 1024
+
+Every product, the sum and every slot's quad (``q`` plus the slot's offset) keep bits 9:0, and bits at 10 and above
+are dropped. The 16 KB block computes the same terms modulo 2048, so for the same descriptor and coordinates the
+derivative's quad address is the 16 KB block's modulo 1024. The bank then follows from the ten-bit ``q`` and the
+stored masks.
+
+Bits above the address width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptor bits above the widths in the table are not stored. Writes to them are ignored and they read back as 0. No
+address changes by that, because bit 7 of ``base_row`` and bit 10 of a stride only add multiples of 1024 to the sum,
+and bit 7 of a mask would select row bit 7, which the derivative does not have. Only the read-back shows the
+difference. A ``base_row`` of 200 (0xC8), for example, reads back as 72 (0x48), and the tensor starts at row 72,
+which is quad 576, or 1600 modulo 1024.
+
+Coordinates are not range checked. A coordinate enters the sum only through its product with a stride, and a product
+kept to ten bits depends only on bits 9:0 of its factors. Bit 10 of ``n``, of ``h`` and of the coordinate that is not
+the quad dimension therefore has no effect. The quad dimension's coordinate is divided by four first, so every one of
+its bits counts.
+
+As a worked example, take the NHWC tensor of the interface guide's programming example (``base_row`` 64,
+``stride_n`` 256, ``stride_h`` 64, ``stride_w`` 8, ``stride_c`` 1, masks 0x01, 0x02 and 0x04) and a view C request at
+(n, c, h, w) = (5, 0, 1, 0). The product ``n * stride_n`` reaches bit 10:
+
+===============================  ======================  ======================
+term                             16 KB                   8 KB
+===============================  ======================  ======================
+``8 * base_row``                 512                     512
+``n * stride_n`` = 5 * 256       1280                    256, bit 10 dropped
+``h * stride_h``                 64                      64
+``q`` of slot 0                  1856                    832
+row and bank of slot 0           row 232, bank 0         row 104, bank 0
+quads of slots 0 to 7            1856 to 1863            832 to 839
+===============================  ======================  ======================
+
+The request is served in both blocks, with no error, and 832 is 1856 less 1024. It lies outside the tensor's own rows
+(64 to 95) in both, so software keeps its coordinates inside the tensor as it does on the 16 KB block.
+
+Registers
+~~~~~~~~~
+
+Every address of section Register map is mapped as before, and every byte keeps its layout. These bits are not stored
+in the derivative and read as 0:
+
+==========================  =====  =========================  ==========================
+descriptor bytes            bit    field bit                  on a write
+==========================  =====  =========================  ==========================
+0                           7      ``base_row`` bit 7         ignored
+3, 5, 7, 9                  2      stride bit 10              ignored
+10, 11, 12                  7      mask bit 7                 ignored
+==========================  =====  =========================  ==========================
+
+The table entries, CONTROL, STATUS, the error registers and BIST_FAIL (one bit per bank) are unchanged.
+
+BIST run length
+~~~~~~~~~~~~~~~
+
+Memory BIST runs the same March C- with two backgrounds over the 128 words of every bank, 20 operations a word, so a
+run takes 20 x ``BANK_ROWS`` = 2,560 cycles. The testbench takes the run length from ``BANK_ROWS`` and keeps the
+16 KB block's allowance of 880 cycles for the ring response and the finish. A run must therefore end within 3,440
+cycles. A fixed length of 5,120 cycles would fail a correct 8 KB netlist.
+
+Outline
+~~~~~~~
+
+The tensor core and its operand staging block are the 16 KB block's, so the notch keeps its 106.75 by 106.75 um and
+only the arms shrink. They are sized so that standard cells and banks fill 48% of the L at the derivative's RTL
+freeze. With ``A_cells`` the synthesized standard-cell area, every flop at the size of its scan twin, and
+``A_banks`` = 8 x 16.72 x 21.6 um = 2,889.2 um2::
+
+   L      = (A_cells + A_banks) / 0.48
+   s_min  = sqrt(L + 106.75^2)
+   s      = 213.5 - 0.048 * floor((213.5 - s_min) / 0.048)
+   arms   = s - 106.75
+
+The side ``s`` is rounded up onto the 0.048 um track pitch counted from release 1.5's 213.5 um rather than onto
+0.5 um. Pins are snapped to M4 and M5 tracks that run from the outline's southwest corner, and the notch pins keep
+release 1.5's offsets from the inner corner only if that corner keeps its phase on the track grid. At a side of
+199.5 um, 14.0 um short of 213.5 um and no whole number of tracks, every notch pin would move by 0.016 or 0.032 um.
+
+===========================================================  ===================
+quantity                                                     first estimate
+===========================================================  ===================
+standard cells, flops at their scan twins (16 KB synthesis)  10,740.0 um2
+banks, 8 x 16.72 x 21.6 um                                   2,889.2 um2
+L area for 48%                                               28,394.2 um2
+``s_min``                                                    199.474 um
+side, 213.5 um less 292 tracks                               199.484 um
+arms                                                         92.734 um
+notch                                                        106.75 x 106.75 um
+L area                                                       28,398.3 um2
+utilization                                                  48.0%
+===========================================================  ===================
+
+The estimate takes the 16 KB block's standard-cell area at ``READ_ENTRIES`` = 12, since the cells keep their area. At
+the derivative's RTL freeze its own synthesized area replaces 10,740.0 um2 in the first row, and the rows below follow
+from the formula. One track of side is about 9.2 um2 of standard cells, and the frozen side will differ by a few
+tracks.
+The 16 KB block's area at its own freeze, 10,750.2 um2, would give 199.532 um. The L is about 17% smaller than release
+1.5's 34,186.7 um2. Sized as the 16 KB block is, with the notch a quarter of the square, the same area would give a
+195.0 um square with a 97.5 um notch, and the read data pins would move by up to 9.2 um from their offsets (design
+review row 5.1).
+
+Bank row and pin channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight banks stand in mirrored pairs along the south edge as in section Bank row, with the same 10 um pin channels
+and 1 um halos, and take 4 x 43.44 = 173.8 um of the south edge. Flush with the east core edge (x = 197.32 um on the
+estimate) the row starts at x = 23.56 um. The corner west of the banks, about 20 by 21.6 um between the core edge and
+bank 0's halo, is kept for the ring node and the two reset synchronizers, beside the ring pins.
+
+A channel is now 21.6 um long, which leaves 172.8 um2 between the halos. Each bank has 73 input registers (64 data
+bits, seven address bits, the bank enable and the write enable) and 64 registers that capture its read data. The two
+banks' 274 scan flops (``SDFHx1``, 0.36 um2 each) would fill 58% of the channel before any hold buffer, where the 16 KB
+block's 276 fill 30% of its 336 um2. The channel therefore holds the input registers and their hold buffers
+(146 flops, 31%), and the read capture registers are placed just north of the bank tops.
+
+Room for standard cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard cells keep their area in an L about 17% smaller, and the banks give back half their height. Between the
+banks' halos and the core edge, the band above the banks grows from 59.4 to 65.8 um in height in the east arm and by
+the same 6.4 um in the west arm, but the west arm's core narrows from 102.4 to 88.4 um. Counted in the quadrants of
+the bounding square, split at its centre lines, the area of the L outside the banks changes as follows:
+
+==================================================  ============  ============  ========
+area outside the banks (um2)                        16 KB         8 KB          change
+==================================================  ============  ============  ========
+northwest quadrant, with no banks                   11,396        9,250         -18.8%
+southwest quadrant                                  9,289         8,686         -6.5%
+southeast quadrant                                  7,884         7,574         -3.9%
+whole L                                             28,569        25,509        -10.7%
+standard-cell density there, at 10,740.0 um2        37.6%         42.1%
+==================================================  ============  ============  ========
+
+The northwest quadrant holds the write skid, the scatter network and the tables, which are bound by wiring, and it
+loses the most. Global routing of the derivative is therefore judged before its RTL freeze, with the overflow read in
+the northwest quadrant.
+
+Pin spans
+~~~~~~~~~
+
+The pins keep their edges and the order of section Pins. The west edge's spans follow the side as in release 1.5's
+flow, and the notch pins keep release 1.5's offsets from the inner corner, so the staging block abuts them unchanged.
+The ring pins stay west of the first bank, spread from 3.0 um to 3.0 um short of bank 0's west edge as the flow reads
+it from the placed bank. On the estimate (side 199.484 um, inner corner at 92.734 um) the spans are:
+
+==============================  ==========================================  =====  ===============================
+edge                            ports in order                              layer  span (um)
+==============================  ==========================================  =====  ===============================
+west, upper part                ``wr_valid`` to ``wr_data``                 M4     y 196.5 to 111.7
+west, middle                    ``clk``, ``rst_n``                          M4     y 100.7 and 98.7
+west, lower part                ``rq_valid`` to ``rq_w``                    M4     y 87.8 to 51.9
+west, lowest part               ``scan_mode`` to ``scan_out``               M4     y 43.9 to 3.0
+south, west of the banks        ``ring_clk`` to ``ring_out_data``           M5     x 3.0 to 20.6
+notch, horizontal inner edge    ``rd_valid``, ``rd_ready``, ``rd_error``,   M5     x 93.7 to 196.5, 1.0 to 103.75
+                                ``rd_data[255:0]``                                 from the inner corner
+notch, vertical inner edge      ``rd_data[511:256]``                        M4     y 93.7 to 196.5, 1.0 to 103.75
+                                                                                   from the inner corner
+==============================  ==========================================  =====  ===============================
+
+Bumps and IR drop
+~~~~~~~~~~~~~~~~~
+
+The bumps stay on the 50 um checkerboard over the L, and the derivative takes the twelve sites of section Bumps, six
+for each rail. The pads of the south row (y 17 to 33 um) now straddle the bank tops at y = 23.76 um instead of lying
+over the middle of the banks.
+
+Each bank counts 3.6 mW at 1.2 GHz, 28.8 mW for the row, and the sign-off adds that figure to the bank's Liberty power
+as it does for release 1.5. The Liberty's energy tables are the 256-word bank's, so each bank draws in that analysis
+what a 16 KB bank draws at the same activity. The same power goes into banks of half the height, so the bank row's
+power density doubles under the same bumps, from 5.1 to 10.0 uW/um2 at 3.6 mW a bank. The limits of section IR drop
+budget stand. Release 1.5's worst points lay in the bank row on both rails, at 1.89% of 0.7 V on VDD at 1.2 GHz. No
+drop analysis of the derivative has been run.
+
+Size
+~~~~
+
+The planned size stays 60,000 standard cells at ``READ_ENTRIES`` = 12, and the sign-off's size check allows 90,000.
+The narrower rows, address arithmetic and hazard compare take some cells out, and the derivative's synthesis will
+give the figure.
