@@ -6,7 +6,8 @@ channel-blocked layouts. The DMA fabric writes 32-element vectors into it on the
 them back on the read request and read data ports, in the tensor's own order or in the blocked order. Software programs
 the tensors and starts memory BIST over a byte-wide register ring that joins the 32 instances of the die. This guide
 gives what you see at those ports and registers. The structure behind them and the reasons for the rules are in the
-Brunig-LCM specification.
+Brunig-LCM specification. The 8 KB derivative ``brunig_lcm_8k`` (release 1.6) has the same ports and registers, and
+section 8 KB derivative lists what differs.
 
 Ports
 -----
@@ -56,7 +57,7 @@ The memory holds 2048 quads. A quad is a 64-bit bank word of four 16-bit element
 ``[16j+15:16j]`` of it. FP8 data is stored as element pairs, so the block moves 16-bit elements whatever the format.
 Quad address ``q`` (eleven bits) is stored in row ``q[10:3]`` of bank ``q[2:0] ^ {p2, p1, p0}``, where ``pi`` is the
 parity of ``mask_i & q[10:3]`` and the three masks are the tensor's XOR matrix ``M``. Your testbench can model the
-memory as eight banks of 256 rows. Quads of two tensors with different matrices can fall into the same bank word, so
+memory as eight banks of 256 rows (128 in the 8 KB derivative). Quads of two tensors with different matrices can fall into the same bank word, so
 give each row to one tensor only.
 
 A request names a tensor, a view and the coordinates (n, c, h, w) of the vector's first element. The tensor's
@@ -320,7 +321,7 @@ Memory BIST
 -----------
 
 Memory BIST runs March C- on all eight banks at once with two data backgrounds (all zeros, then 0x5555555555555555) and
-takes 5,120 ``clk`` cycles, ending within 6,000. To run it, enter the configuration state, wait for ``idle``, and write
+takes 5,120 ``clk`` cycles, ending within 6,000 (2,560 and 3,440 in the 8 KB derivative). To run it, enter the configuration state, wait for ``idle``, and write
 CONTROL = 0x03, which keeps ``configure`` set. ``bist_busy`` is high while BIST runs and both readies stay low. When it
 ends, ``bist_done`` is set, ``bist_fail`` is set if any read differed, and BIST_FAIL gives the failing banks. A new start
 clears ``bist_done``, ``bist_fail`` and BIST_FAIL. BIST overwrites all banks, and you must write the tensors again
@@ -505,3 +506,54 @@ The first access after a reset may come in the first cycle in which the ready is
    * - Both resets together
      - Each domain behaves as under its own reset. While ``ring_rst_n`` is low the node sends nothing. While only
        ``rst_n`` is low a request is refused. Either reset may end first.
+
+8 KB derivative
+---------------
+
+``brunig_lcm_8k`` is the 16 KB block with eight banks of 128 rows. It has the same ports and port widths, pin order,
+clocks, read latency and throughput, ring protocol, register addresses and byte layout, error rules and reset contents,
+and a ring write takes effect after the same number of ``clk`` cycles. The memory holds 1024 quads. Quad address ``q``
+has ten bits and is stored in row ``q[9:3]`` of bank ``q[2:0] ^ {p2, p1, p0}``, where ``pi`` is the parity of
+``mask_i & q[9:3]``, and every product and sum of the address wraps at ten bits. Your testbench can model the memory as
+eight banks of 128 rows.
+
+The coordinate ports keep eleven bits. The descriptor keeps its bytes, but ``base_row`` and the masks store seven bits
+and the strides ten, and the bits above read 0. No address depends on those bits, because the dropped bits of
+``base_row`` and the strides only add multiples of 1024 and the masks act on a seven-bit row. The examples below use
+tensor 2 of section Programming a tensor (``base_row`` 64, ``stride_n`` 256, ``stride_h`` 64, ``stride_w`` 8,
+``stride_c`` 1, masks 0x01, 0x02 and 0x04), which fits the derivative as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome in the 8 KB derivative
+   * - Descriptor byte 0 written with ``base_row`` 200 (0xC8)
+     - Reads back 72 (0x48). The tensor starts at row 72, quad 576. The 16 KB block keeps 200 and starts at quad 1600.
+   * - A stride's upper byte (descriptor byte 3, 5, 7 or 9) written with bit 2 set, for example ``stride_h`` written
+       as 0x40, 0x04 (1088)
+     - Bit 2 is ignored and reads 0, and ``stride_h`` reads back 0x40, 0x00 (64). The addresses are those that 1088
+       gives, since 1088 and 64 differ by 1024.
+   * - A mask byte (descriptor byte 10, 11 or 12) written with bit 7 set, for example ``mask0`` = 0x81
+     - Bit 7 is ignored and reads 0, so ``mask0`` reads back 0x01. No bank changes, because a row has seven bits.
+   * - A request whose address sum reaches 1024, for example view C at (n, c, h, w) = (3, 0, 1, 0), which sums to
+       512 + 768 + 64 = 1344
+     - The sum wraps to quad 320, row 40, and the request is served without an error. The 16 KB block addresses quad
+       1344, row 168.
+   * - A request in which a coordinate times its stride reaches bit 10, for example view C at (5, 0, 1, 0)
+     - The product 5 * 256 = 1280 keeps its low ten bits, 256. The request addresses quads 832 to 839 in row 104, where
+       the 16 KB block addresses 1856 to 1863 in row 232.
+   * - A vector whose slots pass quad 1023, for example view B at (1, 0, 3, 4), whose slot 0 lies at quad 992
+     - The slot quads wrap at 1024 like the sum. Slots 0 to 3 lie in rows 124 to 127 and slots 4 to 7 in rows 0 to 3,
+       in banks 4 to 7 and 0 to 3. The 16 KB block uses rows 128 to 131 for slots 4 to 7.
+   * - Bit 10 set in ``n``, ``h``, or in the coordinate that is not the quad dimension (``w`` for NHWC and blocked,
+       ``c`` for NCHW)
+     - No effect. A request at h = 1025 addresses what h = 1 does, whatever ``stride_h`` holds. Bit 10 of the quad
+       dimension's coordinate still counts, since that coordinate is divided by four first.
+   * - A write and a read whose 16 KB addresses differ by 1024, for example a write at n = 4 and a read at n = 0
+     - They address the same quads and overlap, so the ordering rules of section Requests that meet apply. A read
+       accepted after the write returns the written data.
+   * - Memory BIST
+     - Runs over 128 words a bank and takes 2,560 ``clk`` cycles, ending within 3,440. BIST_FAIL and the
+       STATUS bits are as in the 16 KB block.
