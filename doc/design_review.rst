@@ -277,3 +277,71 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
      - ``wr_valid`` selects between precomputed next states at the flops, and the accepted-write count lags the
        handshake by a cycle and is corrected where a read's lead starts, which gives the same leads in every cycle.
      - ``+test=ordering``, ``+test=random +seed=3``, ``make timing-paths`` (``wr_`` class)
+
+8 KB derivative
+---------------
+
+Rows 5.1 to 5.6 come from the review of the plan of ``brunig_lcm_8k`` (release 1.6), the 8 KB derivative, where they
+are rows 13 to 18. The fixes stand in the Brunig-LCM specification, section 8 KB derivative. The derivative has not been
+synthesized or laid out yet, so none of the runs in the last column has been made. Rows from later reviews of the
+derivative are added to this section, numbered on from 5.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 5.1
+     - The outline is sized as the 16 KB block's, with the notch a quarter of the square. At the first estimate that
+       gives a 195.0 um square with a 97.5 um notch, and the read data pins move by up to 9.2 um from their 16 KB
+       offsets from the inner corner, while the unchanged 106.75 um operand staging block of the tensor core abuts them.
+     - serious
+     - The notch stays 106.75 um and its pins keep their offsets from the inner corner. Only the arms are sized for
+       48%, and the side is rounded onto the 0.048 um track pitch counted from 213.5 um, so that the snapped pins keep
+       the same offsets.
+     - the derivative's pin order and LEF against release 1.5's (same order, equal notch pin offsets), in the run
+       record: to be run
+   * - 5.2
+     - Scaled with the outline, the ring pins reach past the west edge of bank 0, and the ``ring_out_`` pins south of it
+       are routed over the bank on M5.
+     - moderate
+     - The ring pins stay west of the first bank, spread up to 3 um short of its west edge as the flow reads it from
+       the placed bank. The corner west of the banks, about 20 by 21.6 um, is kept for the ring node and the reset
+       synchronizers.
+     - the floorplan check on the derivative (pin sides, no pin under a macro) and the layout picture: to be run
+   * - 5.3
+     - A pin channel is 21.6 um long, not 42 um. The input registers of both banks (73 each at seven address bits) and
+       their read capture registers (64 each), 274 scan flops, fill 58% of the channel before any hold buffer.
+     - moderate
+     - The channel keeps the input registers and their hold buffers (31% before the buffers), and the read capture
+       registers are placed just north of the bank tops.
+     - placement density in the channels of the placed derivative, and hold at FF on the bank inputs by class
+       (``make hold-buffers``): to be run
+   * - 5.4
+     - The plan's figures for the room left to standard cells do not hold once the notch keeps its size. The band above
+       the banks gains height, but the west arm is 14 um narrower, and the northwest quadrant, which holds the write
+       skid, the scatter network and the tables and no banks, loses the most area. The cell density outside the banks
+       rises from about 38% to 42%.
+     - moderate
+     - The figures are corrected: 6.4 um more height above the banks in both arms, 18.8% less area in the northwest
+       quadrant, 37.6% to 42.1% density outside the banks. Global routing is judged before the derivative's RTL freeze,
+       with the overflow read in the northwest quadrant.
+     - global route of the pre-freeze derivative with the overflow by region in the run record: to be run
+   * - 5.5
+     - March C- with two backgrounds is 20 operations a word, which is 5,120 cycles at 256 words but 2,560 at 128. A
+       check for a fixed 5,120 cycles fails a correct 8 KB netlist.
+     - moderate
+     - The run takes 20 x ``BANK_ROWS`` cycles, and the testbench takes the length from the same parameter.
+     - ``+test=mbist`` on the derivative's RTL and final netlist with the run length checked: to be run
+   * - 5.6
+     - The plan's reason for each bank's power does not match the macro. The 128-word macro's Liberty view carries the
+       256-word view's access energy tables (1.345 on each clock edge, 0.013 on each input), so each bank is counted
+       exactly as a 16 KB bank.
+     - minor
+     - The plan gives that reason, and the derivative's limits must give it too. Each bank counts 3.6 mW at 1.2 GHz on
+       top of its Liberty power, as in release 1.5, in half the area.
+     - the sign-off's power and ir checks on the derivative, with the bank power stated in the run record: to be run
