@@ -1,4 +1,4 @@
-# Synthesis of brunig_lcm (gatesyn)
+# Synthesis (gatesyn)
 
 source $::env(FLOW_SETTINGS)
 set out $::env(SYNTH_DIR)
@@ -36,4 +36,4 @@ report_self_check > $out/self_check.txt
 write_register_record -flat $out/registers.tsv
 
 # Write
-write_netlist -flat $out/brunig_lcm.v
+write_netlist -flat $out/$top.v
