@@ -1,12 +1,26 @@
 # Brunig-LCM
 
-TOP := brunig_lcm
+# Design: brunig_lcm, the 16 KB block of both speed grades, or brunig_lcm_8k, the 8 KB derivative.
+# Each has its own settings, build folder and views.
+DESIGN ?= brunig_lcm
+ifeq ($(DESIGN),brunig_lcm)
+SETTINGS := flow/settings.tcl
 BUILD := build/flow
+VIEWS := build/views
+else ifeq ($(DESIGN),brunig_lcm_8k)
+SETTINGS := flow/settings_8k.tcl
+BUILD := build/flow_8k
+VIEWS := build/views_8k
+else
+$(error DESIGN is brunig_lcm or brunig_lcm_8k, not $(DESIGN))
+endif
+TOP := $(DESIGN)
+export FLOW_SETTINGS := $(CURDIR)/$(SETTINGS)
 STAMPS := $(BUILD)/stamps
-RTL := $(sort $(wildcard rtl/*.v))
+# The 16 KB design reads every RTL file but the derivative's top
+RTL := $(sort $(if $(filter brunig_lcm,$(DESIGN)),$(filter-out rtl/brunig_lcm_8k.v,$(wildcard rtl/*.v)),$(wildcard rtl/*.v)))
 SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SETTINGS := flow/settings.tcl
 LOAD := flow/load.tcl
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -175,10 +189,9 @@ equivalence: $(BUILD)/5_scan_stitch.odb
 	$(call run_equivalence,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/equivalence)
 
 # Sign-off
-# The whole flow is rebuilt as needed, from synthesis to GDS, before the sign-off runs. One routed
-# database serves both speed grades: the 1.2 GHz grade's configuration first, then the 1.0 GHz
-# grade's, each followed by the targets in SIGNOFF_SCRIPTS with GRADE set to it.
+# One routed database of the 16 KB block serves both speed grades, and the derivative has its own.
 SIGNOFF := signoff
+ifeq ($(DESIGN),brunig_lcm)
 GRADE ?= 1200mhz
 ifeq ($(GRADE),1200mhz)
 GRADE_NAME := $(TOP)_1200mhz
@@ -189,20 +202,46 @@ GRADE_PERIOD_PS := 1000
 else
 $(error GRADE is 1200mhz or 1000mhz, not $(GRADE))
 endif
+VIEW_GRADE := $(GRADE)
+VIEW_GRADES := 1200mhz:833 1000mhz:1000
+else
+GRADE := 8k
+GRADE_NAME := $(TOP)
+GRADE_PERIOD_PS := 833
+VIEW_GRADE := 1200mhz
+VIEW_GRADES := 1200mhz:833
+endif
 SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
 # --record renews runs/signoff.csv from the run's figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compare hold-buffers check-views spare-reach
 
-# Each grade's run and scripts go on when the other grade's fail, and the target fails at the end.
-signoff: final views design-grade
+# Both designs are built to GDS and their views side by side, and the RTL at 256 rows is proved
+# equal to release 1.5's. The three configurations then run one at a time, each followed by the
+# targets in SIGNOFF_SCRIPTS: the 16 KB block at 1.2 GHz and at 1.0 GHz, then the derivative.
+# A sign-off run of this size peaks at about 23 GB, so two never run together. Every run and
+# script goes on when another fails, and the target fails at the end.
+.PHONY: signoff signoff-builds signoff-build-16k signoff-build-8k
+signoff: signoff-builds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP)_1200mhz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1200mhz || status=1; \
-	$(MAKE) -k GRADE=1200mhz $(SIGNOFF_SCRIPTS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) -k GRADE=1000mhz $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) rtl-equivalence || status=1; \
+	$(SIGNOFF) run signoff/brunig_lcm_1200mhz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/brunig_lcm_1200mhz || status=1; \
+	$(MAKE) -k DESIGN=brunig_lcm GRADE=1200mhz $(SIGNOFF_SCRIPTS) || status=1; \
+	$(SIGNOFF) run signoff/brunig_lcm.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/brunig_lcm || status=1; \
+	$(MAKE) -k DESIGN=brunig_lcm GRADE=1000mhz $(SIGNOFF_SCRIPTS) || status=1; \
+	$(SIGNOFF) run signoff/brunig_lcm_8k.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/brunig_lcm_8k || status=1; \
+	$(MAKE) -k DESIGN=brunig_lcm_8k $(SIGNOFF_SCRIPTS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a run or a script failed"; fi; \
 	exit $$status
+
+signoff-builds:
+	$(MAKE) -j2 signoff-build-16k signoff-build-8k
+
+signoff-build-16k:
+	$(MAKE) DESIGN=brunig_lcm final views design-grade
+
+signoff-build-8k:
+	$(MAKE) DESIGN=brunig_lcm_8k final views
 
 # Design description of the 1.2 GHz grade, design.json with clk at 0.833 ns
 # make design-grades writes it, and design-grade fails when the committed copy differs.
@@ -311,7 +350,6 @@ scripts-fails:
 # The abstract, the pin order, both netlists, and at each corner the timing model with the SPEF
 # of its extraction, all from one routed database.
 VIEWS_STAGE ?= $(BUILD)/11_final
-VIEWS := build/views
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_CORNERS := SS FF TT
 MODEL_SDC := $(VIEWS)/func_model.sdc
@@ -323,7 +361,6 @@ VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(call lower,$(c
 # Hand-off constraints of both modes for each grade, the port budgets resolved on the routed layout
 # The layout is built at 833 ps and the 1.0 GHz grade's constraints differ only in the period and the
 # bounds that follow it.
-VIEW_GRADES := 1200mhz:833 1000mhz:1000
 define view_sdc
 $(VIEW_STAMPS)/sdc_$(1): flow/views_sdc.tcl $(VIEWS_STAGE).odb $(SDC) $(SHIFT_SDC) $(LOAD) $(SETTINGS) tools/tools.mk FORCE
 	$$(stamp)
@@ -387,8 +424,8 @@ views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.csv
 # Check the views against the routed layout, the models at SS and FF
 CHECK_VIEWS_OPTIONS = --def $(VIEWS_STAGE).def --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --sdc $(MODEL_SDC) \
   $(foreach corner,SS FF,--corner $(corner) $(addprefix $(VIEWS)/$(TOP)_$(call lower,$(corner)),.lib .spef))
-CHECK_SDC_OPTIONS = --db $(VIEWS_STAGE).odb --sdc-pair func $(SDC) $(VIEWS)/$(GRADE)/func.sdc \
-  --sdc-pair shift $(SHIFT_SDC) $(VIEWS)/$(GRADE)/shift.sdc
+CHECK_SDC_OPTIONS = --db $(VIEWS_STAGE).odb --sdc-pair func $(SDC) $(VIEWS)/$(VIEW_GRADE)/func.sdc \
+  --sdc-pair shift $(SHIFT_SDC) $(VIEWS)/$(VIEW_GRADE)/shift.sdc
 check-views: export CLK_PERIOD_PS = $(GRADE_PERIOD_PS)
 check-views: views
 	$(call run_check_views,--parts abstract$(comma)timing$(comma)sdc $(CHECK_VIEWS_OPTIONS) $(CHECK_SDC_OPTIONS) --work $(VIEWS)/check)

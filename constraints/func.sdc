@@ -22,14 +22,14 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # Cut the mux's test leg as well. Case analysis already blocks it, but check_setup traces
 # clocks without constants and would otherwise see clk on every ring register.
-set_disable_timing [get_pins u_ring_clock_mux.u_mux/A1]
+set_disable_timing [get_pins *u_ring_clock_mux.u_mux/A1]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 # Derate the SRAM by 10%, because the kit gives it a typical view only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Clock and reset pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk rst_n ring_rst_n}]

@@ -1,6 +1,6 @@
 # ECO: routing of the changed nets
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count
 
 # Read the views and the connected database

@@ -211,8 +211,9 @@ proc slot_miss {ff ss} {
 }
 
 set index 0
-foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_icg} {
-  set gate [$block findInst $gate_name]
+foreach gate_pattern $slot_gates {
+  set gate [find_instance $gate_pattern]
+  set gate_name [$gate getName]
   set flops [gated_flops $gate]
   lassign [slot_offsets $gate_name $flops] late(ff) late(ss)
   set clock_pin [$gate findITerm CLK]
@@ -384,8 +385,10 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 set_mode func
-foreach gate_name {u_write_port.u_slot0_gate.u_icg u_write_port.u_slot1_gate.u_icg} {
-  lassign [slot_offsets $gate_name [gated_flops [$block findInst $gate_name]]] offset_ff offset_ss
+foreach gate_pattern $slot_gates {
+  set gate [find_instance $gate_pattern]
+  set gate_name [$gate getName]
+  lassign [slot_offsets $gate_name [gated_flops $gate]] offset_ff offset_ss
   puts [format "clock tree: %s flops %.1f ps from the mean at FF and %.1f at SS" $gate_name $offset_ff $offset_ss]
 }
 

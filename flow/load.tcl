@@ -1,6 +1,6 @@
 # Libraries and design of one stage
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count
 
 # Read the views
@@ -71,6 +71,21 @@ proc repair_hold {margin} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin
   set_dont_use [get_lib_cells $hold_delay_cells]
+}
+
+# Find the one instance whose name matches a pattern
+proc find_instance {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances match $pattern, expected one"
+  }
+  return [lindex $found 0]
 }
 
 # Save the stage's database, its DEF and its netlist

@@ -36,6 +36,8 @@ proc corner_libs {corner} {
 set timing_corners {SS FF TT}
 
 # Design
+# Instance patterns in these settings begin with *, so that they also match inside a top that
+# holds the block as an instance.
 set top brunig_lcm
 set scan_enable_port scan_en
 set thread_count 8
@@ -161,12 +163,13 @@ set bank_clock_pin clk
 # early clock widens the window. At the mean the slots ended about 12 ps late after routing, and
 # hold in the shift mode at FF kept 1 to 3 ps on the tightest inputs.
 set slot_clock_offset -15
+set slot_gates {*u_write_port.u_slot0_gate.u_icg *u_write_port.u_slot1_gate.u_icg}
 set slot_clock_bound 35
 set slot_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
 # The write port's handshake registers are moved later on the tree when they are clocked more
 # than the slack ahead of the mean at SS, never past the bound after it at FF.
 # The ready register drives wr_ready too, whose output budget a later clock would cut, so it stays.
-set handshake_registers {u_write_port.valid0* u_write_port.valid1* u_write_port.write_pointer*}
+set handshake_registers {*u_write_port.valid0* *u_write_port.valid1* *u_write_port.write_pointer*}
 set handshake_clock_slack 8
 set handshake_clock_bound 10
 set handshake_clock_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
@@ -212,7 +215,7 @@ set spare_clearance 1.0
 # Islands keep out of the Benes networks' middle-stage registers, in the boxes that those registers
 # took in release 1.3's layout. The boxes are fixed, since at 833 ps the placed boxes moved by a
 # few um and the lattice then held 66 or 68 islands.
-set spare_benes_registers {u_scatter.r2* u_gather.r2*}
+set spare_benes_registers {*u_scatter.r2* *u_gather.r2*}
 set spare_benes_boxes {
   {40.01 147.42 72.85 177.66}
   {108.92 57.78 156.76 84.24}

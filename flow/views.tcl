@@ -1,6 +1,6 @@
 # Abstract and netlists of the routed block
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count
 set output $::env(STAGE_OUTPUT)
 

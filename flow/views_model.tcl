@@ -1,6 +1,6 @@
 # Timing model and parasitics of one corner
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count
 set corner $::env(VIEWS_CORNER)
 set output $::env(STAGE_OUTPUT)

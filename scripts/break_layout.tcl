@@ -1,6 +1,6 @@
 # Broken copy of a layout for the checks' own tests
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef

@@ -1,6 +1,6 @@
 # Checks at the end of global placement
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count
 set failures 0
 proc fail {message} {

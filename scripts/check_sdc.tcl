@@ -14,7 +14,7 @@ if {$::env(CHECK_CORNER) eq "all"} {
     }
   }
 } else {
-  source $::env(FLOW_DIR)/settings.tcl
+  source $::env(FLOW_SETTINGS)
   set_thread_count $::env(CHECK_THREADS)
   read_lef $tech_lef
   foreach lef $cell_lefs {

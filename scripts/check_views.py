@@ -11,6 +11,7 @@ import sys
 from pin_order import read_def
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SETTINGS = os.environ.get("FLOW_SETTINGS", os.path.join(ROOT, "flow", "settings.tcl"))
 QUANTITIES = ("setup slack", "hold slack", "latest arrival", "earliest arrival")
 
 
@@ -26,7 +27,7 @@ def fail(message):
 
 def settings(expression):
     """Value of a Tcl expression after the flow settings are sourced."""
-    script = "source %s; puts [join [list %s]]" % (os.path.join(ROOT, "flow", "settings.tcl"), expression)
+    script = "source %s; puts [join [list %s]]" % (SETTINGS, expression)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0 or not result.stdout.strip():
         fail("flow settings: %s" % (result.stderr.strip() or "no value for %s" % expression))
@@ -352,7 +353,7 @@ def run_sdc_timer(timer, label, environment, log):
     command = shlex.split(timer) + ["-exit", os.path.join(ROOT, "scripts", "check_sdc.tcl")]
     with open(log, "w") as out:
         status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT,
-                                 env=dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"), **environment))
+                                 env=dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"), FLOW_SETTINGS=SETTINGS, **environment))
     lines = [line.rstrip() for line in open(log) if line.startswith("check-sdc:")]
     if status != 0 or not any("port slacks written" in line for line in lines):
         fail("constraints: %s ended with status %d (log %s)" % (label, status, log))

@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SETTINGS = os.environ.get("FLOW_SETTINGS", os.path.join(ROOT, "flow", "settings.tcl"))
 
 
 def fail(message):
@@ -49,7 +50,7 @@ def main():
     runs = {}
     for corner in ("SS", "FF"):
         spef = find_spef(args.parasitics, corner, args.def_path)
-        environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"), SKEW_CORNER=corner,
+        environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"), FLOW_SETTINGS=SETTINGS, SKEW_CORNER=corner,
                            SKEW_DEF=os.path.abspath(args.def_path), SKEW_SPEF=spef and os.path.abspath(spef),
                            SDC_FILE=os.path.abspath(args.sdc))
         environment.setdefault("FLOW_HOME", "/opt/orfs/flow")

@@ -1,6 +1,6 @@
 # Core clock arrival spread
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set corner $::env(SKEW_CORNER)
 
 # Read the views of one corner and the layout

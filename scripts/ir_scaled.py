@@ -15,6 +15,7 @@ import tomllib
 from signoff_report import figure_values
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SETTINGS = os.environ.get("FLOW_SETTINGS", os.path.join(ROOT, "flow", "settings.tcl"))
 FEED_HALF_SIZE = 0.2
 MATCH_MV = 0.2
 MATCH_SHARE = 0.1
@@ -192,7 +193,7 @@ def main():
 
     # Solve both power sets on both rails in one session
     log = os.path.join(args.work, "openroad.log")
-    environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"), IR_DEF=os.path.abspath(args.def_path),
+    environment = dict(os.environ, FLOW_DIR=os.path.join(ROOT, "flow"), FLOW_SETTINGS=SETTINGS, IR_DEF=os.path.abspath(args.def_path),
                        IR_WORK=os.path.abspath(args.work), IR_CASES=" ".join(cases), IR_SUPPLY=str(args.supply))
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     for name in glob.glob(os.path.join(args.work, "*.csv")):

@@ -1,6 +1,6 @@
 # Static drop with instance power given per instance
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 
 # Read the views and the layout
 read_lef $tech_lef

@@ -6,8 +6,11 @@ import subprocess
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# Settings of the design that make names, else the 16 KB design's
+SETTINGS = os.environ.get("FLOW_SETTINGS", os.path.join(ROOT, "flow", "settings.tcl"))
 
-def read_settings(path=os.path.join(ROOT, "flow", "settings.tcl")):
+
+def read_settings(path=SETTINGS):
     """Return the flow settings as strings, evaluated by tclsh."""
     script = (
         "source {%s}\n"

@@ -20,11 +20,20 @@ def main():
     target = number(settings, "target_utilization")
 
     # Size the L so that cells and macros fill the target share of it
-    # The notch is a quarter of the bounding box, half its width by half its height.
+    # The 16 KB block's notch is a quarter of the bounding box, half its width by half its height.
+    # A derivative with an outline anchor keeps the notch and moves the box from the anchor in
+    # whole steps.
     l_area = (cells + macro) / target
-    side = math.sqrt(l_area / 0.75)
-    width = math.ceil(side / args.step) * args.step
-    notch = width / 2.0
+    if "outline_anchor" in settings:
+        notch = number(settings, "notch_width")
+        side = math.sqrt(l_area + notch * notch)
+        anchor = number(settings, "outline_anchor")
+        step = number(settings, "outline_step")
+        width = round(anchor - math.floor(round((anchor - side) / step, 6)) * step, 3)
+    else:
+        side = math.sqrt(l_area / 0.75)
+        width = math.ceil(side / args.step) * args.step
+        notch = width / 2.0
     actual = width * width - notch * notch
 
     print("outline: standard cells %.1f um2 (flops at their scan twins), macros %.1f um2" % (cells, macro))
@@ -34,10 +43,10 @@ def main():
         100 * (cells + macro) / (number(settings, "die_width") * number(settings, "die_height")
                                  - number(settings, "notch_width") * number(settings, "notch_height"))))
     print("outline: with %.2f by %.2f um, utilization %.1f%%" % (width, width, 100 * (cells + macro) / actual))
-    print("set die_width %.2f" % width)
-    print("set die_height %.2f" % width)
-    print("set notch_width %.2f" % notch)
-    print("set notch_height %.2f" % notch)
+    print("set die_width %g" % width)
+    print("set die_height %g" % width)
+    print("set notch_width %g" % notch)
+    print("set notch_height %g" % notch)
 
 
 if __name__ == "__main__":

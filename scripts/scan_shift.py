@@ -11,6 +11,7 @@ import time
 from netlist import Netlist, read_chains
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SETTINGS = os.environ.get("FLOW_SETTINGS", os.path.join(ROOT, "flow", "settings.tcl"))
 EXTRA_CYCLES = 128
 
 
@@ -21,7 +22,7 @@ def fail(message):
 
 
 def liberty_files(corner):
-    script = "source {%s}; puts [corner_libs %s]" % (os.path.join(ROOT, "flow", "settings.tcl"), corner)
+    script = "source {%s}; puts [corner_libs %s]" % (SETTINGS, corner)
     environment = dict(os.environ)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, env=environment)
