@@ -1,9 +1,4 @@
-# Brunig-LCM sign-off settings that every configuration of the block shares
-
-# The kit's model ORs new data into the word; ours writes plainly
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
+# Brunig-LCM sign-off settings that every configuration of the block and its derivative shares
 
 # Scan flops and chains are inserted after synthesis
 [[inserted]]
@@ -19,35 +14,37 @@ from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
 
 # Crossings between clk and the ring clock
+# Names begin with *, so that they also match inside the derivative's top, which holds the block
+# as an instance.
 # The ring domain's scan chain ends on scan_out[15], which is timed against clk but holds still in
 # functional mode, so the ring flop that ends the chain is no functional crossing. The stitch order
 # puts that flop on the bridge's ring side since the ring node lost its start flop, so the entry
 # names the flop and must follow the chain file when the order changes.
 [[crossing]]
 scheme = "static"
-from = ["u_register_bridge.ring_refused"]
+from = ["*u_register_bridge.ring_refused"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out moves only in shift; in functional mode the chain's last ring flop drives a static test pin"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.request*"]
+from = ["*u_register_bridge.request*"]
 reason = "request of the four-phase handshake, two flops on clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.acknowledge*", "u_core_reset.s3*"]
+from = ["*u_register_bridge.acknowledge*", "*u_core_reset.s3*"]
 reason = "acknowledge and the core's synchronized reset, two flops each on the ring clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_write*", "u_ring_node.request_address*", "u_ring_node.request_wdata*"]
+from = ["*u_ring_node.request_write*", "*u_ring_node.request_address*", "*u_ring_node.request_wdata*"]
 reason = "held by the ring node while the request is up; the core samples them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_bridge.core_rdata*", "u_register_bridge.core_refused*"]
+from = ["*u_register_bridge.core_rdata*", "*u_register_bridge.core_refused*"]
 reason = "held in core flops while the acknowledge is up; the ring side samples them only after its synchronized acknowledge"
 
 # Asynchronous inputs
