@@ -65,11 +65,14 @@ set_dont_use $dont_use_cells
 
 # Repair hold with the kit's delay cells as well
 # The dont-use list bars every *xp* cell, which takes the HB delay cells out too. Hold repair alone
-# may use them, since one HB4 gives as much delay as two or three small buffers.
+# may use them, since one HB4 gives as much delay as two or three small buffers. The buffers of the
+# other Vts are barred meanwhile, or the repair takes those instead.
 proc repair_hold {margin} {
-  global hold_delay_cells hold_setup_margin
+  global hold_delay_cells hold_barred_buffers hold_setup_margin
   unset_dont_use [get_lib_cells $hold_delay_cells]
+  set_dont_use [get_lib_cells $hold_barred_buffers]
   repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin
+  unset_dont_use [get_lib_cells $hold_barred_buffers]
   set_dont_use [get_lib_cells $hold_delay_cells]
 }
 

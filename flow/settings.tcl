@@ -186,11 +186,15 @@ set eco_hold_margin 14
 # write slots a margin at SS. The sign-off read the wr_ inputs' setup about 4 ps above the flow's
 # figure on the routed layout of 4a39c5c.
 set hold_setup_margin 6
-# Hold repair may use these delay cells besides the buffers. With the SLVT delay cells named here,
-# whose delay at SS is 1.6 times that at FF in the kit's tables against 1.85 for RVT, the repair
-# chose RVT BUFx2 and BUFx4 on every path of the 1.2 GHz layouts, which left the wr_ inputs more
-# setup for the same hold than the RVT delay cells had.
+# Hold repair may use these delay cells besides the buffers. They are SLVT, since their delay at SS
+# is 1.6 times that at FF in the kit's tables against 1.85 for RVT, so each picosecond of hold at FF
+# costs a wr_ input less of its setup at SS.
 set hold_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+# Hold repair takes its buffers from the highest Vt that has any free, so these are barred while it
+# runs. With them free it chose RVT BUFx2 and BUFx4 on every path and no delay cell. With them barred
+# the tree stage took 863 SLVT delay cells where it had taken 1,394 buffers, and kept 9 ps more
+# setup at SS for the same hold.
+set hold_barred_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
