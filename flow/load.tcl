@@ -70,9 +70,13 @@ set_dont_use $dont_use_cells
 proc repair_hold {margin} {
   global hold_delay_cells hold_barred_buffers hold_setup_margin
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  set_dont_use [get_lib_cells $hold_barred_buffers]
+  if {$hold_barred_buffers ne {}} {
+    set_dont_use [get_lib_cells $hold_barred_buffers]
+  }
   repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_margin
-  unset_dont_use [get_lib_cells $hold_barred_buffers]
+  if {$hold_barred_buffers ne {}} {
+    unset_dont_use [get_lib_cells $hold_barred_buffers]
+  }
   set_dont_use [get_lib_cells $hold_delay_cells]
 }
 

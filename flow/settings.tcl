@@ -190,11 +190,12 @@ set hold_setup_margin 6
 # is 1.6 times that at FF in the kit's tables against 1.85 for RVT, so each picosecond of hold at FF
 # costs a wr_ input less of its setup at SS.
 set hold_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
-# Hold repair takes its buffers from the highest Vt that has any free, so these are barred while it
-# runs. With them free it chose RVT BUFx2 and BUFx4 on every path and no delay cell. With them barred
-# the tree stage took 863 SLVT delay cells where it had taken 1,394 buffers, and kept 9 ps more
-# setup at SS for the same hold.
-set hold_barred_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
+# Hold repair takes its buffers from the highest Vt that has any free, so it chose RVT BUFx2 and
+# BUFx4 on every path of release 1.5 and no delay cell. Buffers named here are barred while it runs:
+# with the RVT and LVT buffers barred, the tree stage took 863 SLVT delay cells where it had taken
+# 1,394 buffers, and kept 9 ps more setup at SS for the same hold. Release 1.5 keeps its layout, so
+# the 16 KB block bars none.
+set hold_barred_buffers {}
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

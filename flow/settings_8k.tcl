@@ -20,3 +20,7 @@ set die_width 199.532
 set die_height 199.532
 set outline_anchor 213.5
 set outline_step 0.048
+
+# Hold repair
+# The derivative's hold repair takes the SLVT delay cells, with the other Vts' buffers barred.
+set hold_barred_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
