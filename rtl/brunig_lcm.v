@@ -1,7 +1,8 @@
 // Brunig-LCM layout-conversion memory
 
 module brunig_lcm #(
-    parameter READ_ENTRIES = 12
+    parameter READ_ENTRIES = 12,
+    parameter BANK_ROWS = 256
 ) (
     input          clk,
     input          rst_n,
@@ -44,6 +45,10 @@ module brunig_lcm #(
     /* verilator lint_on UNUSEDSIGNAL */
     output [15:0]  scan_out
 );
+
+    // Row and descriptor widths of the bank depth
+    localparam ROW_BITS = $clog2(BANK_ROWS);
+    localparam DESCRIPTOR_BITS = 8 * ROW_BITS + 28;
 
     // Scan chains are stitched after synthesis
     assign scan_out = 16'd0;
@@ -201,7 +206,7 @@ module brunig_lcm #(
     );
 
     // Descriptor and switch tables
-    wire [8*92-1:0] descriptors;
+    wire [8*DESCRIPTOR_BITS-1:0] descriptors;
     wire [16*25-1:0] patterns;
     wire [3:0] write_entry_stage0;
     wire [3:0] write_entry_stage1;
@@ -213,7 +218,9 @@ module brunig_lcm #(
     wire [143:0] scatter_settings;
     wire [143:0] gather_settings;
 
-    lcm_descriptor_table u_descriptor_table (
+    lcm_descriptor_table #(
+        .BANK_ROWS (BANK_ROWS)
+    ) u_descriptor_table (
         .clk          (clk),
         .reset        (reset),
         .test_enable  (scan_en),
@@ -264,18 +271,20 @@ module brunig_lcm #(
     wire write_stage_valid;
     wire write_stage_ready;
     wire [2:0] write_stage_tensor;
-    wire [63:0] write_stage_rows;
+    wire [8*ROW_BITS-1:0] write_stage_rows;
     wire [2:0] write_stage_b0;
     wire [3:0] write_stage_entry;
     wire [3:0] write_stage_error;
     wire hold_valid;
-    wire [63:0] hold_rows;
+    wire [8*ROW_BITS-1:0] hold_rows;
     wire [2:0] hold_b0;
     wire [3:0] hold_error;
     wire issue_write;
     wire write_port_empty;
 
-    lcm_write_port u_write_port (
+    lcm_write_port #(
+        .BANK_ROWS (BANK_ROWS)
+    ) u_write_port (
         .clk          (clk),
         .reset        (reset),
         .test_enable  (scan_en),
@@ -324,7 +333,8 @@ module brunig_lcm #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     lcm_address_unit #(
-        .TAG_WIDTH (1)
+        .TAG_WIDTH (1),
+        .BANK_ROWS (BANK_ROWS)
     ) u_write_address (
         .clk          (clk),
         .reset        (reset),
@@ -416,7 +426,7 @@ module brunig_lcm #(
     wire read_stage_valid;
     wire [4:0] read_stage_tag;
     wire [2:0] read_stage_tensor;
-    wire [63:0] read_stage_rows;
+    wire [8*ROW_BITS-1:0] read_stage_rows;
     wire [2:0] read_stage_b0;
     wire [3:0] read_stage_entry;
     wire [3:0] read_stage_error;
@@ -424,7 +434,8 @@ module brunig_lcm #(
     /* verilator lint_off PINCONNECTEMPTY */
     lcm_address_unit #(
         .TAG_WIDTH (5),
-        .GATED     (1)
+        .GATED     (1),
+        .BANK_ROWS (BANK_ROWS)
     ) u_read_address (
         .clk          (clk),
         .reset        (reset),
@@ -462,7 +473,7 @@ module brunig_lcm #(
     wire write_blocked;
     wire head_ok;
     wire [4:0] head_index;
-    wire [63:0] head_rows;
+    wire [8*ROW_BITS-1:0] head_rows;
     wire [2:0] head_b0;
     wire [3:0] head_table;
     wire head_error;
@@ -481,7 +492,8 @@ module brunig_lcm #(
     wire release_entry;
 
     lcm_scoreboard #(
-        .READ_ENTRIES (READ_ENTRIES)
+        .READ_ENTRIES (READ_ENTRIES),
+        .BANK_ROWS    (BANK_ROWS)
     ) u_scoreboard (
         .clk              (clk),
         .reset            (reset),
@@ -525,12 +537,14 @@ module brunig_lcm #(
     // Bank arbiter, issue registers and read tracking
     wire [7:0] bank_ce;
     wire bank_we;
-    wire [63:0] bank_address;
+    wire [8*ROW_BITS-1:0] bank_address;
     wire [511:0] bank_wdata;
     wire [2:0] gather_load;
     wire [2:0] gather_b0;
 
-    lcm_bank_control u_bank_control (
+    lcm_bank_control #(
+        .BANK_ROWS (BANK_ROWS)
+    ) u_bank_control (
         .clk                (clk),
         .reset              (reset),
         .test_enable        (scan_en),
@@ -576,11 +590,13 @@ module brunig_lcm #(
     // Memory BIST
     wire bist_ce;
     wire bist_we;
-    wire [7:0] bist_addr;
+    wire [ROW_BITS-1:0] bist_addr;
     wire [63:0] bist_wdata;
     wire [511:0] bank_rdata;
 
-    lcm_mbist u_mbist (
+    lcm_mbist #(
+        .BANK_ROWS (BANK_ROWS)
+    ) u_mbist (
         .clk        (clk),
         .reset      (reset),
         .start      (bist_start),
@@ -600,11 +616,13 @@ module brunig_lcm #(
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
-            lcm_sram_bank u_bank (
+            lcm_sram_bank #(
+                .BANK_ROWS (BANK_ROWS)
+            ) u_bank (
                 .clk         (clk),
                 .ce          (bank_ce[bank]),
                 .we          (bank_we),
-                .addr        (bank_address[8*bank+7:8*bank]),
+                .addr        (bank_address[ROW_BITS*bank +: ROW_BITS]),
                 .wdata       (bank_wdata[64*bank+63:64*bank]),
                 .rdata       (bank_rdata[64*bank+63:64*bank]),
                 .bist_active (bist_active),

@@ -1,7 +1,8 @@
 // Brunig-LCM address unit
 module lcm_address_unit #(
     parameter TAG_WIDTH = 5,
-    parameter GATED = 0
+    parameter GATED = 0,
+    parameter BANK_ROWS = 256
 ) (
     input                  clk,
     input                  reset,
@@ -15,13 +16,13 @@ module lcm_address_unit #(
     input  [10:0]          in_c,
     input  [10:0]          in_h,
     input  [10:0]          in_w,
-    input  [8*92-1:0]      descriptors,
+    input  [8*(8*$clog2(BANK_ROWS)+28)-1:0] descriptors,
     input  [16*25-1:0]     patterns,
     output                 out_valid,
     input                  out_ready,
     output [TAG_WIDTH-1:0] out_tag,
     output [2:0]           out_tensor,
-    output [63:0]          out_rows,
+    output [8*$clog2(BANK_ROWS)-1:0] out_rows,
     output [2:0]           out_b0,
     output [3:0]           out_entry,
     output [3:0]           out_error,
@@ -32,6 +33,21 @@ module lcm_address_unit #(
     output [1:0]           stage_valid,
     output                 busy
 );
+
+    // Field widths and descriptor layout, 8 * ROW_BITS + 28 bits a descriptor
+    localparam ROW_BITS = $clog2(BANK_ROWS);
+    localparam QUAD_BITS = ROW_BITS + 3;
+    localparam LAYOUT_AT = ROW_BITS;
+    localparam STRIDE_N_AT = ROW_BITS + 3;
+    localparam STRIDE_C_AT = STRIDE_N_AT + QUAD_BITS;
+    localparam STRIDE_H_AT = STRIDE_C_AT + QUAD_BITS;
+    localparam STRIDE_W_AT = STRIDE_H_AT + QUAD_BITS;
+    localparam MASKS_AT = STRIDE_W_AT + QUAD_BITS;
+    localparam ENTRY_C_AT = MASKS_AT + 3 * ROW_BITS;
+    localparam ENTRY_W_AT = ENTRY_C_AT + 4;
+    localparam ENTRY_B_AT = ENTRY_W_AT + 4;
+    localparam VALID_AT = ENTRY_B_AT + 4;
+    localparam DESCRIPTOR_BITS = VALID_AT + 1;
 
     // Stage handshake
     reg  s1_valid;
@@ -62,17 +78,18 @@ module lcm_address_unit #(
     end
 
     // Stage 1: select the descriptor
-    wire [7:0]  base_row = descriptors[92 * in_tensor +: 8];
-    wire [1:0]  layout = descriptors[92 * in_tensor + 8 +: 2];
-    wire [10:0] stride_n = descriptors[92 * in_tensor + 11 +: 11];
-    wire [10:0] stride_c = descriptors[92 * in_tensor + 22 +: 11];
-    wire [10:0] stride_h = descriptors[92 * in_tensor + 33 +: 11];
-    wire [10:0] stride_w = descriptors[92 * in_tensor + 44 +: 11];
-    wire [23:0] masks = descriptors[92 * in_tensor + 55 +: 24];
-    wire [3:0]  entry_c = descriptors[92 * in_tensor + 79 +: 4];
-    wire [3:0]  entry_w = descriptors[92 * in_tensor + 83 +: 4];
-    wire [3:0]  entry_b = descriptors[92 * in_tensor + 87 +: 4];
-    wire        descriptor_valid = descriptors[92 * in_tensor + 91];
+    wire [DESCRIPTOR_BITS-1:0] descriptor = descriptors[DESCRIPTOR_BITS * in_tensor +: DESCRIPTOR_BITS];
+    wire [ROW_BITS-1:0]   base_row = descriptor[ROW_BITS-1:0];
+    wire [1:0]            layout = descriptor[LAYOUT_AT +: 2];
+    wire [QUAD_BITS-1:0]  stride_n = descriptor[STRIDE_N_AT +: QUAD_BITS];
+    wire [QUAD_BITS-1:0]  stride_c = descriptor[STRIDE_C_AT +: QUAD_BITS];
+    wire [QUAD_BITS-1:0]  stride_h = descriptor[STRIDE_H_AT +: QUAD_BITS];
+    wire [QUAD_BITS-1:0]  stride_w = descriptor[STRIDE_W_AT +: QUAD_BITS];
+    wire [3*ROW_BITS-1:0] masks = descriptor[MASKS_AT +: 3 * ROW_BITS];
+    wire [3:0]            entry_c = descriptor[ENTRY_C_AT +: 4];
+    wire [3:0]            entry_w = descriptor[ENTRY_W_AT +: 4];
+    wire [3:0]            entry_b = descriptor[ENTRY_B_AT +: 4];
+    wire                  descriptor_valid = descriptor[VALID_AT];
 
     // Stage 1: decode the pair
     wire view_c = in_view == 2'd0;
@@ -87,41 +104,41 @@ module lcm_address_unit #(
     // View 3 names no entry, so it selects entry_b and skips the entry check
     assign entry_stage0 = view_c ? entry_c : (view_w ? entry_w : entry_b);
 
-    // Stage 1: stride products
+    // Stage 1: stride products, modulo the quad address range
     wire [10:0] coordinate_c = layout_nchw ? in_c : {2'b00, in_c[10:2]};
     wire [10:0] coordinate_w = layout_nchw ? {2'b00, in_w[10:2]} : in_w;
-    wire [10:0] product_n = in_n * stride_n;
-    wire [10:0] product_c = coordinate_c * stride_c;
-    wire [10:0] product_h = in_h * stride_h;
-    wire [10:0] product_w = coordinate_w * stride_w;
+    wire [QUAD_BITS-1:0] product_n = in_n[QUAD_BITS-1:0] * stride_n;
+    wire [QUAD_BITS-1:0] product_c = coordinate_c[QUAD_BITS-1:0] * stride_c;
+    wire [QUAD_BITS-1:0] product_h = in_h[QUAD_BITS-1:0] * stride_h;
+    wire [QUAD_BITS-1:0] product_w = coordinate_w[QUAD_BITS-1:0] * stride_w;
 
     // Stage 1: slot k lies at (k % 2) * odd_step + (k / 2) * pair_step from slot 0
-    wire        interleaved = view_b & layout_nchw;
-    wire [10:0] odd_step = view_c ? stride_c : stride_w;
-    wire [10:0] pair_step = interleaved ? stride_c : {odd_step[9:0], 1'b0};
-    wire [10:0] offset_3 = odd_step + pair_step;
+    wire                 interleaved = view_b & layout_nchw;
+    wire [QUAD_BITS-1:0] odd_step = view_c ? stride_c : stride_w;
+    wire [QUAD_BITS-1:0] pair_step = interleaved ? stride_c : {odd_step[QUAD_BITS-2:0], 1'b0};
+    wire [QUAD_BITS-1:0] offset_3 = odd_step + pair_step;
 
     // Offsets 5 to 7 add twice the pair step, whose bit 0 is zero, so only their upper bits are computed and held
-    wire [9:0] offset_5_upper = odd_step[10:1] + pair_step[9:0];
-    wire [9:0] offset_6_upper = pair_step[10:1] + pair_step[9:0];
-    wire [9:0] offset_7_upper = offset_3[10:1] + pair_step[9:0];
+    wire [QUAD_BITS-2:0] offset_5_upper = odd_step[QUAD_BITS-1:1] + pair_step[QUAD_BITS-2:0];
+    wire [QUAD_BITS-2:0] offset_6_upper = pair_step[QUAD_BITS-1:1] + pair_step[QUAD_BITS-2:0];
+    wire [QUAD_BITS-2:0] offset_7_upper = offset_3[QUAD_BITS-1:1] + pair_step[QUAD_BITS-2:0];
 
     // Stage 1 register
     reg [TAG_WIDTH-1:0] s1_tag;
     reg [2:0]           s1_tensor;
     reg [3:0]           s1_entry;
-    reg [7:0]           s1_base_row;
-    reg [23:0]          s1_masks;
-    reg [10:0]          s1_product_n;
-    reg [10:0]          s1_product_c;
-    reg [10:0]          s1_product_h;
-    reg [10:0]          s1_product_w;
-    reg [10:0]          s1_odd_step;
-    reg [10:0]          s1_pair_step;
-    reg [10:0]          s1_offset_3;
-    reg [9:0]           s1_offset_5_upper;
-    reg [9:0]           s1_offset_6_upper;
-    reg [9:0]           s1_offset_7_upper;
+    reg [ROW_BITS-1:0]  s1_base_row;
+    reg [3*ROW_BITS-1:0] s1_masks;
+    reg [QUAD_BITS-1:0] s1_product_n;
+    reg [QUAD_BITS-1:0] s1_product_c;
+    reg [QUAD_BITS-1:0] s1_product_h;
+    reg [QUAD_BITS-1:0] s1_product_w;
+    reg [QUAD_BITS-1:0] s1_odd_step;
+    reg [QUAD_BITS-1:0] s1_pair_step;
+    reg [QUAD_BITS-1:0] s1_offset_3;
+    reg [QUAD_BITS-2:0] s1_offset_5_upper;
+    reg [QUAD_BITS-2:0] s1_offset_6_upper;
+    reg [QUAD_BITS-2:0] s1_offset_7_upper;
     reg                 s1_descriptor_missing;
     reg                 s1_entry_named;
     reg                 s1_undefined;
@@ -179,49 +196,50 @@ module lcm_address_unit #(
     assign entry_stage1 = s1_entry;
 
     // Stage 2: reduce the base and the products to carry-save form
-    wire [10:0] base_quad = {s1_base_row, 3'b000};
-    wire [10:0] partial_sum = s1_product_n ^ s1_product_c ^ s1_product_h;
-    wire [9:0]  partial_majority = (s1_product_n[9:0] & s1_product_c[9:0]) | (s1_product_n[9:0] & s1_product_h[9:0]) | (s1_product_c[9:0] & s1_product_h[9:0]);
-    wire [10:0] partial_carry = {partial_majority, 1'b0};
-    wire [10:0] middle_sum = partial_sum ^ partial_carry ^ s1_product_w;
-    wire [9:0]  middle_majority = (partial_sum[9:0] & partial_carry[9:0]) | (partial_sum[9:0] & s1_product_w[9:0]) | (partial_carry[9:0] & s1_product_w[9:0]);
-    wire [10:0] middle_carry = {middle_majority, 1'b0};
-    wire [10:0] q_sum = middle_sum ^ middle_carry ^ base_quad;
-    wire [9:0]  q_majority = (middle_sum[9:0] & middle_carry[9:0]) | (middle_sum[9:0] & base_quad[9:0]) | (middle_carry[9:0] & base_quad[9:0]);
-    wire [10:0] q_carry = {q_majority, 1'b0};
+    localparam CARRY_MSB = QUAD_BITS - 2;
+    wire [QUAD_BITS-1:0] base_quad = {s1_base_row, 3'b000};
+    wire [QUAD_BITS-1:0] partial_sum = s1_product_n ^ s1_product_c ^ s1_product_h;
+    wire [CARRY_MSB:0]         partial_majority = (s1_product_n[CARRY_MSB:0] & s1_product_c[CARRY_MSB:0]) | (s1_product_n[CARRY_MSB:0] & s1_product_h[CARRY_MSB:0]) | (s1_product_c[CARRY_MSB:0] & s1_product_h[CARRY_MSB:0]);
+    wire [QUAD_BITS-1:0] partial_carry = {partial_majority, 1'b0};
+    wire [QUAD_BITS-1:0] middle_sum = partial_sum ^ partial_carry ^ s1_product_w;
+    wire [CARRY_MSB:0]         middle_majority = (partial_sum[CARRY_MSB:0] & partial_carry[CARRY_MSB:0]) | (partial_sum[CARRY_MSB:0] & s1_product_w[CARRY_MSB:0]) | (partial_carry[CARRY_MSB:0] & s1_product_w[CARRY_MSB:0]);
+    wire [QUAD_BITS-1:0] middle_carry = {middle_majority, 1'b0};
+    wire [QUAD_BITS-1:0] q_sum = middle_sum ^ middle_carry ^ base_quad;
+    wire [CARRY_MSB:0]         q_majority = (middle_sum[CARRY_MSB:0] & middle_carry[CARRY_MSB:0]) | (middle_sum[CARRY_MSB:0] & base_quad[CARRY_MSB:0]) | (middle_carry[CARRY_MSB:0] & base_quad[CARRY_MSB:0]);
+    wire [QUAD_BITS-1:0] q_carry = {q_majority, 1'b0};
 
     // Stage 2: slot offsets
-    wire [10:0] slot_offset [1:7];
+    wire [QUAD_BITS-1:0] slot_offset [1:7];
     assign slot_offset[1] = s1_odd_step;
     assign slot_offset[2] = s1_pair_step;
     assign slot_offset[3] = s1_offset_3;
-    assign slot_offset[4] = {s1_pair_step[9:0], 1'b0};
+    assign slot_offset[4] = {s1_pair_step[CARRY_MSB:0], 1'b0};
     assign slot_offset[5] = {s1_offset_5_upper, s1_odd_step[0]};
     assign slot_offset[6] = {s1_offset_6_upper, s1_pair_step[0]};
     assign slot_offset[7] = {s1_offset_7_upper, s1_offset_3[0]};
 
     // Stage 2: slot quads, rows and banks
-    wire [63:0] slot_rows;
-    wire [23:0] slot_banks;
+    wire [8*ROW_BITS-1:0] slot_rows;
+    wire [23:0]           slot_banks;
 
     genvar slot;
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
-            wire [10:0] quad;
+            wire [QUAD_BITS-1:0] quad;
             if (slot == 0) begin : g_first
                 assign quad = q_sum + q_carry;
             end else begin : g_other
-                wire [10:0] offset = slot_offset[slot];
-                wire [10:0] slot_sum = q_sum ^ q_carry ^ offset;
-                wire [9:0]  slot_majority = (q_sum[9:0] & q_carry[9:0]) | (q_sum[9:0] & offset[9:0]) | (q_carry[9:0] & offset[9:0]);
+                wire [QUAD_BITS-1:0] offset = slot_offset[slot];
+                wire [QUAD_BITS-1:0] slot_sum = q_sum ^ q_carry ^ offset;
+                wire [CARRY_MSB:0]         slot_majority = (q_sum[CARRY_MSB:0] & q_carry[CARRY_MSB:0]) | (q_sum[CARRY_MSB:0] & offset[CARRY_MSB:0]) | (q_carry[CARRY_MSB:0] & offset[CARRY_MSB:0]);
                 assign quad = slot_sum + {slot_majority, 1'b0};
             end
-            wire [7:0] row = quad[10:3];
+            wire [ROW_BITS-1:0] row = quad[QUAD_BITS-1:3];
             wire [2:0] parity;
-            assign parity[0] = ^(s1_masks[7:0] & row);
-            assign parity[1] = ^(s1_masks[15:8] & row);
-            assign parity[2] = ^(s1_masks[23:16] & row);
-            assign slot_rows[8 * slot +: 8] = row;
+            assign parity[0] = ^(s1_masks[0 +: ROW_BITS] & row);
+            assign parity[1] = ^(s1_masks[ROW_BITS +: ROW_BITS] & row);
+            assign parity[2] = ^(s1_masks[2 * ROW_BITS +: ROW_BITS] & row);
+            assign slot_rows[ROW_BITS * slot +: ROW_BITS] = row;
             assign slot_banks[3 * slot +: 3] = quad[2:0] ^ parity;
         end
     endgenerate
@@ -252,7 +270,7 @@ module lcm_address_unit #(
     reg [TAG_WIDTH-1:0] s2_tag;
     reg [2:0]           s2_tensor;
     reg [3:0]           s2_entry;
-    reg [63:0]          s2_rows;
+    reg [8*ROW_BITS-1:0] s2_rows;
     reg [23:0]          s2_banks;
     reg [23:0]          s2_pattern;
     reg                 s2_pattern_repeats;
@@ -276,7 +294,7 @@ module lcm_address_unit #(
     // Stage 3: check every slot against its expected bank
     wire [2:0] b0 = s2_banks[2:0];
     wire [7:0] slot_displaced;
-    wire [63:0] rows_by_bank;
+    wire [8*ROW_BITS-1:0] rows_by_bank;
 
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_check
@@ -290,11 +308,11 @@ module lcm_address_unit #(
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
-            wire [7:0] row_pick [0:7];
+            wire [ROW_BITS-1:0] row_pick [0:7];
             for (slot = 0; slot < 8; slot = slot + 1) begin : g_pick
-                assign row_pick[slot] = s2_rows[8 * slot +: 8] & {8{s2_banks[3 * slot +: 3] == bank}};
+                assign row_pick[slot] = s2_rows[ROW_BITS * slot +: ROW_BITS] & {ROW_BITS{s2_banks[3 * slot +: 3] == bank}};
             end
-            assign rows_by_bank[8 * bank +: 8] = row_pick[0] | row_pick[1] | row_pick[2] | row_pick[3] | row_pick[4] | row_pick[5] | row_pick[6] | row_pick[7];
+            assign rows_by_bank[ROW_BITS * bank +: ROW_BITS] = row_pick[0] | row_pick[1] | row_pick[2] | row_pick[3] | row_pick[4] | row_pick[5] | row_pick[6] | row_pick[7];
         end
     endgenerate
 

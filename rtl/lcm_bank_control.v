@@ -1,19 +1,21 @@
 // Brunig-LCM bank control
 
-module lcm_bank_control (
+module lcm_bank_control #(
+    parameter BANK_ROWS = 256
+) (
     input          clk,
     input          reset,
     input          test_enable,
 
     input          hold_valid,
-    input  [63:0]  hold_rows,
+    input  [8*$clog2(BANK_ROWS)-1:0] hold_rows,
     input  [3:0]   hold_error,
     input  [511:0] write_data,
     input          write_blocked,
 
     input          head_ok,
     input  [4:0]   head_index,
-    input  [63:0]  head_rows,
+    input  [8*$clog2(BANK_ROWS)-1:0] head_rows,
     input  [2:0]   head_b0,
     input  [3:0]   head_table,
     input          head_error,
@@ -23,7 +25,7 @@ module lcm_bank_control (
 
     output [7:0]   bank_ce,
     output         bank_we,
-    output [63:0]  bank_address,
+    output [8*$clog2(BANK_ROWS)-1:0] bank_address,
     output [511:0] bank_wdata,
 
     output [2:0]   gather_load,
@@ -49,12 +51,14 @@ module lcm_bank_control (
     output [2:0]   write_error_tensor
 );
 
+    localparam ROW_BITS = $clog2(BANK_ROWS);
+
     reg gave_way;
 
     // Bank issue registers
     reg [7:0] ce;
     reg we;
-    reg [63:0] address;
+    reg [8*ROW_BITS-1:0] address;
     reg [511:0] wdata;
 
     // Read tracking through the SRAM and gather stages

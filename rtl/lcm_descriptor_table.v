@@ -1,5 +1,7 @@
 // Brunig-LCM descriptor table
-module lcm_descriptor_table (
+module lcm_descriptor_table #(
+    parameter BANK_ROWS = 256
+) (
     input            clk,
     input            reset,
     input            test_enable,
@@ -10,14 +12,30 @@ module lcm_descriptor_table (
     input  [2:0]     read_tensor,
     input  [3:0]     read_byte,
     output [7:0]     read_data,
-    output [8*92-1:0] descriptors
+    output [8*(8*$clog2(BANK_ROWS)+28)-1:0] descriptors
 );
+
+    // Field widths and descriptor layout, 8 * ROW_BITS + 28 bits a descriptor
+    // Bits above a field's width are not stored, so they ignore writes and read back as zero.
+    localparam ROW_BITS = $clog2(BANK_ROWS);
+    localparam QUAD_BITS = ROW_BITS + 3;
+    localparam STRIDE_HIGH_BITS = QUAD_BITS - 8;
+    localparam LAYOUT_AT = ROW_BITS;
+    localparam STRIDE_N_AT = ROW_BITS + 3;
+    localparam STRIDE_C_AT = STRIDE_N_AT + QUAD_BITS;
+    localparam STRIDE_H_AT = STRIDE_C_AT + QUAD_BITS;
+    localparam STRIDE_W_AT = STRIDE_H_AT + QUAD_BITS;
+    localparam MASKS_AT = STRIDE_W_AT + QUAD_BITS;
+    localparam ENTRY_C_AT = MASKS_AT + 3 * ROW_BITS;
+    localparam ENTRY_B_AT = ENTRY_C_AT + 8;
+    localparam VALID_AT = ENTRY_B_AT + 4;
+    localparam DESCRIPTOR_BITS = VALID_AT + 1;
 
     genvar tensor;
     generate
         for (tensor = 0; tensor < 8; tensor = tensor + 1) begin : g_tensor
             wire descriptor_clock;
-            reg [91:0] descriptor;
+            reg [DESCRIPTOR_BITS-1:0] descriptor;
 
             lcm_clock_gate u_gate (
                 .clk(clk),
@@ -29,59 +47,61 @@ module lcm_descriptor_table (
             // Write one byte
             always @(posedge descriptor_clock) begin
                 if (reset) begin
-                    descriptor <= 92'd0;
+                    descriptor <= {DESCRIPTOR_BITS{1'b0}};
                 end else begin
                     case (write_byte)
-                        4'd0: descriptor[7:0] <= write_data;
+                        4'd0: descriptor[ROW_BITS-1:0] <= write_data[ROW_BITS-1:0];
                         4'd1: begin
-                            descriptor[10:8] <= write_data[2:0];
-                            descriptor[91] <= write_data[7];
+                            descriptor[LAYOUT_AT +: 3] <= write_data[2:0];
+                            descriptor[VALID_AT] <= write_data[7];
                         end
-                        4'd2: descriptor[18:11] <= write_data;
-                        4'd3: descriptor[21:19] <= write_data[2:0];
-                        4'd4: descriptor[29:22] <= write_data;
-                        4'd5: descriptor[32:30] <= write_data[2:0];
-                        4'd6: descriptor[40:33] <= write_data;
-                        4'd7: descriptor[43:41] <= write_data[2:0];
-                        4'd8: descriptor[51:44] <= write_data;
-                        4'd9: descriptor[54:52] <= write_data[2:0];
-                        4'd10: descriptor[62:55] <= write_data;
-                        4'd11: descriptor[70:63] <= write_data;
-                        4'd12: descriptor[78:71] <= write_data;
-                        4'd13: descriptor[86:79] <= write_data;
-                        4'd14: descriptor[90:87] <= write_data[3:0];
+                        4'd2: descriptor[STRIDE_N_AT +: 8] <= write_data;
+                        4'd3: descriptor[STRIDE_N_AT + 8 +: STRIDE_HIGH_BITS] <= write_data[STRIDE_HIGH_BITS-1:0];
+                        4'd4: descriptor[STRIDE_C_AT +: 8] <= write_data;
+                        4'd5: descriptor[STRIDE_C_AT + 8 +: STRIDE_HIGH_BITS] <= write_data[STRIDE_HIGH_BITS-1:0];
+                        4'd6: descriptor[STRIDE_H_AT +: 8] <= write_data;
+                        4'd7: descriptor[STRIDE_H_AT + 8 +: STRIDE_HIGH_BITS] <= write_data[STRIDE_HIGH_BITS-1:0];
+                        4'd8: descriptor[STRIDE_W_AT +: 8] <= write_data;
+                        4'd9: descriptor[STRIDE_W_AT + 8 +: STRIDE_HIGH_BITS] <= write_data[STRIDE_HIGH_BITS-1:0];
+                        4'd10: descriptor[MASKS_AT +: ROW_BITS] <= write_data[ROW_BITS-1:0];
+                        4'd11: descriptor[MASKS_AT + ROW_BITS +: ROW_BITS] <= write_data[ROW_BITS-1:0];
+                        4'd12: descriptor[MASKS_AT + 2 * ROW_BITS +: ROW_BITS] <= write_data[ROW_BITS-1:0];
+                        4'd13: descriptor[ENTRY_C_AT +: 8] <= write_data;
+                        4'd14: descriptor[ENTRY_B_AT +: 4] <= write_data[3:0];
                         default: begin
                         end
                     endcase
                 end
             end
 
-            assign descriptors[92 * tensor +: 92] = descriptor;
+            assign descriptors[DESCRIPTOR_BITS * tensor +: DESCRIPTOR_BITS] = descriptor;
         end
     endgenerate
 
-    // Read one byte
-    wire [91:0] selected = descriptors[92 * read_tensor +: 92];
+    // Read one byte, narrow fields padded with zeros
+    wire [DESCRIPTOR_BITS-1:0] selected = descriptors[DESCRIPTOR_BITS * read_tensor +: DESCRIPTOR_BITS];
     reg  [7:0]  byte_data;
 
     always @(*) begin
+        byte_data = 8'd0;
         case (read_byte)
-            4'd0: byte_data = selected[7:0];
-            4'd1: byte_data = {selected[91], 4'd0, selected[10:8]};
-            4'd2: byte_data = selected[18:11];
-            4'd3: byte_data = {5'd0, selected[21:19]};
-            4'd4: byte_data = selected[29:22];
-            4'd5: byte_data = {5'd0, selected[32:30]};
-            4'd6: byte_data = selected[40:33];
-            4'd7: byte_data = {5'd0, selected[43:41]};
-            4'd8: byte_data = selected[51:44];
-            4'd9: byte_data = {5'd0, selected[54:52]};
-            4'd10: byte_data = selected[62:55];
-            4'd11: byte_data = selected[70:63];
-            4'd12: byte_data = selected[78:71];
-            4'd13: byte_data = selected[86:79];
-            4'd14: byte_data = {4'd0, selected[90:87]};
-            default: byte_data = 8'd0;
+            4'd0: byte_data[ROW_BITS-1:0] = selected[ROW_BITS-1:0];
+            4'd1: byte_data = {selected[VALID_AT], 4'd0, selected[LAYOUT_AT +: 3]};
+            4'd2: byte_data = selected[STRIDE_N_AT +: 8];
+            4'd3: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_N_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd4: byte_data = selected[STRIDE_C_AT +: 8];
+            4'd5: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_C_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd6: byte_data = selected[STRIDE_H_AT +: 8];
+            4'd7: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_H_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd8: byte_data = selected[STRIDE_W_AT +: 8];
+            4'd9: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_W_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd10: byte_data[ROW_BITS-1:0] = selected[MASKS_AT +: ROW_BITS];
+            4'd11: byte_data[ROW_BITS-1:0] = selected[MASKS_AT + ROW_BITS +: ROW_BITS];
+            4'd12: byte_data[ROW_BITS-1:0] = selected[MASKS_AT + 2 * ROW_BITS +: ROW_BITS];
+            4'd13: byte_data = selected[ENTRY_C_AT +: 8];
+            4'd14: byte_data = {4'd0, selected[ENTRY_B_AT +: 4]};
+            default: begin
+            end
         endcase
     end
 

@@ -1,6 +1,8 @@
 // Brunig-LCM memory BIST
 
-module lcm_mbist (
+module lcm_mbist #(
+    parameter BANK_ROWS = 256
+) (
     input          clk,
     input          reset,
     input          start,
@@ -11,23 +13,25 @@ module lcm_mbist (
     output [7:0]   fail_mask,
     output         bank_ce,
     output         bank_we,
-    output [7:0]   bank_addr,
+    output [$clog2(BANK_ROWS)-1:0] bank_addr,
     output [63:0]  bank_wdata,
     input  [511:0] bank_rdata
 );
 
+    localparam ROW_BITS = $clog2(BANK_ROWS);
+    localparam [ROW_BITS-1:0] ADDRESS_ONE = 1;
     localparam ELEMENT_LAST = 3'd5;
 
     reg        running;
     reg        busy_reg;
     reg        background;
     reg [2:0]  element;
-    reg [7:0]  address;
+    reg [ROW_BITS-1:0] address;
     reg        second;
 
     reg        op_ce;
     reg        op_we;
-    reg [7:0]  op_address;
+    reg [ROW_BITS-1:0] op_address;
     reg [1:0]  op_data;
 
     reg        compare_valid;
@@ -55,7 +59,7 @@ module lcm_mbist (
 
     // Advance address, element and background
     assign address_last = ~paired | second;
-    assign element_end = address_last & (address == 8'hff);
+    assign element_end = address_last & (address == {ROW_BITS{1'b1}});
     assign run_end = element_end & (element == ELEMENT_LAST) & background;
 
     always @(posedge clk) begin
@@ -72,13 +76,13 @@ module lcm_mbist (
         if (start) begin
             background <= 1'b0;
             element <= 3'd0;
-            address <= 8'd0;
+            address <= {ROW_BITS{1'b0}};
             second <= 1'b0;
         end else if (running) begin
             second <= paired & ~second;
 
             if (address_last) begin
-                address <= address + 8'd1;
+                address <= address + ADDRESS_ONE;
             end
 
             if (element_end) begin
@@ -103,7 +107,7 @@ module lcm_mbist (
     // Background 0 is all zeros and background 1 is 0x5555 in every bank word
     always @(posedge clk) begin
         op_we <= write_now;
-        op_address <= address ^ {8{descending}};
+        op_address <= address ^ {ROW_BITS{descending}};
         op_data <= {invert, background ^ invert};
     end
 

@@ -1,7 +1,8 @@
 // Brunig-LCM scoreboard
 
 module lcm_scoreboard #(
-    parameter READ_ENTRIES = 16
+    parameter READ_ENTRIES = 16,
+    parameter BANK_ROWS = 256
 ) (
     input          clk,
     input          reset,
@@ -15,18 +16,18 @@ module lcm_scoreboard #(
 
     input          entry_valid,
     input  [4:0]   entry_index,
-    input  [63:0]  entry_rows,
+    input  [8*$clog2(BANK_ROWS)-1:0] entry_rows,
     input  [2:0]   entry_b0,
     input  [3:0]   entry_table,
     input  [3:0]   entry_error,
 
-    input  [63:0]  hold_rows,
+    input  [8*$clog2(BANK_ROWS)-1:0] hold_rows,
     input  [3:0]   hold_error,
     output         write_blocked,
 
     output         head_ok,
     output [4:0]   head_index,
-    output [63:0]  head_rows,
+    output [8*$clog2(BANK_ROWS)-1:0] head_rows,
     output [2:0]   head_b0,
     output [3:0]   head_table,
     output         head_error,
@@ -53,7 +54,9 @@ module lcm_scoreboard #(
     localparam [4:0] LAST = LAST_ENTRY[4:0];
     localparam [5:0] ALL_FREE = ENTRY_COUNT[5:0];
     localparam TREE = (READ_ENTRIES > 16) ? 32 : 16;
-    localparam HEAD_WIDTH = 72;
+    localparam ROW_BITS = $clog2(BANK_ROWS);
+    localparam ROWS_WIDTH = 8 * ROW_BITS;
+    localparam HEAD_WIDTH = ROWS_WIDTH + 8;
     localparam LOAD_WIDTH = 514;
 
     // Pointers and counts
@@ -75,7 +78,7 @@ module lcm_scoreboard #(
     reg [READ_ENTRIES-1:0] error_flag;
     reg [READ_ENTRIES-1:0] slot_valid;
     reg [8*READ_ENTRIES-1:0] write_lead;
-    reg [64*READ_ENTRIES-1:0] rows;
+    reg [ROWS_WIDTH*READ_ENTRIES-1:0] rows;
     reg [3*READ_ENTRIES-1:0] b0;
     reg [4*READ_ENTRIES-1:0] table_entry;
 
@@ -100,6 +103,7 @@ module lcm_scoreboard #(
     assign issue_select_after = {issue_select[READ_ENTRIES-2:0], issue_select[READ_ENTRIES-1]};
 
     genvar entry;
+    genvar bank;
     genvar node;
     generate
         for (entry = 0; entry < READ_ENTRIES; entry = entry + 1) begin : g_entry
@@ -125,7 +129,7 @@ module lcm_scoreboard #(
             );
 
             always @(posedge entry_clock) begin
-                rows[64*entry +: 64] <= entry_rows;
+                rows[ROWS_WIDTH*entry +: ROWS_WIDTH] <= entry_rows;
                 b0[3*entry +: 3] <= entry_b0;
                 table_entry[4*entry +: 4] <= entry_table;
                 error_flag[entry] <= |entry_error;
@@ -144,14 +148,9 @@ module lcm_scoreboard #(
             assign qualified_next[entry] = waiting_next[entry] & (issue_write ? older_after_write[entry] : older_now[entry]);
 
             // Compare rows bank by bank with the head write
-            assign row_equal[0] = rows[64*entry+7:64*entry] == hold_rows[7:0];
-            assign row_equal[1] = rows[64*entry+15:64*entry+8] == hold_rows[15:8];
-            assign row_equal[2] = rows[64*entry+23:64*entry+16] == hold_rows[23:16];
-            assign row_equal[3] = rows[64*entry+31:64*entry+24] == hold_rows[31:24];
-            assign row_equal[4] = rows[64*entry+39:64*entry+32] == hold_rows[39:32];
-            assign row_equal[5] = rows[64*entry+47:64*entry+40] == hold_rows[47:40];
-            assign row_equal[6] = rows[64*entry+55:64*entry+48] == hold_rows[55:48];
-            assign row_equal[7] = rows[64*entry+63:64*entry+56] == hold_rows[63:56];
+            for (bank = 0; bank < 8; bank = bank + 1) begin : g_row
+                assign row_equal[bank] = rows[ROWS_WIDTH*entry + ROW_BITS*bank +: ROW_BITS] == hold_rows[ROW_BITS*bank +: ROW_BITS];
+            end
             assign entry_hit[entry] = qualified[entry] & ~error_flag[entry] & (|row_equal);
 
             // Capture returned data unless it goes straight out
@@ -175,7 +174,7 @@ module lcm_scoreboard #(
 
             // Offer the entry to the head and load selections
             assign hit_tree[TREE-1+entry] = entry_hit[entry];
-            assign head_tree[HEAD_WIDTH*(TREE-1+entry) +: HEAD_WIDTH] = {HEAD_WIDTH{issue_select[entry]}} & {rows[64*entry+63:64*entry], b0[3*entry+2:3*entry], table_entry[4*entry+3:4*entry], error_flag[entry]};
+            assign head_tree[HEAD_WIDTH*(TREE-1+entry) +: HEAD_WIDTH] = {HEAD_WIDTH{issue_select[entry]}} & {rows[ROWS_WIDTH*entry +: ROWS_WIDTH], b0[3*entry+2:3*entry], table_entry[4*entry+3:4*entry], error_flag[entry]};
             assign load_tree[LOAD_WIDTH*(TREE-1+entry) +: LOAD_WIDTH] = {LOAD_WIDTH{load_select[entry]}} & {slot_valid[entry], error_flag[entry], slot};
         end
 
@@ -200,7 +199,7 @@ module lcm_scoreboard #(
     // Present the head read
     assign head_ok = head_ready;
     assign head_index = issue_pointer;
-    assign head_rows = head_tree[71:8];
+    assign head_rows = head_tree[HEAD_WIDTH-1:8];
     assign head_b0 = head_tree[7:5];
     assign head_table = head_tree[4:1];
     assign head_error = head_tree[0];

@@ -1,6 +1,8 @@
 // Brunig-LCM write port
 
-module lcm_write_port (
+module lcm_write_port #(
+    parameter BANK_ROWS = 256
+) (
     input          clk,
     input          reset,
     input          test_enable,
@@ -29,7 +31,7 @@ module lcm_write_port (
 
     input          stage_valid,
     output         stage_ready,
-    input  [63:0]  stage_rows,
+    input  [8*$clog2(BANK_ROWS)-1:0] stage_rows,
     input  [2:0]   stage_b0,
     input  [3:0]   stage_entry,
     input  [3:0]   stage_error,
@@ -38,7 +40,7 @@ module lcm_write_port (
     /* verilator lint_on UNUSEDSIGNAL */
 
     output         hold_valid,
-    output [63:0]  hold_rows,
+    output [8*$clog2(BANK_ROWS)-1:0] hold_rows,
     output [2:0]   hold_b0,
     output [3:0]   hold_entry,
     output [3:0]   hold_error,
@@ -47,6 +49,7 @@ module lcm_write_port (
 );
 
     localparam WIDTH = 561;
+    localparam ROW_BITS = $clog2(BANK_ROWS);
 
     // Skid slots, read and write pointers
     reg [WIDTH-1:0] slot0;
@@ -59,7 +62,7 @@ module lcm_write_port (
 
     // Bank-stage register
     reg held;
-    reg [63:0] rows;
+    reg [8*ROW_BITS-1:0] rows;
     reg [2:0] b0;
     reg [3:0] entry;
     reg [3:0] error;
