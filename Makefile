@@ -422,7 +422,7 @@ views-commit: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).pins.csv
 	cp $^ views/
 
 # Check the views against the routed layout, the models at SS and FF
-CHECK_VIEWS_OPTIONS = --def $(VIEWS_STAGE).def --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --sdc $(MODEL_SDC) \
+CHECK_VIEWS_OPTIONS = --top $(TOP) --def $(VIEWS_STAGE).def --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v --sdc $(MODEL_SDC) \
   $(foreach corner,SS FF,--corner $(corner) $(addprefix $(VIEWS)/$(TOP)_$(call lower,$(corner)),.lib .spef))
 CHECK_SDC_OPTIONS = --db $(VIEWS_STAGE).odb --sdc-pair func $(SDC) $(VIEWS)/$(VIEW_GRADE)/func.sdc \
   --sdc-pair shift $(SHIFT_SDC) $(VIEWS)/$(VIEW_GRADE)/shift.sdc

@@ -5,7 +5,7 @@ set -u
 def=$1
 views=$2
 work=$3
-top=brunig_lcm
+top=${VIEWS_TOP:-brunig_lcm}
 timer=${VIEWS_TIMER:-sta -no_splash}
 mkdir -p "$work"
 passed=0

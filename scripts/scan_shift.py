@@ -21,12 +21,17 @@ def fail(message):
     sys.exit(1)
 
 
-def liberty_files(corner):
-    script = "source {%s}; puts [corner_libs %s]" % (SETTINGS, corner)
+def setting(expression):
+    """Value of a Tcl expression after the flow settings are sourced."""
+    script = "source {%s}; puts [join [list %s]]" % (SETTINGS, expression)
     environment = dict(os.environ)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, env=environment)
-    return [path for path in output.stdout.split() if "fakeram" not in os.path.basename(path)]
+    return output.stdout.strip()
+
+
+def liberty_files(corner):
+    return [path for path in setting("[corner_libs %s]" % corner).split() if "fakeram" not in os.path.basename(path)]
 
 
 def cell_models(work, netlist):
@@ -60,7 +65,7 @@ def cell_models(work, netlist):
     empty = os.path.join(work, "empty_cells.v")
     with open(empty, "w") as output:
         for master, count in sorted(netlist.masters().items()):
-            if master in directions or master == "fakeram_256x64":
+            if master in directions or master == setting("$macro_master"):
                 continue
             if any(pins for name, (cell, pins) in netlist.instances.items() if cell == master):
                 fail("no model for %s (%d instances)" % (master, count))
@@ -161,8 +166,8 @@ def main():
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN",
                "--x-initial", "unique", "--x-assign", "unique", "--output-split", "20000",
                "-I" + args.work, "--Mdir", build, "-o", "scan_shift",
-               os.path.join(ROOT, "scripts", "scan_shift_tb.sv"), args.netlist,
-               os.path.join(ROOT, "sim", "fakeram_256x64.v")] + sources
+               "-DDUT_TOP=%s" % setting("$top"), os.path.join(ROOT, "scripts", "scan_shift_tb.sv"), args.netlist,
+               os.path.join(ROOT, "sim", "%s.v" % setting("$macro_master"))] + sources
     print("scan-shift: building the simulation (log %s/build.log)" % args.work)
     start = time.time()
     with open(os.path.join(args.work, "build.log"), "w") as output:

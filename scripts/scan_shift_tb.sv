@@ -1,5 +1,9 @@
 // Scan shift testbench
 
+`ifndef DUT_TOP
+`define DUT_TOP brunig_lcm
+`endif
+
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -20,7 +24,7 @@ module scan_shift_tb;
   wire ring_out_valid;
   wire [7:0] ring_out_data;
 
-  brunig_lcm dut (
+  `DUT_TOP dut (
     .clk(clk),
     .rst_n(1'b1),
     .wr_valid(1'b0),

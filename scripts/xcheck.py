@@ -8,12 +8,14 @@ import re
 import subprocess
 import sys
 
+from layout_files import read_settings
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONTROL_OUTPUTS = ("wr_ready", "rq_ready", "rd_valid", "rd_error", "ring_out_valid")
 
 
 def write_list(path, files):
-    missing = [name for name in files if not os.path.isfile(name)]
+    missing = [name for name in files if not name.startswith("+") and not os.path.isfile(name)]
     if missing:
         print("xcheck: missing %s" % " ".join(missing))
         print("xcheck: FAIL")
@@ -27,7 +29,9 @@ def files(args):
     os.makedirs(args.work, exist_ok=True)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     kit = sorted(glob.glob(os.path.join(platform, "verilog", "stdcell", "asap7sc7p5t_*_RVT_*.v")))
-    bench = [os.path.join(ROOT, "scripts", "xcheck_tb.sv"), os.path.join(ROOT, "sim", "fakeram_256x64.v")]
+    settings = read_settings()
+    bench = ["+define+DUT_TOP=%s" % settings["top"], os.path.join(ROOT, "scripts", "xcheck_tb.sv"),
+             os.path.join(ROOT, "sim", "%s.v" % settings["macro_master"])]
 
     # Take the reset out of a copy of one unit
     rtl = list(args.rtl)

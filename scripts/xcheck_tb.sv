@@ -1,5 +1,9 @@
 // Unknown control outputs after reset
 
+`ifndef DUT_TOP
+`define DUT_TOP brunig_lcm
+`endif
+
 `timescale 1ns / 1ps
 
 module xcheck_tb;
@@ -31,7 +35,7 @@ module xcheck_tb;
   always #(CLK_HALF_NS) clk = ~clk;
   always #(RING_HALF_NS) ring_clk = ~ring_clk;
 
-  brunig_lcm dut (
+  `DUT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .wr_valid(1'b0),
