@@ -218,7 +218,8 @@ SIGNOFF_SCRIPTS := scan-shift xcheck slvt-share clock-skew ir-scaled power-compa
 
 # Both designs are built to GDS and their views side by side, and the RTL at 256 rows is proved
 # equal to release 1.5's. The three configurations then run one at a time, each followed by the
-# targets in SIGNOFF_SCRIPTS: the 16 KB block at 1.2 GHz and at 1.0 GHz, then the derivative.
+# targets in SIGNOFF_SCRIPTS: the 16 KB block at 1.2 GHz and at 1.0 GHz, then the derivative, whose
+# pin order is also compared with the block's.
 # A sign-off run of this size peaks at about 23 GB, so two never run together. Every run and
 # script goes on when another fails, and the target fails at the end.
 .PHONY: signoff signoff-builds signoff-build-16k signoff-build-8k
@@ -230,7 +231,7 @@ signoff: signoff-builds
 	$(SIGNOFF) run signoff/brunig_lcm.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/brunig_lcm || status=1; \
 	$(MAKE) -k DESIGN=brunig_lcm GRADE=1000mhz $(SIGNOFF_SCRIPTS) || status=1; \
 	$(SIGNOFF) run signoff/brunig_lcm_8k.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/brunig_lcm_8k || status=1; \
-	$(MAKE) -k DESIGN=brunig_lcm_8k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k DESIGN=brunig_lcm_8k $(SIGNOFF_SCRIPTS) pin-compare || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a run or a script failed"; fi; \
 	exit $$status
 
@@ -341,6 +342,13 @@ hold-buffers:
 	@mkdir -p $(SCRIPTS_WORK)
 	@FLOW_DIR=$(CURDIR)/flow HOLD_DEF=$(HOLD_DEF) HOLD_PREFIX=hold HOLD_WR_MAX=$(HOLD_WR_MAX) HOLD_ALL_MAX=$(HOLD_ALL_MAX) $(OPENROAD) -exit scripts/hold_buffers.tcl \
 	  > $(SCRIPTS_WORK)/hold_buffers.log 2>&1; status=$$?; grep '^hold' $(SCRIPTS_WORK)/hold_buffers.log; exit $$status
+
+# Pin order of the derivative against the 16 KB block's committed one, notch pins from the inner corner
+inner_corner = $(shell echo 'source $(1); puts [expr {$$die_width - $$notch_width}]' | tclsh)
+.PHONY: pin-compare
+pin-compare: $(VIEWS)/$(TOP).pins.csv
+	python3 scripts/pin_compare.py --reference views/brunig_lcm.pins.csv --pins $< \
+	  --reference-corner $(call inner_corner,flow/settings.tcl) --corner $(call inner_corner,$(SETTINGS))
 
 # Run the own scripts on broken inputs; every run must fail
 scripts-fails:

@@ -283,8 +283,9 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
 
 Rows 5.1 to 5.6 come from the review of the plan of ``brunig_lcm_8k`` (release 1.6), the 8 KB derivative, where they
 are rows 13 to 18. The fixes stand in the Brunig-LCM specification, section 8 KB derivative. The derivative has not been
-synthesized or laid out yet, so none of the runs in the last column has been made. Rows from later reviews of the
-derivative are added to this section, numbered on from 5.6.
+synthesized or laid out when they were written. Rows 5.7 to 5.11 come from an independent review of the derivative's
+specification and floorplan, which worked the outline, pins, bank row, bumps, channels, address map, memory BIST and
+drop figures through the specification, the flow settings and scripts and the kit's views.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +346,46 @@ derivative are added to this section, numbered on from 5.6.
      - The plan gives that reason, and the derivative's limits must give it too. Each bank counts 3.6 mW at 1.2 GHz on
        top of its Liberty power, as in release 1.5, in half the area.
      - the sign-off's power and ir checks on the derivative, with the bank power stated in the run record: to be run
+   * - 5.7
+     - The derivative's settings inherit the 16 KB block's 67 spare islands and its Benes keep-out boxes. On the
+       smaller L the island lattice finds room at only 58 points, and the spare step stops because the count differs
+       from the plan.
+     - moderate
+     - The derivative's settings give its own island count and the boxes that its first placement gave the Benes
+       networks' middle-stage registers, and the specification states the count and the reach.
+     - the derivative's flow through the spare step (58 islands) and ``make DESIGN=brunig_lcm_8k spare-reach`` on its
+       final layout
+   * - 5.8
+     - The channel figures of row 5.3 count 64 read capture registers a bank, but the RTL has none. Read data enters
+       the gather network's first three stages, which switch on the bank bits, before its first register, so every bit
+       of that register takes inputs from all eight banks. A channel holds only the bank input registers, about 145
+       flops (31%), and a capture stage would break the read latency of 10 cycles.
+     - minor
+     - The capture registers leave the channel figures and row 5.3's fix. The channel holds the bank input registers
+       and their hold buffers, and no register is added.
+     - placement density in the channels of the placed derivative
+   * - 5.9
+     - Three of the own sign-off scripts name the 16 KB block. The scan shift finds no model for fakeram7_128x64, the
+       four-state check simulates ``brunig_lcm`` from the RTL and cannot elaborate the derivative's netlist, and the
+       view check compares against the wrong top.
+     - moderate
+     - The scripts take the top and the bank master and model from the flow settings, and the view check gets the top
+       from make.
+     - ``make DESIGN=brunig_lcm_8k scan-shift xcheck check-views`` on the derivative's final layout
+   * - 5.10
+     - The drop figures count only the 3.6 mW that the sign-off adds to each bank. The drop analysis also takes each
+       bank's Liberty power (release 1.5's run read 56.9 mW of macro power, 7.1 mW a bank), so the bank row's density
+       goes from about 10.1 to 19.7 uW/um2 on banks with half the supply vias. Release 1.5's worst point was already in
+       the bank row, 13.25 mV against the 16.8 mV limit.
+     - minor
+     - The specification states the power that the drop analysis applies, and the drop check runs on the derivative's
+       first layout before its RTL freeze, with the bank power in the run record.
+     - the sign-off's ir check and ``make DESIGN=brunig_lcm_8k ir-scaled`` on the derivative
+   * - 5.11
+     - The derivative's settings drew a 199.532 um box, the 16 KB block's frozen area's figure, while the
+       specification's table and bank row positions are at 199.484 um, so the ring pins and the bank row sat 0.048 um
+       off the documented outline.
+     - minor
+     - The outline is fixed at the derivative's RTL freeze by ``make outline`` on its own netlist, and the
+       specification and the settings give the same figure.
+     - ``make DESIGN=brunig_lcm_8k outline`` on the derivative's netlist
