@@ -95,6 +95,48 @@ define run_equivalence
 	exit $$status
 endef
 
+# Equivalence of two versions of the RTL: $(1) reference RTL files, $(2) RTL files under check,
+# $(3) work folder, $(4) sed script that gives the synthesized macros the reference's instance names
+# The checker takes a netlist as the design under check, so the files under check are synthesized
+# first, and their inner stages guide the proof. Scan outputs are handled as in run_equivalence.
+RTL_EQUIVALENCE_BUDGET_S := 1800
+define run_rtl_equivalence
+	@work=$$(mkdir -p $(3) && cd $(3) && pwd -P); \
+	rm -rf $$work/reference $$work/synth $$work/netlist $$work/stages && mkdir -p $$work/reference $$work/synth $$work/netlist; \
+	echo "rtl-equivalence: reference of $(TOP) from $(dir $(firstword $(1))), scan outputs removed (log $$work/reference.log)"; \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	  -o $$work/reference/$(TOP).v $(1) > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }; \
+	echo "rtl-equivalence: synthesis of $(TOP) from $(dir $(firstword $(2))) (log $$work/synth.log)"; \
+	$(GATESYN) --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --unit-per-file --no-translate-off --period 833 \
+	  --registers keep --same-polarity --threads $(THREADS) --stages $$work/stages -o $$work/synth/$(TOP).v \
+	  $(2) > $$work/synth.log 2>&1 || { tail -20 $$work/synth.log; exit 1; }; \
+	python3 scripts/remove_ports.py scan_out $$work/synth/$(TOP).v $$work/synth/$(TOP).ports.v || exit 1; \
+	sed -e '$(4)' $$work/synth/$(TOP).ports.v > $$work/netlist/$(TOP).v || exit 1; \
+	{ echo "input_paths:"; \
+	  echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQCHECK_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(RTL_EQUIVALENCE_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $$work/job.yaml; \
+	echo "rtl-equivalence: checking (log $$work/run.log)"; \
+	start=$$(date +%s); \
+	cd $$work && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep 'Verdict' run.log || tail -5 run.log; \
+	echo "rtl-equivalence: exit $$status in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
 # Layout checks on broken inputs: $(1) database, $(2) output folder
 define run_pnr_check_fails
 	PNR_SHELL="$(LAYPNR) -threads $(THREADS)" bash scripts/check_gpl_fails.sh $(1) $(SDC) $(2)
