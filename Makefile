@@ -188,6 +188,20 @@ ci-gpl: check-gpl
 equivalence: $(BUILD)/5_scan_stitch.odb
 	$(call run_equivalence,$(BUILD)/5_scan_stitch.v,$(realpath $(BUILD))/equivalence)
 
+# Equivalence of the RTL with release 1.5's at the default bank depth
+# Release 1.5's rtl/ is taken from git. Since BANK_ROWS came in, each bank holds its macro one
+# generate level down, and the checker pairs macros by instance name, so the synthesized macros
+# take release 1.5's names. RTL_EQUIVALENCE_FILES points the check at other RTL files.
+RELEASE_COMMIT := e7c88a0
+RELEASE_RTL := build/release_1_5
+RTL_EQUIVALENCE_FILES ?= $(RTL)
+.PHONY: rtl-equivalence
+rtl-equivalence:
+	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
+	@echo "rtl-equivalence: release 1.5's rtl/ from $(RELEASE_COMMIT) -> $(RELEASE_RTL)"
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	$(call run_rtl_equivalence,$(RELEASE_RTL)/rtl/*.v,$(RTL_EQUIVALENCE_FILES),build/rtl_equivalence,s/\.g_256\.u_sram/.u_sram/g)
+
 # Sign-off
 # One routed database of the 16 KB block serves both speed grades, and the derivative has its own.
 SIGNOFF := signoff
