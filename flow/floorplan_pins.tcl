@@ -31,8 +31,8 @@ proc on_track {layer axis coord} {
 
 # Spread ports evenly along one edge, the first at from
 # An edge is the line x = at (pins run along y) or y = at (pins run along x). The pin lies on the
-# side of the die given by inward, +1 or -1.
-proc place_row {ports axis at inward from to {inset 0.0}} {
+# side of the die given by inward, +1 or -1, and each snapped position moves by shift along the edge.
+proc place_row {ports axis at inward from to {inset 0.0} {shift 0.0}} {
   global pin_layer_horizontal pin_layer_vertical pin_length
   set count [llength $ports]
   set step [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0.0}]
@@ -42,11 +42,11 @@ proc place_row {ports axis at inward from to {inset 0.0}} {
     set along [expr {$from + $index * $step}]
     if {$axis eq "y"} {
       set layer $pin_layer_horizontal
-      set location [list $centre [on_track $layer y $along]]
+      set location [list $centre [expr {[on_track $layer y $along] + $shift}]]
       set size [list $pin_length 0.024]
     } else {
       set layer $pin_layer_vertical
-      set location [list [on_track $layer x $along] $centre]
+      set location [list [expr {[on_track $layer x $along] + $shift}] $centre]
       set size [list 0.024 $pin_length]
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size
@@ -86,12 +86,17 @@ place_row [ports_of {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_va
 # Notch, handshake at the inner corner and elements 0 to 15 along the horizontal inner edge
 # The router's checker takes the notch for an obstruction, so a pin that touches an inner edge
 # is a short there. The notch pins stand back from the edge by the space that M4 and M5 keep
-# to a wide shape.
+# to a wide shape. They are spread and snapped as on the reference die and then moved with the
+# inner corner, a whole number of tracks, so that every notch pin keeps its offset from the
+# corner. Spread on the smaller die itself, a pin that falls halfway between two tracks can
+# round the other way.
 set corner_gap 1.0
+set reference_inner_x [expr {$pin_reference_width - $notch_width}]
+set reference_inner_y [expr {$pin_reference_height - $notch_height}]
 set horizontal_ports [concat [ports_of {rd_valid rd_ready rd_error}] [lrange [ports_of {rd_data*}] 0 255]]
-place_row $horizontal_ports x $inner_y -1 [expr {$inner_x + $corner_gap}] [expr {$die_width - $pin_edge_margin}] \
-  $notch_pin_inset
+place_row $horizontal_ports x $inner_y -1 [expr {$reference_inner_x + $corner_gap}] \
+  [expr {$pin_reference_width - $pin_edge_margin}] $notch_pin_inset [expr {$inner_x - $reference_inner_x}]
 
 # Notch, elements 16 to 31 along the vertical inner edge
-place_row [lrange [ports_of {rd_data*}] 256 511] y $inner_x -1 \
-  [expr {$inner_y + $corner_gap}] [expr {$die_height - $pin_edge_margin}] $notch_pin_inset
+place_row [lrange [ports_of {rd_data*}] 256 511] y $inner_x -1 [expr {$reference_inner_y + $corner_gap}] \
+  [expr {$pin_reference_height - $pin_edge_margin}] $notch_pin_inset [expr {$inner_y - $reference_inner_y}]

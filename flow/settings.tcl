@@ -79,6 +79,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_edge_margin 3.0
 set notch_pin_inset 0.072
+# The notch pins are spread as on this die and move with the notch's inner corner
+set pin_reference_width 213.5
+set pin_reference_height 213.5
 
 # Routing layers
 set signal_layers M2-M7

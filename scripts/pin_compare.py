@@ -20,7 +20,7 @@ def read_pins(path):
     except OSError as error:
         fail(str(error))
     for row in csv.DictReader(rows):
-        pins[row["port"]] = (row["side"], int(row["order"]), float(row["x_um"]), float(row["y_um"]))
+        pins[row["port"]] = (row["side"], int(row["order"] or 0), float(row["x_um"]), float(row["y_um"]))
     if not pins:
         fail("no pins in %s" % path)
     return pins
