@@ -253,7 +253,9 @@ package lcm_reference;
   endfunction
 
   // Address unit
-  function automatic access_t address_of(descriptor_t d, table_entry_t table_entries [16], request_t r);
+  // Quad addresses wrap at the memory's size, given by quad_mask
+  function automatic access_t address_of(descriptor_t d, table_entry_t table_entries [16], request_t r,
+                                         bit [10:0] quad_mask = 11'h7FF);
     access_t a;
     table_entry_t entry;
     bit [3:0] entry_number;
@@ -295,8 +297,8 @@ package lcm_reference;
       c_quad = r.c >> 2;
       w_quad = r.w;
     end
-    q = 11'({d.base_row, 3'b000}) + 11'(r.n * d.stride_n) + 11'(r.h * d.stride_h) + 11'(w_quad * d.stride_w) +
-        11'(c_quad * d.stride_c);
+    q = (11'({d.base_row, 3'b000}) + 11'(r.n * d.stride_n) + 11'(r.h * d.stride_h) + 11'(w_quad * d.stride_w) +
+         11'(c_quad * d.stride_c)) & quad_mask;
 
     // Slot quads and their banks
     used = '0;
@@ -310,6 +312,7 @@ package lcm_reference;
       end else begin
         slot_quad = q + 11'((k / 2) * d.stride_c) + 11'((k % 2) * d.stride_w);
       end
+      slot_quad = slot_quad & quad_mask;
       bank = bank_of(slot_quad, d.mask0, d.mask1, d.mask2);
       a.quads[11 * k +: 11] = slot_quad;
       a.banks[3 * k +: 3] = bank;
@@ -404,7 +407,14 @@ package lcm_reference;
     endfunction
   endclass
 
-  class lcm_reference_model;
+  class lcm_reference_model #(int BANK_ROWS = 256);
+    // Sizes that follow from the bank depth
+    localparam int QUADS = 8 * BANK_ROWS;
+    localparam bit [10:0] QUAD_MASK = 11'(QUADS - 1);
+    localparam bit [7:0] ROW_MASK = 8'(BANK_ROWS - 1);
+    localparam bit [2:0] STRIDE_HIGH_MASK = 3'((QUADS - 1) >> 8);
+    localparam int BIST_CYCLES = 20 * BANK_ROWS;
+
     int            read_entries;
     bit            calibrating;
     longint        cycle;
@@ -413,8 +423,8 @@ package lcm_reference;
     descriptor_t   descriptors [8];
     table_entry_t  table_entries [16];
     table_entry_t  table_reset [16];
-    bit [63:0]     memory [8][256];
-    bit            memory_known [8][256];
+    bit [63:0]     memory [8][BANK_ROWS];
+    bit            memory_known [8][BANK_ROWS];
 
     // Reset synchronizer, 1 when released
     bit            sync1;
@@ -476,7 +486,7 @@ package lcm_reference;
       table_reset[5].pattern = IDENTITY_PATTERN;
       table_reset[5].valid = 1;
       for (int b = 0; b < 8; b++) begin
-        for (int r = 0; r < 256; r++) begin
+        for (int r = 0; r < BANK_ROWS; r++) begin
           memory[b][r] = '0;
           memory_known[b][r] = 0;
         end
@@ -535,7 +545,7 @@ package lcm_reference;
 
     function void forget_memory();
       for (int b = 0; b < 8; b++) begin
-        for (int r = 0; r < 256; r++) begin
+        for (int r = 0; r < BANK_ROWS; r++) begin
           memory_known[b][r] = 0;
         end
       end
@@ -606,7 +616,7 @@ package lcm_reference;
     endfunction
 
     function access_t address(request_t r);
-      return address_of(descriptors[r.tensor], table_entries, r);
+      return address_of(descriptors[r.tensor], table_entries, r, QUAD_MASK);
     endfunction
 
     // Memory through the networks
@@ -870,7 +880,7 @@ package lcm_reference;
       bist_busy = 0;
       bist_done = 1;
       for (int b = 0; b < 8; b++) begin
-        for (int r = 0; r < 256; r++) begin
+        for (int r = 0; r < BANK_ROWS; r++) begin
           memory[b][r] = BIST_LAST_BACKGROUND;
           memory_known[b][r] = 1;
         end
@@ -973,23 +983,23 @@ package lcm_reference;
 
     function void write_descriptor_byte(int t, int i, bit [7:0] value);
       case (i)
-        0: descriptors[t].base_row = value;
+        0: descriptors[t].base_row = value & ROW_MASK;
         1: begin
           descriptors[t].layout = value[1:0];
           descriptors[t].format = value[2];
           descriptors[t].valid = value[7];
         end
         2: descriptors[t].stride_n[7:0] = value;
-        3: descriptors[t].stride_n[10:8] = value[2:0];
+        3: descriptors[t].stride_n[10:8] = value[2:0] & STRIDE_HIGH_MASK;
         4: descriptors[t].stride_c[7:0] = value;
-        5: descriptors[t].stride_c[10:8] = value[2:0];
+        5: descriptors[t].stride_c[10:8] = value[2:0] & STRIDE_HIGH_MASK;
         6: descriptors[t].stride_h[7:0] = value;
-        7: descriptors[t].stride_h[10:8] = value[2:0];
+        7: descriptors[t].stride_h[10:8] = value[2:0] & STRIDE_HIGH_MASK;
         8: descriptors[t].stride_w[7:0] = value;
-        9: descriptors[t].stride_w[10:8] = value[2:0];
-        10: descriptors[t].mask0 = value;
-        11: descriptors[t].mask1 = value;
-        12: descriptors[t].mask2 = value;
+        9: descriptors[t].stride_w[10:8] = value[2:0] & STRIDE_HIGH_MASK;
+        10: descriptors[t].mask0 = value & ROW_MASK;
+        11: descriptors[t].mask1 = value & ROW_MASK;
+        12: descriptors[t].mask2 = value & ROW_MASK;
         13: begin
           descriptors[t].entry_c = value[3:0];
           descriptors[t].entry_w = value[7:4];
