@@ -4,6 +4,15 @@
 
 `include "lcm_reference_model.sv"
 
+// Design under test: the 16 KB block, or the 8 KB derivative when BRUNIG_LCM_8K is defined
+`ifdef BRUNIG_LCM_8K
+`define LCM_DUT brunig_lcm_8k
+`define LCM_BANK_ROWS 128
+`else
+`define LCM_DUT brunig_lcm
+`define LCM_BANK_ROWS 256
+`endif
+
 interface lcm_bench_if;
   logic         clk;
   logic         ring_clk;
@@ -92,8 +101,21 @@ package lcm_bench;
   typedef request_t request_list_t [$];
   typedef bit [7:0] byte_list_t [$];
 
-  class lcm_bench;
+  class lcm_bench #(int BANK_ROWS = 256);
     virtual lcm_bench_if vif;
+
+    localparam int QUADS = 8 * BANK_ROWS;
+    localparam bit [10:0] QUAD_MASK = 11'(QUADS - 1);
+
+    // The 8 KB memory holds tensor 2 at half the channel stride and four pixel rows high, and moves the
+    // tensors from 64 rows up into the rows that this frees
+    localparam bit SMALL = BANK_ROWS < 256;
+    localparam int TENSOR2_ROWS = SMALL ? 4 : 7;
+
+    // BIST ends within 880 cycles of its length (6,000 at 256 rows), and polls give up 1,000 cycles after that
+    localparam int BIST_CYCLES = BIST_CYCLES_PER_ROW * BANK_ROWS;
+    localparam int BIST_END_LIMIT = BIST_CYCLES + 880;
+    localparam int BIST_POLL_LIMIT = BIST_END_LIMIT + 1000;
 
     localparam bit [14:0] CONTROL = 15'h0000;
     localparam bit [14:0] STATUS = 15'h0001;
@@ -113,7 +135,7 @@ package lcm_bench;
     bit          verbose;
 
     // Model and bench state
-    lcm_reference_model model;
+    lcm_reference_model #(BANK_ROWS) model;
     bit          checking;
     int          mismatches;
     int          checks;
@@ -206,8 +228,8 @@ package lcm_bench;
         c_quad = c >> 2;
         w_quad = w;
       end
-      quad = 11'({d.base_row, 3'b000}) + 11'(r.n * d.stride_n) + 11'(r.h * d.stride_h) + 11'(w_quad * d.stride_w) +
-             11'(c_quad * d.stride_c);
+      quad = (11'({d.base_row, 3'b000}) + 11'(r.n * d.stride_n) + 11'(r.h * d.stride_h) + 11'(w_quad * d.stride_w) +
+              11'(c_quad * d.stride_c)) & QUAD_MASK;
     endfunction
 
     function automatic bit [15:0] element_value(int generation, bit [10:0] quad, int lane);
@@ -648,15 +670,15 @@ package lcm_bench;
           d.entry_b = 5;
         end
         2: begin
-          d.base_row = 128;
+          d.base_row = SMALL ? 64 : 128;
           d.layout = LAYOUT_BLOCKED;
-          d.stride_n = 512;
-          d.stride_c = 64;
+          d.stride_n = SMALL ? 256 : 512;
+          d.stride_c = SMALL ? 32 : 64;
           d.stride_h = 7;
           d.stride_w = 1;
-          d.mask0 = 8'h10;
-          d.mask1 = 8'h20;
-          d.mask2 = 8'h08;
+          d.mask0 = SMALL ? 8'h08 : 8'h10;
+          d.mask1 = SMALL ? 8'h10 : 8'h20;
+          d.mask2 = SMALL ? 8'h04 : 8'h08;
           d.entry_c = 6;
           d.entry_b = 4;
         end
@@ -685,7 +707,7 @@ package lcm_bench;
           d.entry_b = 8;
         end
         default: begin
-          d.base_row = 192;
+          d.base_row = SMALL ? 96 : 192;
           d.layout = LAYOUT_NHWC;
           d.stride_n = 128;
           d.stride_c = 1;
@@ -769,12 +791,12 @@ package lcm_bench;
         2: begin
           if (view == VIEW_B) begin
             for (int c = 0; c < 32; c += 4) begin
-              for (int p = 0; p < 7; p++) begin
+              for (int p = 0; p < TENSOR2_ROWS; p++) begin
                 list.push_back(make_request(2, VIEW_B, 0, c, p, p));
               end
             end
           end else begin
-            for (int h = 0; h < 7; h++) begin
+            for (int h = 0; h < TENSOR2_ROWS; h++) begin
               for (int w = 0; w < 7; w++) begin
                 list.push_back(make_request(2, VIEW_C, 0, 0, h, w));
               end
@@ -1285,11 +1307,13 @@ module brunig_lcm_tb;
   import lcm_bench::*;
 
   lcm_bench_if ports ();
-  lcm_bench bench;
+  localparam int BANK_ROWS = `LCM_BANK_ROWS;
+
+  lcm_bench #(BANK_ROWS) bench;
   real period_ns;
   longint watchdog_ns;
 
-  brunig_lcm dut (
+  `LCM_DUT dut (
     .clk            (ports.clk),
     .rst_n          (ports.rst_n),
     .wr_valid       (ports.wr_valid),

@@ -18,6 +18,9 @@ package lcm_reference;
   localparam bit [23:0] IDENTITY_PATTERN = 24'hFAC688;
   localparam bit [63:0] BIST_LAST_BACKGROUND = 64'h5555555555555555;
 
+  // March C- takes ten operations a word for each of two backgrounds
+  localparam int BIST_CYCLES_PER_ROW = 20;
+
   // Cycles from a read's acceptance to its address in the entry, and from issue to the output register
   localparam int ADDRESS_CYCLES = 4;
   localparam int DATA_CYCLES = 6;
@@ -413,7 +416,6 @@ package lcm_reference;
     localparam bit [10:0] QUAD_MASK = 11'(QUADS - 1);
     localparam bit [7:0] ROW_MASK = 8'(BANK_ROWS - 1);
     localparam bit [2:0] STRIDE_HIGH_MASK = 3'((QUADS - 1) >> 8);
-    localparam int BIST_CYCLES = 20 * BANK_ROWS;
 
     int            read_entries;
     bit            calibrating;

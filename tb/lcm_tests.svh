@@ -443,7 +443,7 @@
       d.entry_b = 11;
       program_descriptor(3, d);
       d = tensor_descriptor(0);
-      d.base_row = 192;
+      d.base_row = SMALL ? 96 : 192;
       d.entry_b = 3;
       d.entry_c = 12;
       program_descriptor(5, d);
@@ -453,7 +453,7 @@
       d.entry_b = 10;
       program_descriptor(6, d);
       d = tensor_descriptor(0);
-      d.base_row = 208;
+      d.base_row = SMALL ? 104 : 208;
       d.layout = 2'd3;
       d.entry_w = 2;
       program_descriptor(7, d);
@@ -536,7 +536,7 @@
       phase = "view W naming an invalid entry";
       enter_config();
       d = tensor_descriptor(1);
-      d.base_row = 96;
+      d.base_row = SMALL ? 48 : 96;
       d.entry_w = 13;
       program_descriptor(4, d);
       leave_config();
@@ -1075,7 +1075,8 @@
       // victim, and only because it walks down, so the fault is seen only when that element descends.
       phase = "BIST over a coupling fault";
       fault = $value$plusargs("sram_coupling_fault=%h", fault_rows) != 0;
-      if (fault && (fault_rows[15:8] <= fault_rows[7:0] || fault_rows[15:8] < 8'h40 || fault_rows[7:0] < 8'h40)) begin
+      if (fault && (fault_rows[15:8] <= fault_rows[7:0] || fault_rows[15:8] < 8'h40 || fault_rows[7:0] < 8'h40 ||
+                    fault_rows[15:8] >= BANK_ROWS)) begin
         fail($sformatf("bench setup: coupling fault rows %h do not suit this run", fault_rows));
       end
       enter_config();
@@ -1083,7 +1084,7 @@
       reg_write(CONTROL, 8'h03);
       do begin
         reg_read(STATUS, value);
-      end while (value[1] && model.cycle < started + 7000);
+      end while (value[1] && model.cycle < started + BIST_POLL_LIMIT);
       checks++;
       if (value[1] || !value[2]) begin
         fail($sformatf("BIST did not end (STATUS %h)", value));
@@ -1346,7 +1347,7 @@
     task automatic poll_bist(longint started, longint answered, string what);
       bit [7:0] value;
       longint limit;
-      limit = answered + 7000;
+      limit = answered + BIST_POLL_LIMIT;
       do begin
         reg_read(STATUS, value);
       end while (value[1] && model.cycle < limit);
@@ -1357,7 +1358,7 @@
       if (value[3]) begin
         fail($sformatf("%s: BIST failed", what));
       end
-      if (model.cycle < started + 5120) begin
+      if (model.cycle < started + BIST_CYCLES) begin
         fail($sformatf("%s: BIST ended after %0d cycles", what, model.cycle - started));
       end
       $display("[%0t] %s: BIST done within %0d cycles of the start", $time, what, model.cycle - started);
@@ -1417,14 +1418,14 @@
       end
       reg_write(CONTROL, 8'h00);
       reg_check(STATUS);
-      while (model.bist_busy && model.cycle < answered + 7000) begin
+      while (model.bist_busy && model.cycle < answered + BIST_POLL_LIMIT) begin
         @(tick_done);
       end
       checks++;
       if (model.bist_busy) begin
         fail("readies did not rise at the end of BIST");
         model.bist_finish();
-      end else if (model.cycle < started + 5120 || model.cycle > answered + 6000) begin
+      end else if (model.cycle < started + BIST_CYCLES || model.cycle > answered + BIST_END_LIMIT) begin
         fail($sformatf("readies rose %0d cycles after the BIST start", model.cycle - started));
       end
       $display("[%0t] second run: readies rose %0d cycles after the start", $time, model.cycle - started);
@@ -1511,7 +1512,7 @@
       for (int i = 0; i < 4096; i++) begin
         vectors[i] = '0;
       end
-      $readmemh("tests/cases/power_virus.hex", vectors);
+      $readmemh(SMALL ? "tests/cases/power_virus_8k.hex" : "tests/cases/power_virus.hex", vectors);
       count = 0;
       for (int i = 0; i < 4096; i++) begin
         if (vectors[i][571:568] == 4'h1 || vectors[i][571:568] == 4'h2) begin
