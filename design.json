@@ -65,8 +65,8 @@
       "+test=latency",
       "+test=ordering",
       "+test=views",
-      "+test=errors,error_count,error_mask",
-      "+test=aliasing",
+      "+test=errors,error_count,error_mask,mask_resets",
+      "+test=aliasing,addressing",
       "+test=ring",
       "+test=config +sram_coupling_fault=C59A",
       "+test=resets",

@@ -648,6 +648,196 @@
       drain();
     endtask
 
+    // Descriptor bits above the memory's field widths, coordinates whose products reach past the quad address, and
+    // sums that wrap at the memory's size
+    function automatic descriptor_t address_descriptor(int t);
+      descriptor_t d;
+      d = '0;
+      d.valid = 1;
+      d.layout = LAYOUT_NHWC;
+      d.stride_c = 1;
+
+      // One matrix on the three lowest and the three highest row bits serves every tensor of the test
+      d.mask0 = 8'(8'h01 | (BANK_ROWS / 8));
+      d.mask1 = 8'(8'h02 | (BANK_ROWS / 4));
+      d.mask2 = 8'(8'h04 | (BANK_ROWS / 2));
+      case (t)
+        0, 1: begin
+          d.base_row = 3;
+          d.stride_n = 296;
+          d.stride_h = 808;
+          d.stride_w = 24;
+        end
+        // Channels stored downwards, eight quads apart: each slot's product k * stride_c passes the top
+        2: begin
+          d.base_row = 23;
+          d.stride_c = 11'(QUADS - 8);
+          d.stride_n = 320;
+          d.stride_h = 192;
+          d.stride_w = 448;
+        end
+        // Slots an eighth of the memory apart from row 5/8 up, so that slots 3 to 7 wrap past the top
+        default: begin
+          d.base_row = 8'(5 * BANK_ROWS / 8 + 1);
+          d.stride_c = 11'(QUADS / 8);
+          d.stride_n = 0;
+          d.stride_h = 8;
+          d.stride_w = 1;
+          d.entry_c = 11;
+        end
+      endcase
+      return d;
+    endfunction
+
+    task automatic test_addressing();
+      descriptor_t d;
+      table_entry_t entry;
+      int bank [8];
+      bit [7:0] clean [15];
+      bit [7:0] above [15];
+      bit [7:0] value;
+      request_t v;
+      request_t other_view;
+      port_item written;
+      port_item item;
+      port_item other;
+      longint x;
+      int n;
+      int h;
+      int w;
+
+      // Quads written by earlier tests under other matrices mean nothing under this one
+      phase = "setup";
+      forget_golden();
+      for (int k = 0; k < 8; k++) begin
+        bank[k] = 5 ^ ((5 + k) % 8);
+      end
+      entry = '0;
+      entry.pattern = pattern_of(bank);
+      entry.switches = route_pattern(0, entry.pattern);
+      entry.valid = 1;
+      enter_config();
+      program_entry(11, entry);
+      program_descriptor(0, address_descriptor(0));
+      program_descriptor(2, address_descriptor(2));
+      program_descriptor(3, address_descriptor(3));
+
+      // Tensor 1 repeats tensor 0 with every bit above a field's width set
+      phase = "descriptor bits above the field widths";
+      for (int i = 0; i < 15; i++) begin
+        clean[i] = model.descriptor_byte(0, i);
+        above[i] = 8'h00;
+      end
+      above[0] = ~8'(BANK_ROWS - 1);
+      for (int i = 3; i < 10; i += 2) begin
+        above[i] = ~8'((QUADS - 1) >> 8);
+      end
+      for (int i = 10; i < 13; i++) begin
+        above[i] = ~8'(BANK_ROWS - 1);
+      end
+      for (int i = 0; i < 15; i++) begin
+        if (i != 1) begin
+          reg_write(15'h0110 + 15'(i), clean[i] | above[i]);
+        end
+      end
+      reg_write(15'h0111, clean[1]);
+      for (int i = 0; i < 15; i++) begin
+        reg_read(15'h0110 + 15'(i), value);
+        checks++;
+        if (value != clean[i]) begin
+          fail($sformatf("descriptor 1 byte %0d written as %h read %h, expected %h", i, clean[i] | above[i], value,
+                         clean[i]));
+        end
+        reg_check(15'h0110 + 15'(i), $sformatf("descriptor 1 byte %0d", i));
+      end
+      leave_config();
+
+      // Each vector goes in through one descriptor and comes back through the other
+      for (int i = 0; i < 12; i++) begin
+        v = make_request((i % 2 == 0) ? 1 : 0, VIEW_C, $urandom_range(2047), 0, $urandom_range(2047),
+                         $urandom_range(2047));
+        other_view = v;
+        other_view.tensor = (i % 2 == 0) ? 3'd0 : 3'd1;
+        written = push_write(v, tensor_data(v, 300 + i));
+        item = push_read(other_view);
+        item.gap = 1;
+        drain();
+        check_vector(item, written.data, "a vector written through one descriptor read through the other");
+      end
+
+      // Coordinates n + BANK_ROWS, h + BANK_ROWS and w + BANK_ROWS add odd multiples of the memory's size
+      phase = "products past the quad address";
+      for (int i = 0; i < 24; i++) begin
+        n = $urandom_range(2047);
+        h = $urandom_range(2047);
+        w = $urandom_range(2047);
+        v = make_request(0, VIEW_C, n, 0, h, w);
+        case (i % 3)
+          0: other_view = make_request(1, VIEW_C, n + BANK_ROWS, 0, h, w);
+          1: other_view = make_request(0, VIEW_C, n, 0, h + BANK_ROWS, w);
+          default: other_view = make_request(1, VIEW_C, n + BANK_ROWS, 0, h + BANK_ROWS, w + BANK_ROWS);
+        endcase
+        written = push_write(v, tensor_data(v, 400 + i));
+        item = push_read(other_view);
+        item.gap = 1;
+        drain();
+        check_vector(item, written.data, "a vector read at coordinates that wrap to its quads");
+      end
+
+      // Reads accepted with overlapping writes whose coordinates differ by the memory's size
+      phase = "overlap across the wrap";
+      for (int i = 0; i < 4; i++) begin
+        n = $urandom_range(2047);
+        v = make_request(0, VIEW_C, n, 0, i, 0);
+        other_view = make_request(1, VIEW_C, n + BANK_ROWS, 0, i, 0);
+        written = push_write(v, tensor_data(v, 500 + i));
+        drain();
+        wait_cycles(3);
+        x = model.cycle + 2;
+        item = push_read(v, 1, x);
+        other = push_write(other_view, tensor_data(other_view, 510 + i), 1, x + i % 2);
+        drain();
+        check_vector(item, written.data, "an older read beside an overlapping write across the wrap");
+        if (i % 2 == 0 && item.first_valid - item.accepted != 10) begin
+          fail($sformatf("a read beside a write to its quads across the wrap took %0d cycles",
+                         item.first_valid - item.accepted));
+        end
+        item = push_read(v);
+        drain();
+        check_vector(item, other.data, "a read after a write across the wrap");
+      end
+
+      phase = "slot products past the quad address";
+      for (int i = 0; i < 16; i++) begin
+        v = make_request(2, VIEW_C, i % 4, 32 * (i % 2), (i / 4) % 4, i / 2);
+        written = push_write(v, tensor_data(v, 600 + i));
+        item = push_read(v);
+        item.gap = 1;
+        drain();
+        check_vector(item, written.data, "a vector whose slot products pass the quad address");
+      end
+
+      // Channel 32 is eight slots of an eighth of the memory on, so it names the quads of channel 0
+      phase = "slot sums past the top";
+      for (int i = 0; i < 16; i++) begin
+        v = make_request(3, VIEW_C, 0, 0, i % (BANK_ROWS / 8 - 1), i / 2);
+        written = push_write(v, tensor_data(v, 700 + i));
+        other_view = v;
+        other_view.c = 32;
+        item = push_read(other_view);
+        item.gap = 1;
+        drain();
+        check_vector(item, written.data, "a vector whose slots wrap past the top");
+      end
+
+      // Every row through tensor 0, which the model checks against all that the test wrote
+      phase = "every row";
+      for (int i = 0; i < BANK_ROWS; i++) begin
+        item = push_read(make_request(0, VIEW_C, i, 0, 0, 0));
+      end
+      drain();
+    endtask
+
     // Ring protocol and register map
     task automatic ring_expect_forward(byte_list_t packet, byte_list_t expected, string what);
       ring_packet seen;
@@ -1924,19 +2114,29 @@
                        outcome[23:16], outcome[15:8], outcome[0]);
     endfunction
 
+    // Cycle of the first clk edge after the ring edge that samples the gap behind a register write, which the write
+    // starts at the next falling edge of ring_clk: four bytes and the gap take the sixth rising edge
+    task automatic ring_gap_cycle(output longint cycle);
+      repeat (6) ring_rise();
+      @(posedge vif.clk);
+      cycle = model.cycle;
+    endtask
+
     // Takes errors a number of cycles after a falling edge of ring_clk under a mask, around a register write
     task automatic errors_around(bit [14:0] address, bit [7:0] data, bit [3:0] mask, int offset, bit on_read,
-                                 request_t read_request, bit on_write, request_t write_request, output bit [31:0] seen);
+                                 request_t read_request, bit on_write, request_t write_request, output bit [31:0] seen,
+                                 inout int target, output int landing);
       port_item read_item;
       port_item write_item;
       longint x;
+      longint gap_cycle;
       bit [7:0] kind;
       bit [7:0] tensor;
       bit [7:0] count;
       bit [7:0] status;
       reg_write(ERROR_MASK, {4'h0, mask});
       reg_write(ERROR_KIND, 8'h00);
-      ring_fall();
+      reference_edge(target);
       x = model.cycle + 2 + offset;
       if (on_read) begin
         read_item = push_read(read_request, 0, x);
@@ -1944,7 +2144,15 @@
       if (on_write) begin
         write_item = push_write(write_request, '0, 0, x);
       end
-      reg_write(address, data);
+      fork
+        reg_write(address, data);
+        ring_gap_cycle(gap_cycle);
+      join
+      // The write lands as many cycles after the reference edge as the first clk edge after the gap's ring edge
+      landing = int'(gap_cycle - (x - 2 - offset));
+      if (landing != target) begin
+        fail($sformatf("bench setup: a write landed %0d cycles after a ring edge chosen for %0d", landing, target));
+      end
       drain();
       if (on_read) begin
         check_accepted(read_item, x, "errors around a register write");
@@ -1959,11 +2167,77 @@
       seen = {kind, tensor, count, 7'b0000000, status[4]};
     endtask
 
+    realtime clk_period;
+    realtime ring_period;
+    realtime clk_anchor;
+    longint clk_anchor_cycle;
+
+    // Distance in ns from a time to the nearest edge of clk, rising or falling
+    function automatic real clk_edge_distance(realtime at, bit rising);
+      real cycles;
+      real distance;
+      cycles = (at - clk_anchor - (rising ? 0.0 : clk_period / 2.0)) / clk_period;
+      distance = (cycles - $floor(cycles + 0.5)) * clk_period;
+      return (distance < 0.0) ? -distance : distance;
+    endfunction
+
+    // Waits for a falling edge of ring_clk after which a register write lands in target cycles, as the edges of the
+    // two clocks give it, or takes the next edge and its landing when target is below 0. An edge that falls with a
+    // falling edge of clk, or whose gap is sampled with a rising one, is skipped, because the order of the two is
+    // then the simulator's choice.
+    task automatic reference_edge(inout int target);
+      longint gap_cycle;
+      realtime gap;
+      int landing;
+      for (int tries = 0; tries < 64; tries++) begin
+        ring_fall();
+        gap = $realtime + 5.5 * ring_period;
+        if (clk_edge_distance($realtime, 0) > 0.005 && clk_edge_distance(gap, 1) > 0.005) begin
+          gap_cycle = clk_anchor_cycle + longint'($floor((gap - clk_anchor) / clk_period)) + 1;
+          landing = int'(gap_cycle - model.cycle);
+          if (target < 0) begin
+            target = landing;
+          end
+          if (landing == target) begin
+            return;
+          end
+        end
+      end
+      fail($sformatf("bench setup: no ring edge in 64 gives a landing of %0d cycles", target));
+    endtask
+
+    // Offsets that the mask sweep tries at the bench's own clock period. The ring edge that samples the gap behind a
+    // write lies 5.5 ring periods after the reference edge, and the write lands about as many core cycles after it
+    // (22 at 1.0 ns, 26 or 27 at 0.833 ns), the window reaching three cycles below and four above.
+    task automatic landing_window(output int first, output int last);
+      realtime start;
+      @(posedge vif.clk);
+      start = $realtime;
+      @(posedge vif.clk);
+      clk_period = $realtime - start;
+      clk_anchor = $realtime;
+      clk_anchor_cycle = model.cycle;
+      ring_rise();
+      start = $realtime;
+      ring_rise();
+      ring_period = $realtime - start;
+      first = int'($floor(5.5 * ring_period / clk_period)) - 3;
+      last = first + 7;
+      $display("[%0t] ERROR_MASK landing window %0d to %0d cycles at a clk period of %0.3f ns", $time, first, last,
+               clk_period);
+    endtask
+
     // Writes ERROR_MASK while errors are taken a number of cycles after a falling edge of ring_clk, one number a
     // trial, as clear_sweep does for the clear, and repeats each trial with a clear in place of the mask write. The
     // two writes take the same path through the ring node and the same core cycles, so the clear keeps the errors
-    // taken in its own cycle, and the first trial judged by the new mask is the one after it.
-    task automatic mask_sweep(bit [3:0] old_mask, bit [3:0] new_mask, bit on_read, bit on_write, int first, int last);
+    // taken in its own cycle, and the first trial judged by the new mask is the one after it. The landing moves by a
+    // cycle with the phase of the two clocks where the ring period is no whole number of core periods, so every
+    // trial starts at a ring edge whose phase gives the landing of the first, and each trial is also judged against
+    // the landing that it measures: errors taken from it on are judged by the new mask, and a clear keeps them from
+    // the cycle before.
+    task automatic mask_sweep(bit [3:0] old_mask, bit [3:0] new_mask, bit on_read, bit on_write);
+      int first;
+      int last;
       request_t read_request;
       request_t write_request;
       bit [31:0] seen;
@@ -1972,9 +2246,13 @@
       bit [31:0] new_outcome;
       int first_kept;
       int first_new;
+      int landing;
+      int target;
       string what;
       first_kept = -1;
       first_new = -1;
+      landing_window(first, last);
+      target = -1;
       for (int offset = first; offset <= last; offset++) begin
         read_request = make_request((offset % 2 == 0) ? 3 : 5, 3, 0, 0, 0, 0);
         write_request = (offset % 2 == 0) ? make_request(1, VIEW_W, 0, 0, 0, 2) : make_request(0, VIEW_C, 0, 2, 0, 0);
@@ -1988,8 +2266,12 @@
         // Clear in place of the mask write
         what = $sformatf("clear, errors taken %0d cycles after the ring edge", offset);
         errors_around(ERROR_KIND, 8'(8'h3C + offset), 4'h0, offset, on_read, read_request, on_write, write_request,
-                      seen);
+                      seen, target, landing);
         checks++;
+        if ((seen == kept_outcome) != (offset >= landing - 1)) begin
+          fail($sformatf("%s: %s, while the write lands %0d cycles after the edge", what,
+                         (seen == kept_outcome) ? "kept" : "cleared", landing));
+        end
         if (seen == kept_outcome) begin
           if (first_kept < 0) begin
             first_kept = offset;
@@ -2005,8 +2287,12 @@
         // Write the mask from old_mask to new_mask, with ones in bits 7:4
         what = $sformatf("mask %h to %h, errors taken %0d cycles after the ring edge", old_mask, new_mask, offset);
         errors_around(ERROR_MASK, {4'hF, new_mask}, old_mask, offset, on_read, read_request, on_write, write_request,
-                      seen);
+                      seen, target, landing);
         checks++;
+        if ((seen == new_outcome) != (offset >= landing)) begin
+          fail($sformatf("%s: judged by the %s mask, while the write lands %0d cycles after the edge", what,
+                         (seen == new_outcome) ? "new" : "old", landing));
+        end
         if (seen == new_outcome) begin
           if (first_new < 0) begin
             first_new = offset;
@@ -2035,6 +2321,19 @@
                $time, old_mask, new_mask, first_new);
       $display("[%0t] mask %h to %h: a clear kept errors taken from %0d cycles after the ring edge on", $time, old_mask,
                new_mask, first_kept);
+    endtask
+
+    task automatic mask_landing();
+      phase = "mask write in the cycle of an error";
+      mask_sweep(4'h0, 4'h2, 1, 0);
+      mask_sweep(4'h6, 4'h0, 1, 1);
+      mask_sweep(4'h0, 4'h2, 1, 1);
+    endtask
+
+    // The mask sweeps alone, for runs at other clock periods
+    task automatic test_mask_landing();
+      setup_error_tensors();
+      mask_landing();
     endtask
 
     task automatic test_error_mask();
@@ -2132,10 +2431,7 @@
       clear_errors();
       reg_write(ERROR_MASK, 8'h00);
 
-      phase = "mask write in the cycle of an error";
-      mask_sweep(4'h0, 4'h2, 1, 0, 20, 27);
-      mask_sweep(4'h6, 4'h0, 1, 1, 20, 27);
-      mask_sweep(4'h0, 4'h2, 1, 1, 20, 27);
+      mask_landing();
 
       // Write the mask with good traffic in flight, then send errors under it
       phase = "masked errors among good traffic";
@@ -2217,6 +2513,116 @@
       $display("[%0t] error mask: %0d errors masked in all", $time, model.masked_errors);
     endtask
 
+    // ERROR_MASK through a ring reset alone, a mask write cut by a ring reset and a mask read cut by a core reset
+    task automatic test_mask_resets();
+      int status;
+      bit [7:0] value;
+      bit [3:0] old_mask;
+      bit [3:0] new_mask;
+      int cut [3];
+      int answered [3];
+      ring_packet response;
+      port_item item;
+      setup_error_tensors();
+      for (int k = 0; k < 2; k++) begin
+        if (model.address(kind_case(k)).error != 4'(1 << k)) begin
+          fail($sformatf("bench setup: the case of kind %0d has error %h", k, model.address(kind_case(k)).error));
+        end
+      end
+
+      phase = "ERROR_MASK through a ring reset alone";
+      reg_write(ERROR_MASK, 8'h01);
+      ring_reset(16.0);
+      ring_recover();
+      reg_check(ERROR_MASK, "after a ring reset alone");
+      clear_errors();
+      item = push_read(kind_case(0), 0);
+      item = push_write(kind_case(1), '0, 0);
+      drain();
+      check_recorded(8'h42, 7, 1, "mask 01 kept through a ring reset");
+      clear_errors();
+
+      // A write that the core side has taken is performed, answered or not, so software reads the mask back
+      phase = "ERROR_MASK write cut by a ring reset";
+      cut = '{0, 0, 0};
+      for (int offset = 0; offset < 40; offset++) begin
+        old_mask = model.error_mask;
+        new_mask = old_mask ^ 4'(offset % 15 + 1);
+        if (received.size() > 0) begin
+          fail($sformatf("ring: %0d packets arrived with no request", received.size()));
+          received.delete();
+        end
+        fork
+          ring_send(request_packet(1, ERROR_MASK, {4'hA, new_mask}));
+          ring_reset(16.0, 2.0 * offset + 0.53);
+        join
+        ring_wait_packet(40, response);
+        ring_recover();
+        status = RESPONSE_NONE;
+
+        // A response that the reset cuts short is dropped like one that never came
+        if (response != null && response.bytes.size() == 2) begin
+          if (response.bytes[0] != 8'h80 || response.bytes[1] != 8'h00) begin
+            fail($sformatf("offset %0d: the mask write answered with %h %h", offset, response.bytes[0],
+                           response.bytes[1]));
+          end
+          status = RESPONSE_DONE;
+        end else if (response != null && response.bytes.size() > 2) begin
+          fail($sformatf("offset %0d: a response of %0d bytes", offset, response.bytes.size()));
+        end
+        reg_read(ERROR_MASK, value);
+        checks++;
+        if (value != {4'h0, old_mask} && value != {4'h0, new_mask}) begin
+          fail($sformatf("offset %0d: ERROR_MASK %h after a write of %h cut by a ring reset, held %h before", offset,
+                         value, new_mask, old_mask));
+        end else if (status == RESPONSE_DONE && value != {4'h0, new_mask}) begin
+          fail($sformatf("offset %0d: a mask write of %h answered as done left %h", offset, new_mask, value));
+        end
+        if (value[3:0] == new_mask) begin
+          model.write_error_mask(value);
+        end
+        cut[(status == RESPONSE_DONE) ? 0 : (value[3:0] == new_mask) ? 1 : 2]++;
+      end
+      $display("[%0t] mask writes cut by a ring reset: %0d answered, %0d performed without an answer, %0d not performed",
+               $time, cut[0], cut[1], cut[2]);
+      if (cut[0] == 0 || cut[1] == 0 || cut[2] == 0) begin
+        fail("the ring reset sweep did not reach every outcome of a mask write");
+      end
+      reg_check(ERROR_MASK, "after the ring reset sweep");
+      clear_errors();
+      item = push_read(kind_case(0), 0);
+      item = push_read(kind_case(1), 0);
+      drain();
+      reg_check(ERROR_KIND, "under the mask left by the ring reset sweep");
+      reg_check(ERROR_COUNT, "under the mask left by the ring reset sweep");
+
+      // A read answered as done was performed before the core entered reset, so it returns the mask of that time
+      phase = "ERROR_MASK read cut by a core reset";
+      answered = '{0, 0, 0};
+      for (int offset = 0; offset < 64; offset++) begin
+        new_mask = 4'(offset % 15 + 1);
+        reg_write(ERROR_MASK, {4'h0, new_mask});
+        fork
+          ring_transfer(request_packet(0, ERROR_MASK, 8'h00), status, value);
+          core_reset(16.0, 1.0 * offset + 0.37);
+        join
+        checks++;
+        if (status == RESPONSE_DONE && value != {4'h0, new_mask}) begin
+          fail($sformatf("offset %0d: ERROR_MASK read as %h in a core reset, expected %h", offset, value, new_mask));
+        end else if (status == RESPONSE_NONE) begin
+          fail($sformatf("offset %0d: a mask read cut by a core reset got no answer", offset));
+        end
+        answered[status]++;
+        wait_ready();
+        wait_ring(3);
+        reg_check(ERROR_MASK, $sformatf("after a core reset at offset %0d", offset));
+      end
+      $display("[%0t] mask reads cut by a core reset: %0d done, %0d refused", $time, answered[0], answered[1]);
+      if (answered[0] == 0 || answered[1] == 0) begin
+        fail("the core reset sweep did not reach both outcomes of a mask read");
+      end
+    endtask
+
     // Runs the tests that +test names, one after the other when they are separated by commas
     task automatic run_test();
       string name;
@@ -2241,6 +2647,9 @@
             "random": test_random();
             "error_count": test_error_count();
             "error_mask": test_error_mask();
+            "mask_landing": test_mask_landing();
+            "mask_resets": test_mask_resets();
+            "addressing": test_addressing();
             default: fail($sformatf("unknown test %s", name));
           endcase
         end
