@@ -107,8 +107,8 @@ package lcm_bench;
     localparam int QUADS = 8 * BANK_ROWS;
     localparam bit [10:0] QUAD_MASK = 11'(QUADS - 1);
 
-    // The 8 KB memory holds tensor 2 at half the channel stride and four pixel rows high, and moves the
-    // tensors from 64 rows up into the rows that this frees
+    // The 8 KB memory holds tensor 2 at half the channel stride and four pixel rows high in rows 96 to 127,
+    // and tensors 5 to 7 in rows 80 to 95, above tensor 4
     localparam bit SMALL = BANK_ROWS < 256;
     localparam int TENSOR2_ROWS = SMALL ? 4 : 7;
 
@@ -670,7 +670,7 @@ package lcm_bench;
           d.entry_b = 5;
         end
         2: begin
-          d.base_row = SMALL ? 64 : 128;
+          d.base_row = SMALL ? 96 : 128;
           d.layout = LAYOUT_BLOCKED;
           d.stride_n = SMALL ? 256 : 512;
           d.stride_c = SMALL ? 32 : 64;
@@ -707,7 +707,7 @@ package lcm_bench;
           d.entry_b = 8;
         end
         default: begin
-          d.base_row = SMALL ? 96 : 192;
+          d.base_row = SMALL ? 80 : 192;
           d.layout = LAYOUT_NHWC;
           d.stride_n = 128;
           d.stride_c = 1;
@@ -1110,7 +1110,38 @@ package lcm_bench;
         end
       end
       leave_config();
+      check_rows_apart(tensors);
     endtask
+
+    // Fails when two of the tensors in a mask use one row of a bank, since their matrices differ
+    function automatic void check_rows_apart(bit [7:0] tensors);
+      int owner [8][256];
+      request_list_t list;
+      access_t a;
+      int row;
+      for (int b = 0; b < 8; b++) begin
+        for (int r = 0; r < 256; r++) begin
+          owner[b][r] = -1;
+        end
+      end
+      for (int t = 0; t < 8; t++) begin
+        if (tensors[t]) begin
+          list = tensor_vectors(t, own_view(t));
+          list = {list, tensor_vectors(t, VIEW_B)};
+          foreach (list[i]) begin
+            a = model.address(list[i]);
+            for (int b = 0; b < 8; b++) begin
+              row = int'(a.rows[8 * b +: 8]);
+              if (a.error == 0 && owner[b][row] >= 0 && owner[b][row] != t) begin
+                fail($sformatf("bench setup: tensors %0d and %0d share row %0d of bank %0d", owner[b][row], t, row, b));
+              end else if (a.error == 0) begin
+                owner[b][row] = t;
+              end
+            end
+          end
+        end
+      end
+    endfunction
 
     task automatic prefill(bit [7:0] tensors, int generation);
       request_list_t list;

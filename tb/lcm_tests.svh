@@ -443,7 +443,7 @@
       d.entry_b = 11;
       program_descriptor(3, d);
       d = tensor_descriptor(0);
-      d.base_row = SMALL ? 96 : 192;
+      d.base_row = SMALL ? 80 : 192;
       d.entry_b = 3;
       d.entry_c = 12;
       program_descriptor(5, d);
@@ -453,7 +453,7 @@
       d.entry_b = 10;
       program_descriptor(6, d);
       d = tensor_descriptor(0);
-      d.base_row = SMALL ? 104 : 208;
+      d.base_row = SMALL ? 88 : 208;
       d.layout = 2'd3;
       d.entry_w = 2;
       program_descriptor(7, d);

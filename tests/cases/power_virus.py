@@ -40,10 +40,11 @@ TENSORS = {
     5: dict(base=192, layout=NHWC, n=128, c=1, h=64, w=8, masks=(0x01, 0x02, 0x04), entries=(9, 0, 3)),
 }
 
-# The 8 KB memory holds tensor 2 at half the channel stride and four pixel rows high, and tensor 5 above it
+# The 8 KB memory holds tensor 2 at half the channel stride and four pixel rows high in rows 96 to 127, and
+# tensor 5 in rows 80 to 95
 TENSORS_8K = dict(TENSORS)
-TENSORS_8K[2] = dict(base=64, layout=BLOCKED, n=256, c=32, h=7, w=1, masks=(0x08, 0x10, 0x04), entries=(6, 0, 4))
-TENSORS_8K[5] = dict(TENSORS[5], base=96)
+TENSORS_8K[2] = dict(base=96, layout=BLOCKED, n=256, c=32, h=7, w=1, masks=(0x08, 0x10, 0x04), entries=(6, 0, 4))
+TENSORS_8K[5] = dict(TENSORS[5], base=80)
 
 # Quads, standard tensors, pixel rows of tensor 2 and output file of each memory size
 MEMORIES = {
