@@ -150,6 +150,17 @@ define run_xcheck
 	@$(POPPY) sim -f $(1) --top xcheck_tb --seed 1 -nospecify > $(2) 2>&1; echo "simulator exit $$?" >> $(2)
 endef
 
+# Testbench run in the simulator: $(1) file list, $(2) plusargs, $(3) log
+# The run passes when the simulator exits 0 and the bench's last verdict is BENCH PASS.
+define run_bench
+	@echo "bench: $(2) (log $(3))"
+	@$(POPPY) sim -f $(1) --top brunig_lcm_tb --seed 1 -nospecify --timescale 1ns/1ps $(2) > $(3) 2>&1; status=$$?; \
+	grep -E '^(\[|MISMATCH|BENCH)' $(3) | tail -16; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(3) | tail -1); \
+	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $(3); then \
+	  echo "bench: FAIL (simulator exit $$status, verdict '$$verdict')"; exit 1; fi
+endef
+
 # Hand-off view of a routed database: $(1) name, $(2) script, $(3) database, $(4) output prefix,
 # $(5) corner, $(6) constraints
 define run_views
