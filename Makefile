@@ -457,6 +457,17 @@ check-views: views
 check-views-fails: views
 	$(call run_check_views_fails,$(VIEWS_STAGE).def $(VIEWS) $(VIEWS)/bad)
 
+# ERROR_MASK landing sweep at a clk period between the grades, in the simulator, outside the sign-off's bench
+# BENCH_DESIGN=design_8k.json runs the derivative's bench, and BENCH_TEST and BENCH_PERIOD_NS another test or period.
+BENCH_DESIGN ?= design.json
+BENCH_TEST ?= mask_landing
+BENCH_PERIOD_NS ?= 0.840
+BENCH_WORK = build/bench_period/$(basename $(notdir $(BENCH_DESIGN)))
+.PHONY: bench-period
+bench-period:
+	python3 scripts/bench_files.py --design $(BENCH_DESIGN) --output $(BENCH_WORK)/bench.f
+	$(call run_bench,$(BENCH_WORK)/bench.f,+test=$(BENCH_TEST) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_WORK)/$(BENCH_TEST)_$(BENCH_PERIOD_NS).log)
+
 # Ordering models, outside CI
 .PHONY: model
 model:
