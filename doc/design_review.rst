@@ -175,7 +175,8 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
      - minor
      - ERROR_MASK is core state and keeps its value through ``ring_rst_n``. A write cut by a ring reset may have been
        performed, so software reads the mask back.
-     - not tested: the bench does not write the mask across a ring reset
+     - ``+test=mask_resets`` (mask kept through a ring reset alone, and a mask write cut by a ring reset at 40
+       offsets: every answered write performed, an unanswered one leaving the old or the new mask)
    * - 3.7
      - Kind 3 is masked for an expected conflict on tensor 2, and a badly programmed write to tensor 5 is then dropped
        with no trace.
@@ -252,8 +253,10 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
        landing is at 22 at 1.0 ns and at 27 at 0.833 ns, so it passes at both grades but fails at 0.840 ns.
      - moderate
      - No change of function. The interface notes give the landing cycle at each grade and the one-cycle spread. The
-       locked testbench fixes the window, and the design meets it only at the two grades' periods.
-     - ``+test=errors,error_count,error_mask`` at 0.833 ns and 1.0 ns
+       testbench takes its window from the clk and ring periods that it measures, starts every trial at a ring edge
+       whose phase gives the landing of the first, and judges each trial against the landing that it measures.
+     - ``+test=errors,error_count,error_mask`` at 0.833 ns and 1.0 ns, ``make bench-period`` (``+test=mask_landing``
+       at 0.840 ns)
    * - 4.8
      - In the trial the banks' clock pins spread from 254.9 to 381.1 ps at SS, 126 ps against the 80 ps skew limit.
      - moderate
@@ -269,7 +272,8 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
      - minor
      - The bridge captures the read-back into ``core_rdata_mask`` when the access is valid, as it captures
        ``core_rdata``, and the ring side ORs the two held registers.
-     - the sign-off's crossing check (``u_register_bridge.core_rdata*`` qualified); not tested with a reset in mid-read
+     - the sign-off's crossing check (``u_register_bridge.core_rdata*`` qualified), ``+test=mask_resets`` (a mask read
+       cut by a core reset at 64 offsets)
    * - 4.10
      - The write port's next-state logic after ``wr_valid`` took six gates, and ``wr_valid`` -> ``valid1`` missed by
        42.2 ps in the trial; the accepted-write count missed by 23.4 ps.
