@@ -67,10 +67,10 @@
       "+test=views",
       "+test=errors,error_count,error_mask,mask_resets",
       "+test=aliasing,addressing",
-      "+test=ring",
+      "+test=ring,ring_busy",
       "+test=config +sram_coupling_fault=C59A",
       "+test=resets",
-      "+test=mbist",
+      "+test=mbist,bist_release",
       "+test=random +seed=3"
     ]
   },

@@ -974,6 +974,12 @@ package lcm_bench;
           end
           model.enter_block();
         end
+
+        // A BIST start with configure cleared leaves the readies low until BIST ends
+        if (data[1]) begin
+          model.bist_start();
+          forget_golden();
+        end
         if (model.release_pending) begin
           if (model.bist_busy) begin
             model.configure = 0;
@@ -983,10 +989,6 @@ package lcm_bench;
             end
             model.leave_block();
           end
-        end
-        if (data[1]) begin
-          model.bist_start();
-          forget_golden();
         end
       end
     endtask

@@ -1629,6 +1629,55 @@
       drain();
     endtask
 
+    // BIST started and configure cleared by one write in the idle state, with requests waiting at both ports
+    task automatic test_bist_release();
+      longint started;
+      longint answered;
+      port_item write_item;
+      port_item read_item;
+      setup_tensors(8'h03);
+      prefill(8'h03, 1);
+
+      phase = "BIST started with configure cleared";
+      enter_config();
+      write_item = push_write(make_request(0, VIEW_C, 0, 0, 1, 2), tensor_data(make_request(0, VIEW_C, 0, 0, 1, 2), 5));
+      read_item = push_read(make_request(0, VIEW_C, 0, 0, 1, 2));
+      started = model.cycle;
+      reg_write(CONTROL, 8'h02);
+      answered = model.cycle;
+      checks++;
+      if (!model.bist_busy || model.configure) begin
+        fail("bench setup: BIST is not running with configure cleared");
+      end
+      reg_check(CONTROL, "after a BIST start with configure cleared");
+      reg_check(STATUS, "after a BIST start with configure cleared");
+      while (model.bist_busy && model.cycle < answered + BIST_POLL_LIMIT) begin
+        @(tick_done);
+      end
+      checks++;
+      if (model.bist_busy) begin
+        fail("readies did not rise at the end of BIST");
+        model.bist_finish();
+      end else if (model.cycle < started + BIST_CYCLES || model.cycle > answered + BIST_END_LIMIT) begin
+        fail($sformatf("readies rose %0d cycles after the BIST start", model.cycle - started));
+      end
+      $display("[%0t] BIST with configure cleared: readies rose %0d cycles after the start", $time,
+               model.cycle - started);
+      // The read is accepted with the write, so it counts as the older and returns the BIST background
+      drain();
+      checks++;
+      if (write_item.accepted < started + BIST_CYCLES || read_item.accepted < started + BIST_CYCLES) begin
+        fail($sformatf("requests waiting through BIST accepted %0d and %0d cycles after its start",
+                       write_item.accepted - started, read_item.accepted - started));
+      end
+      check_vector(read_item, {8{BIST_LAST_BACKGROUND}}, "a read beside a write that waited through BIST");
+      read_item = push_read(make_request(0, VIEW_C, 0, 0, 1, 2));
+      drain();
+      check_vector(read_item, write_item.data, "a read after a write that waited through BIST");
+      reg_check(STATUS, "after BIST");
+      reg_check(BIST_FAIL, "after BIST");
+    endtask
+
     // Sustained conversion workload
     task automatic queue_round(int round, int generation);
       case (round % 4)
@@ -2623,6 +2672,50 @@
       end
     endtask
 
+    // A response that is ready while a forwarded packet passes waits for the gap behind it
+    task automatic test_ring_busy();
+      byte_list_t passing;
+      ring_packet forwarded;
+      ring_packet response;
+      longint last_byte;
+      phase = "response behind a forwarded packet";
+      for (int length = 4; length <= 10; length += 2) begin
+        passing = '{8'h80};
+        for (int i = 1; i < length; i++) begin
+          passing.push_back(8'(8'h30 + 7 * i + length));
+        end
+        if (received.size() > 0) begin
+          fail($sformatf("ring: %0d packets arrived with no request", received.size()));
+          received.delete();
+        end
+        ring_send(request_packet(0, CONTROL, 8'h00));
+        last_byte = ring_last_sent;
+        ring_requests++;
+        ring_send(passing);
+        ring_wait_packet(40, forwarded);
+        ring_wait_packet(40, response);
+        checks++;
+        if (forwarded == null || forwarded.bytes != passing) begin
+          fail($sformatf("a packet of %0d bytes behind a request was not forwarded unchanged", length));
+        end
+        if (response == null) begin
+          fail($sformatf("no response behind a forwarded packet of %0d bytes", length));
+        end else if (response.bytes.size() != 2 || response.bytes[0] != 8'h80 ||
+                     response.bytes[1] != model.register_value(CONTROL)) begin
+          fail($sformatf("response behind a forwarded packet of %0d bytes: %0d bytes, first %h", length,
+                         response.bytes.size(), response.bytes[0]));
+        end else if (response.start - last_byte > 16) begin
+          fail($sformatf("response behind a forwarded packet of %0d bytes came %0d ring cycles after the request",
+                         length, response.start - last_byte));
+        end else begin
+          $display("[%0t] response behind a forwarded packet of %0d bytes: %0d ring cycles after the request", $time,
+                   length, response.start - last_byte);
+        end
+        wait_ring(4);
+      end
+      reg_check(CONTROL, "after responses behind forwarded packets");
+    endtask
+
     // Runs the tests that +test names, one after the other when they are separated by commas
     task automatic run_test();
       string name;
@@ -2650,6 +2743,8 @@
             "mask_landing": test_mask_landing();
             "mask_resets": test_mask_resets();
             "addressing": test_addressing();
+            "bist_release": test_bist_release();
+            "ring_busy": test_ring_busy();
             default: fail($sformatf("unknown test %s", name));
           endcase
         end
