@@ -16,17 +16,6 @@ to_ns = "power_window_end_ns"
 # Crossings between clk and the ring clock
 # Names begin with *, so that they also match inside the derivative's top, which holds the block
 # as an instance.
-# The ring domain's scan chain ends on scan_out[15], which is timed against clk but holds still in
-# functional mode, so the ring flop that ends the chain is no functional crossing. The stitch order
-# puts that flop on the bridge's ring side since the ring node lost its start flop, so the entry
-# names the flop and must follow the chain file when the order changes.
-[[crossing]]
-scheme = "static"
-from = ["*u_register_bridge.ring_refused"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out moves only in shift; in functional mode the chain's last ring flop drives a static test pin"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_register_bridge.request*"]

@@ -1,6 +1,6 @@
 # Brunig-LCM sign-off configuration, 1.0 GHz speed grade on the 1.2 GHz grade's layout
 include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml", "signoff/brunig_lcm.common.toml",
-           "signoff/brunig_lcm.banks.toml"]
+           "signoff/brunig_lcm.layout.toml"]
 design = "design.json"
 
 # Bench run whose activity gives power; -D power_run=test=workload selects another

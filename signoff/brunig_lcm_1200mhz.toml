@@ -1,6 +1,6 @@
 # Brunig-LCM sign-off configuration, 1.2 GHz speed grade
 include = ["signoff/brunig_lcm_1200mhz.limits.toml", "signoff/brunig_lcm.sources.toml", "signoff/brunig_lcm.common.toml",
-           "signoff/brunig_lcm.banks.toml"]
+           "signoff/brunig_lcm.layout.toml"]
 design = "design_1200mhz.json"
 
 # Bench run whose activity gives power; -D power_run=test=workload selects another

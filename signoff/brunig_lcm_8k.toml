@@ -1,6 +1,6 @@
 # Brunig-LCM 8 KB derivative sign-off configuration, 1.2 GHz
 include = ["signoff/brunig_lcm_8k.limits.toml", "signoff/brunig_lcm_8k.sources.toml", "signoff/brunig_lcm.common.toml",
-           "signoff/brunig_lcm_8k.banks.toml"]
+           "signoff/brunig_lcm_8k.layout.toml"]
 design = "design_8k.json"
 
 # Bench run whose activity gives power; -D power_run=test=workload selects another

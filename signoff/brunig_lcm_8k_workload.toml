@@ -2,7 +2,7 @@
 # make power-compare runs it with --only bench,placement,power,goals. The main configuration takes
 # its power from the virus, which the IR drop needs.
 include = ["signoff/brunig_lcm_8k.limits.toml", "signoff/brunig_lcm_8k.sources.toml", "signoff/brunig_lcm.common.toml",
-           "signoff/brunig_lcm_8k.banks.toml"]
+           "signoff/brunig_lcm_8k.layout.toml"]
 name = "brunig_lcm_8k-workload"
 design = "design_8k.json"
 

@@ -2,7 +2,7 @@
 # make power-compare runs it with --only bench,placement,power,goals. The main configuration takes
 # its power from the virus, which the IR drop needs.
 include = ["signoff/brunig_lcm.limits.toml", "signoff/brunig_lcm.sources.toml", "signoff/brunig_lcm.common.toml",
-           "signoff/brunig_lcm.banks.toml"]
+           "signoff/brunig_lcm.layout.toml"]
 name = "brunig_lcm-workload"
 design = "design.json"
 
