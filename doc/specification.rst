@@ -1080,40 +1080,42 @@ freeze. With ``A_cells`` the synthesized standard-cell area, every flop at the s
    arms   = s - 106.75
 
 The side ``s`` is rounded up onto the 0.048 um track pitch counted from release 1.5's 213.5 um rather than onto
-0.5 um. Pins are snapped to M4 and M5 tracks that run from the outline's southwest corner, and the notch pins keep
+0.5 um. Pins are snapped to M4 and M5 tracks that run from the outline's southwest corner, and the notch pins can keep
 release 1.5's offsets from the inner corner only if that corner keeps its phase on the track grid. At a side of
 199.5 um, 14.0 um short of 213.5 um and no whole number of tracks, every notch pin would move by 0.016 or 0.032 um.
 
+``make DESIGN=brunig_lcm_8k outline`` on the derivative's own netlist at its RTL freeze gives:
+
 ===========================================================  ===================
-quantity                                                     first estimate
+quantity                                                     RTL freeze
 ===========================================================  ===================
-standard cells, flops at their scan twins (16 KB synthesis)  10,740.0 um2
+standard cells, flops at their scan twins                    10,525.6 um2
 banks, 8 x 16.72 x 21.6 um                                   2,889.2 um2
-L area for 48%                                               28,394.2 um2
-``s_min``                                                    199.474 um
-side, 213.5 um less 292 tracks                               199.484 um
-arms                                                         92.734 um
+L area for 48%                                               27,947.6 um2
+``s_min``                                                    198.35 um
+side, 213.5 um less 315 tracks                               198.38 um
+arms                                                         91.63 um
 notch                                                        106.75 x 106.75 um
-L area                                                       28,398.3 um2
+L area                                                       27,959.1 um2
 utilization                                                  48.0%
 ===========================================================  ===================
 
-The estimate takes the 16 KB block's standard-cell area at ``READ_ENTRIES`` = 12, since the cells keep their area. At
-the derivative's RTL freeze its own synthesized area replaces 10,740.0 um2 in the first row, and the rows below follow
-from the formula. One track of side is about 9.2 um2 of standard cells, and the frozen side will differ by a few
-tracks.
-The 16 KB block's area at its own freeze, 10,750.2 um2, would give 199.532 um. The L is about 17% smaller than release
-1.5's 34,186.7 um2. Sized as the 16 KB block is, with the notch a quarter of the square, the same area would give a
-195.0 um square with a 97.5 um notch, and the read data pins would move by up to 9.2 um from their offsets (design
-review row 5.1).
+The derivative's sign-off configuration holds the die area between 27,959 and 27,960 um2 as a goal.
+
+The first estimate took the 16 KB block's 10,740.0 um2 at ``READ_ENTRIES`` = 12 and gave a side of 199.484 um
+(292 tracks). One track of side is about 9.2 um2 of standard cells, and the derivative's own cells are 214.4 um2
+smaller, which moved the side by 23 tracks. The L is about 18% smaller than release 1.5's 34,186.7 um2. Sized as the
+16 KB block is, with the notch a quarter of the square, the first estimate gave a 195.0 um square with a 97.5 um
+notch, and the read data pins would have moved by up to 9.2 um from their offsets (design review row 5.1).
 
 Bank row and pin channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight banks stand in mirrored pairs along the south edge as in section Bank row, with the same 10 um pin channels
-and 1 um halos, and take 4 x 43.44 = 173.8 um of the south edge. Flush with the east core edge (x = 197.32 um on the
-estimate) the row starts at x = 23.56 um. The corner west of the banks, about 20 by 21.6 um between the core edge and
-bank 0's halo, is kept for the ring node and the two reset synchronizers, beside the ring pins.
+and 1 um halos, and take 4 x 43.44 = 173.76 um of the south edge. The pairs stand from the east core edge at
+x = 198.38 - 2.16 = 196.22 um, so the row starts at x = 196.22 - 173.76 = 22.46 um. The corner west of the banks,
+about 20.3 by 21.6 um between the west core edge and bank 0, is kept for the ring node and the two reset
+synchronizers, beside the ring pins.
 
 A channel is now 21.6 um long, which leaves 172.8 um2 between the halos. Each bank has 73 input registers (64 data
 bits, seven address bits, the bank enable and the write enable) and 64 registers that capture its read data. The two
@@ -1124,23 +1126,24 @@ block's 276 fill 30% of its 336 um2. The channel therefore holds the input regis
 Room for standard cells
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The standard cells keep their area in an L about 17% smaller, and the banks give back half their height. Between the
-banks' halos and the core edge, the band above the banks grows from 59.4 to 65.8 um in height in the east arm and by
-the same 6.4 um in the west arm, but the west arm's core narrows from 102.4 to 88.4 um. Counted in the quadrants of
-the bounding square, split at its centre lines, the area of the L outside the banks changes as follows:
+The standard cells keep 98% of their area in an L about 18% smaller, and the banks give back half their height.
+Between the banks' halos and the core edge, the band above the banks grows from 59.4 to 64.7 um in height in the east
+arm and by the same 5.3 um in the west arm, but the west arm's core narrows from 102.4 to 87.3 um. Counted in the
+quadrants of the bounding square, split at its centre lines, the area of the L outside the banks changes as follows:
 
 ==================================================  ============  ============  ========
 area outside the banks (um2)                        16 KB         8 KB          change
 ==================================================  ============  ============  ========
-northwest quadrant, with no banks                   11,396        9,250         -18.8%
-southwest quadrant                                  9,289         8,686         -6.5%
-southeast quadrant                                  7,884         7,574         -3.9%
-whole L                                             28,569        25,509        -10.7%
-standard-cell density there, at 10,740.0 um2        37.6%         42.1%
+northwest quadrant, with no banks                   11,396        9,089         -20.2%
+southwest quadrant                                  9,289         8,556         -7.9%
+southeast quadrant                                  7,884         7,425         -5.8%
+whole L                                             28,569        25,070        -12.2%
+standard-cell density there                         37.6%         42.0%
 ==================================================  ============  ============  ========
 
-The northwest quadrant holds the write skid, the scatter network and the tables, which are bound by wiring, and it
-loses the most. Global routing of the derivative is therefore judged before its RTL freeze, with the overflow read in
+The density takes 10,740.0 um2 of standard cells in the 16 KB block and 10,525.6 um2 in the derivative. The
+northwest quadrant holds the write skid, the scatter network and the tables, which are bound by wiring, and it loses
+the most. Global routing of the derivative is therefore judged before its RTL freeze, with the overflow read in
 the northwest quadrant.
 
 Pin spans
@@ -1149,19 +1152,19 @@ Pin spans
 The pins keep their edges and the order of section Pins. The west edge's spans follow the side as in release 1.5's
 flow, and the notch pins keep release 1.5's offsets from the inner corner, so the staging block abuts them unchanged.
 The ring pins stay west of the first bank, spread from 3.0 um to 3.0 um short of bank 0's west edge as the flow reads
-it from the placed bank. On the estimate (side 199.484 um, inner corner at 92.734 um) the spans are:
+it from the placed bank. At the side of 198.38 um, with the inner corner at 91.63 um, the spans are:
 
 ==============================  ==========================================  =====  ===============================
 edge                            ports in order                              layer  span (um)
 ==============================  ==========================================  =====  ===============================
-west, upper part                ``wr_valid`` to ``wr_data``                 M4     y 196.5 to 111.7
-west, middle                    ``clk``, ``rst_n``                          M4     y 100.7 and 98.7
-west, lower part                ``rq_valid`` to ``rq_w``                    M4     y 87.8 to 51.9
-west, lowest part               ``scan_mode`` to ``scan_out``               M4     y 43.9 to 3.0
-south, west of the banks        ``ring_clk`` to ``ring_out_data``           M5     x 3.0 to 20.6
-notch, horizontal inner edge    ``rd_valid``, ``rd_ready``, ``rd_error``,   M5     x 93.7 to 196.5, 1.0 to 103.75
+west, upper part                ``wr_valid`` to ``wr_data``                 M4     y 195.4 to 111.1
+west, middle                    ``clk``, ``rst_n``                          M4     y 100.2 and 98.2
+west, lower part                ``rq_valid`` to ``rq_w``                    M4     y 87.3 to 51.6
+west, lowest part               ``scan_mode`` to ``scan_out``               M4     y 43.6 to 3.0
+south, west of the banks        ``ring_clk`` to ``ring_out_data``           M5     x 3.0 to 19.5
+notch, horizontal inner edge    ``rd_valid``, ``rd_ready``, ``rd_error``,   M5     x 92.6 to 195.4, 1.0 to 103.75
                                 ``rd_data[255:0]``                                 from the inner corner
-notch, vertical inner edge      ``rd_data[511:256]``                        M4     y 93.7 to 196.5, 1.0 to 103.75
+notch, vertical inner edge      ``rd_data[511:256]``                        M4     y 92.6 to 195.4, 1.0 to 103.75
                                                                                    from the inner corner
 ==============================  ==========================================  =====  ===============================
 
@@ -1183,5 +1186,5 @@ Size
 ~~~~
 
 The planned size stays 60,000 standard cells at ``READ_ENTRIES`` = 12, and the sign-off's size check allows 90,000.
-The narrower rows, address arithmetic and hazard compare take some cells out, and the derivative's synthesis will
-give the figure.
+The narrower rows, address arithmetic and hazard compare take some cells out, and the derivative's synthesized
+netlist has 57,489 cells.
