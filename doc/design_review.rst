@@ -322,8 +322,8 @@ drop figures through the specification, the flow settings and scripts and the ki
      - A pin channel is 21.6 um long, not 42 um. The input registers of both banks (73 each at seven address bits) and
        their read capture registers (64 each), 274 scan flops, fill 58% of the channel before any hold buffer.
      - moderate
-     - The channel keeps the input registers and their hold buffers (31% before the buffers), and the read capture
-       registers are placed just north of the bank tops.
+     - The channel keeps the input registers and their hold buffers (31% before the buffers). Row 5.8 corrected this
+       fix: the RTL has no read capture registers, so no register is placed north of the bank tops.
      - placement density in the channels of the placed derivative, and hold at FF on the bank inputs by class
        (``make hold-buffers``): to be run
    * - 5.4

@@ -987,7 +987,7 @@ descriptor ``base_row``                            8 bits                  7 bit
 ``stride_n``, ``stride_c``, ``stride_h``,          11 bits each            10 bits each
 ``stride_w``
 products, sums and slot quads                      wrap at 11 bits         wrap at 10 bits
-input registers of a bank                          74                      73
+registered inputs of a bank                        74                      73
 memory BIST run, 20 x ``BANK_ROWS``                5,120 cycles            2,560 cycles
 =================================================  ======================  ======================
 
@@ -1117,11 +1117,13 @@ x = 198.38 - 2.16 = 196.22 um, so the row starts at x = 196.22 - 173.76 = 22.46 
 about 20.3 by 21.6 um between the west core edge and bank 0, is kept for the ring node and the two reset
 synchronizers, beside the ring pins.
 
-A channel is now 21.6 um long, which leaves 172.8 um2 between the halos. Each bank has 73 input registers (64 data
-bits, seven address bits, the bank enable and the write enable) and 64 registers that capture its read data. The two
-banks' 274 scan flops (``SDFHx1``, 0.36 um2 each) would fill 58% of the channel before any hold buffer, where the 16 KB
-block's 276 fill 30% of its 336 um2. The channel therefore holds the input registers and their hold buffers
-(146 flops, 31%), and the read capture registers are placed just north of the bank tops.
+A channel is now 21.6 um long, which leaves 172.8 um2 between the halos. Each bank has input registers for
+its own 64 data bits, seven address bits and chip enable, and one write enable register serves all eight banks. Read
+data is not registered at the banks. It passes the gather network's first three stages, which switch on the bank bits,
+before it reaches the network's first register. A channel therefore holds the input registers of its two banks, about
+145 scan flops (``SDFHx1``, 0.36 um2 each) or 31% of the channel, and their hold buffers. The 16 KB block's 147 fill
+16% of its 336 um2. No register is placed north of the bank tops, and none is added, because a capture stage would
+break the read latency of 10 cycles.
 
 Room for standard cells
 ~~~~~~~~~~~~~~~~~~~~~~~
