@@ -1170,6 +1170,25 @@ notch, vertical inner edge      ``rd_data[511:256]``                        M4  
                                                                                    from the inner corner
 ==============================  ==========================================  =====  ===============================
 
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare islands as section Spare cells describes them for the 16 KB block. Every island holds
+the same mix, the islands stand on the same staggered lattice of 18.9 um with the same shift limit and clearances,
+and the reach limits are the same. The Benes networks' middle-stage registers stand elsewhere on the smaller L, so the
+islands keep out of the boxes that those registers took in the derivative's first placement:
+
+==================  ===================  ===================
+registers           x (um)               y (um)
+==================  ===================  ===================
+``u_scatter.r2``    39.10 to 69.71       132.84 to 177.39
+``u_gather.r2``     103.57 to 154.12     41.58 to 64.53
+==================  ===================  ===================
+
+The lattice holds 58 islands on the derivative's L, where the 16 KB block holds 67, and the spare step stops when it
+places any other number. ``make DESIGN=brunig_lcm_8k spare-reach`` measures the reach on the derivative's final
+layout.
+
 Bumps and IR drop
 ~~~~~~~~~~~~~~~~~
 
