@@ -382,9 +382,9 @@ drop figures through the specification, the flow settings and scripts and the ki
        goes from about 10.1 to 19.7 uW/um2 on banks with half the supply vias. Release 1.5's worst point was already in
        the bank row, 13.25 mV against the 16.8 mV limit.
      - minor
-     - The specification states the power that the drop analysis applies, and the drop check runs on the derivative's
-       first layout before its RTL freeze, with the bank power in the run record.
-     - the sign-off's ir check and ``make DESIGN=brunig_lcm_8k ir-scaled`` on the derivative
+     - The specification states the power that the drop analysis applies, about 7.1 mW a bank or 19.7 uW/um2 of
+       bank, and the sign-off's ir check on the derivative judges the drop, with the bank power in the run record.
+     - the sign-off's ir check and ``make DESIGN=brunig_lcm_8k ir-scaled`` on the derivative: to be run
    * - 5.11
      - The derivative's settings drew a 199.532 um box, the 16 KB block's frozen area's figure, while the
        specification's table and bank row positions are at 199.484 um, so the ring pins and the bank row sat 0.048 um

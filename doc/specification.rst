@@ -1197,11 +1197,22 @@ for each rail. The pads of the south row (y 17 to 33 um) now straddle the bank t
 over the middle of the banks.
 
 Each bank counts 3.6 mW at 1.2 GHz, 28.8 mW for the row, and the sign-off adds that figure to the bank's Liberty power
-as it does for release 1.5. The Liberty's energy tables are the 256-word bank's, so each bank draws in that analysis
-what a 16 KB bank draws at the same activity. The same power goes into banks of half the height, so the bank row's
-power density doubles under the same bumps, from 5.1 to 10.0 uW/um2 at 3.6 mW a bank. The limits of section IR drop
-budget stand. Release 1.5's worst points lay in the bank row on both rails, at 1.89% of 0.7 V on VDD at 1.2 GHz. No
-drop analysis of the derivative has been run.
+as it does for release 1.5 (section IR drop budget). The Liberty's energy tables are the 256-word bank's, so each bank
+draws in the drop analysis what a 16 KB bank draws at the same activity. Release 1.5's sign-off run at 1.2 GHz read
+56.9 mW of macro power with the virus, so the analysis applies about 7.1 mW a bank, 3.5 mW of it from the Liberty
+view. That is about twice the 3.6 mW figure alone, and it goes into banks of half the height under the same bumps:
+
+==========================================  ==============  ====================
+power applied in the drop analysis          per bank (mW)   per um2 of bank (uW)
+==========================================  ==============  ====================
+16 KB bank, 16.72 x 42.0 um                 7.1             10.1
+derivative's bank, 16.72 x 21.6 um          7.1             19.7
+derivative's bank, the 3.6 mW figure alone  3.6             10.0
+==========================================  ==============  ====================
+
+The limits of section IR drop budget stand. Release 1.5's worst points lay in the bank row on both rails, at 1.89% of
+0.7 V on VDD at 1.2 GHz. The drop of the derivative is judged by the sign-off's ir check on the derivative's layout,
+which has not been run.
 
 Size
 ~~~~
