@@ -1170,6 +1170,14 @@ notch, vertical inner edge      ``rd_data[511:256]``                        M4  
                                                                                    from the inner corner
 ==============================  ==========================================  =====  ===============================
 
+The notch pins are spread and snapped as on the 213.5 um die and then moved with the inner corner by a whole number
+of tracks, 315 on the frozen outline. The settings ``pin_reference_width`` and ``pin_reference_height`` give the die
+on which they are spread. Keeping the corner's phase on the track grid is not enough by itself, because a pin that
+falls exactly halfway between two tracks can round either way. ``rd_data[375]`` lies halfway between two M4 tracks
+on both dies, and spread on the smaller die it rounded to the other track. ``make DESIGN=brunig_lcm_8k pin-compare``
+checks the derivative's pins against release 1.5's. It requires every pin on the same edge in the same order, and
+all 515 notch pins at the same offsets from the inner corner within 0.0005 um.
+
 Spare cells
 ~~~~~~~~~~~
 
