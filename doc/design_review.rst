@@ -335,7 +335,9 @@ drop figures through the specification, the flow settings and scripts and the ki
      - The figures are corrected: 6.4 um more height above the banks in both arms, 18.8% less area in the northwest
        quadrant, 37.6% to 42.1% density outside the banks. Global routing is judged before the derivative's RTL freeze,
        with the overflow read in the northwest quadrant.
-     - global route of the pre-freeze derivative with the overflow by region in the run record: to be run
+     - global route of the derivative before its RTL freeze, on its outline for 48%, with the overflow and the wire
+       demand by region in the layout runs' record of the derivative: no overflow at the end, none of the edges short
+       after the first rip-up rounds in the northwest quadrant
    * - 5.5
      - March C- with two backgrounds is 20 operations a word, which is 5,120 cycles at 256 words but 2,560 at 128. A
        check for a fixed 5,120 cycles fails a correct 8 KB netlist.

@@ -1145,8 +1145,22 @@ standard-cell density there                         37.6%         42.0%
 
 The density takes 10,740.0 um2 of standard cells in the 16 KB block and 10,525.6 um2 in the derivative. The
 northwest quadrant holds the write skid, the scatter network and the tables, which are bound by wiring, and it loses
-the most. Global routing of the derivative is therefore judged before its RTL freeze, with the overflow read in
-the northwest quadrant.
+the most. The derivative was therefore routed globally before its RTL freeze, on its outline for 48%, and the global
+route ended without overflow. The first route left 15,475 tracks of overflow on 10,369 gcell edges, against 8,961 on
+6,624 for the 16 KB block. The edges still short after the first rip-up rounds all lay in the bank row's channels,
+and none in the northwest quadrant. ``scripts/route_regions.py`` counts the wire demand from the route guides as a
+share of each region's M2 to M7 tracks, with the bank row below the bank tops and the quadrants above them:
+
+==========================  ========  ========
+wire demand                 16 KB     8 KB
+==========================  ========  ========
+northwest quadrant          22.1%     25.1%
+southwest quadrant          26.4%     28.2%
+southeast quadrant          24.3%     26.5%
+bank row                    9.9%      11.2%
+==========================  ========  ========
+
+The run record of the derivative's route in the layout runs gives the detail.
 
 Pin spans
 ~~~~~~~~~
