@@ -308,8 +308,8 @@ drop figures through the specification, the flow settings and scripts and the ki
      - The notch stays 106.75 um and its pins keep their offsets from the inner corner. Only the arms are sized for
        48%, and the side is rounded onto the 0.048 um track pitch counted from 213.5 um, so that the snapped pins keep
        the same offsets.
-     - the derivative's pin order and LEF against release 1.5's (same order, equal notch pin offsets), in the run
-       record: to be run
+     - ``make DESIGN=brunig_lcm_8k pin-compare`` against release 1.5's pin order, in the layout runs' record of the
+       derivative: same order, all 515 notch pins at equal offsets from the inner corner
    * - 5.2
      - Scaled with the outline, the ring pins reach past the west edge of bank 0, and the ``ring_out_`` pins south of it
        are routed over the bank on M5.
@@ -359,8 +359,8 @@ drop figures through the specification, the flow settings and scripts and the ki
      - moderate
      - The derivative's settings give its own island count and the boxes that its first placement gave the Benes
        networks' middle-stage registers, and the specification states the count and the reach.
-     - the derivative's flow through the spare step (58 islands) and ``make DESIGN=brunig_lcm_8k spare-reach`` on its
-       final layout
+     - the derivative's flow through the spare step, in the layout runs' record of the derivative: 58 islands.
+       ``make DESIGN=brunig_lcm_8k spare-reach`` on its final layout: to be run
    * - 5.8
      - The channel figures of row 5.3 count 64 read capture registers a bank, but the RTL has none. Read data enters
        the gather network's first three stages, which switch on the bank bits, before its first register, so every bit
@@ -369,7 +369,7 @@ drop figures through the specification, the flow settings and scripts and the ki
      - minor
      - The capture registers leave the channel figures and row 5.3's fix. The channel holds the bank input registers
        and their hold buffers, and no register is added.
-     - placement density in the channels of the placed derivative
+     - placement density in the channels of the placed derivative: to be run
    * - 5.9
      - Three of the own sign-off scripts name the 16 KB block. The scan shift finds no model for fakeram7_128x64, the
        four-state check simulates ``brunig_lcm`` from the RTL and cannot elaborate the derivative's netlist, and the
@@ -377,7 +377,7 @@ drop figures through the specification, the flow settings and scripts and the ki
      - moderate
      - The scripts take the top and the bank master and model from the flow settings, and the view check gets the top
        from make.
-     - ``make DESIGN=brunig_lcm_8k scan-shift xcheck check-views`` on the derivative's final layout
+     - ``make DESIGN=brunig_lcm_8k scan-shift xcheck check-views`` on the derivative's final layout: to be run
    * - 5.10
      - The drop figures count only the 3.6 mW that the sign-off adds to each bank. The drop analysis also takes each
        bank's Liberty power (release 1.5's run read 56.9 mW of macro power, 7.1 mW a bank), so the bank row's density
@@ -394,4 +394,5 @@ drop figures through the specification, the flow settings and scripts and the ki
      - minor
      - The outline is fixed at the derivative's RTL freeze by ``make outline`` on its own netlist, and the
        specification and the settings give the same figure.
-     - ``make DESIGN=brunig_lcm_8k outline`` on the derivative's netlist
+     - ``make DESIGN=brunig_lcm_8k outline`` on the derivative's netlist at its RTL freeze: 198.38 um, L of
+       27,959.1 um2 at 48.0%, the figure of the settings and the specification
