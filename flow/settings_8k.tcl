@@ -22,8 +22,19 @@ set outline_anchor 213.5
 set outline_step 0.048
 
 # Hold repair
-# The derivative's hold repair takes the SLVT delay cells, with the other Vts' buffers barred.
+# The derivative's hold repair takes the SLVT delay cells, with the other Vts' buffers barred, but
+# not HB1, whose delay at FF is so small that the repairs after routing added about 1,000 of them
+# each: 3,229 hold cells in all, against 1,987 without HB1 on the same netlist.
 set hold_barred_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
+set hold_delay_cells {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+# The wr_ inputs of the first layout ended at hold repair's 6 ps setup margin, and the sign-off read
+# +8.3 ps at SS against the goal of +10 ps, so the repair keeps 10 ps.
+set hold_setup_margin 10
+# On the derivative the tree put slot 1's gate on its parent net, 27 ps early at SS for 16 ps at FF.
+# That buys hold at FF at a worse rate than an SLVT delay cell, whose delay at FF is 1/1.6 of its
+# delay at SS, and cost the slot's wr_ inputs 27 ps of setup. With the bound at 20 ps both gates
+# took an SLVT BUFx6f, about 9 ps early at both corners.
+set slot_clock_bound 20
 
 # Spare cells
 # The islands keep out of the boxes that the Benes networks' middle-stage registers took in the
