@@ -78,18 +78,17 @@ module lcm_address_unit #(
     end
 
     // Stage 1: select the descriptor
-    wire [DESCRIPTOR_BITS-1:0] descriptor = descriptors[DESCRIPTOR_BITS * in_tensor +: DESCRIPTOR_BITS];
-    wire [ROW_BITS-1:0]   base_row = descriptor[ROW_BITS-1:0];
-    wire [1:0]            layout = descriptor[LAYOUT_AT +: 2];
-    wire [QUAD_BITS-1:0]  stride_n = descriptor[STRIDE_N_AT +: QUAD_BITS];
-    wire [QUAD_BITS-1:0]  stride_c = descriptor[STRIDE_C_AT +: QUAD_BITS];
-    wire [QUAD_BITS-1:0]  stride_h = descriptor[STRIDE_H_AT +: QUAD_BITS];
-    wire [QUAD_BITS-1:0]  stride_w = descriptor[STRIDE_W_AT +: QUAD_BITS];
-    wire [3*ROW_BITS-1:0] masks = descriptor[MASKS_AT +: 3 * ROW_BITS];
-    wire [3:0]            entry_c = descriptor[ENTRY_C_AT +: 4];
-    wire [3:0]            entry_w = descriptor[ENTRY_W_AT +: 4];
-    wire [3:0]            entry_b = descriptor[ENTRY_B_AT +: 4];
-    wire                  descriptor_valid = descriptor[VALID_AT];
+    wire [ROW_BITS-1:0]   base_row = descriptors[DESCRIPTOR_BITS * in_tensor +: ROW_BITS];
+    wire [1:0]            layout = descriptors[DESCRIPTOR_BITS * in_tensor + LAYOUT_AT +: 2];
+    wire [QUAD_BITS-1:0]  stride_n = descriptors[DESCRIPTOR_BITS * in_tensor + STRIDE_N_AT +: QUAD_BITS];
+    wire [QUAD_BITS-1:0]  stride_c = descriptors[DESCRIPTOR_BITS * in_tensor + STRIDE_C_AT +: QUAD_BITS];
+    wire [QUAD_BITS-1:0]  stride_h = descriptors[DESCRIPTOR_BITS * in_tensor + STRIDE_H_AT +: QUAD_BITS];
+    wire [QUAD_BITS-1:0]  stride_w = descriptors[DESCRIPTOR_BITS * in_tensor + STRIDE_W_AT +: QUAD_BITS];
+    wire [3*ROW_BITS-1:0] masks = descriptors[DESCRIPTOR_BITS * in_tensor + MASKS_AT +: 3 * ROW_BITS];
+    wire [3:0]            entry_c = descriptors[DESCRIPTOR_BITS * in_tensor + ENTRY_C_AT +: 4];
+    wire [3:0]            entry_w = descriptors[DESCRIPTOR_BITS * in_tensor + ENTRY_W_AT +: 4];
+    wire [3:0]            entry_b = descriptors[DESCRIPTOR_BITS * in_tensor + ENTRY_B_AT +: 4];
+    wire                  descriptor_valid = descriptors[DESCRIPTOR_BITS * in_tensor + VALID_AT];
 
     // Stage 1: decode the pair
     wire view_c = in_view == 2'd0;

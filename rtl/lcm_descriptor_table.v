@@ -78,30 +78,28 @@ module lcm_descriptor_table #(
         end
     endgenerate
 
-    // Read one byte, narrow fields padded with zeros
+    // Read one byte, narrow fields widened with zeros
     wire [DESCRIPTOR_BITS-1:0] selected = descriptors[DESCRIPTOR_BITS * read_tensor +: DESCRIPTOR_BITS];
     reg  [7:0]  byte_data;
 
     always @(*) begin
-        byte_data = 8'd0;
         case (read_byte)
-            4'd0: byte_data[ROW_BITS-1:0] = selected[ROW_BITS-1:0];
+            4'd0: byte_data = selected[ROW_BITS-1:0];
             4'd1: byte_data = {selected[VALID_AT], 4'd0, selected[LAYOUT_AT +: 3]};
             4'd2: byte_data = selected[STRIDE_N_AT +: 8];
-            4'd3: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_N_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd3: byte_data = selected[STRIDE_N_AT + 8 +: STRIDE_HIGH_BITS];
             4'd4: byte_data = selected[STRIDE_C_AT +: 8];
-            4'd5: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_C_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd5: byte_data = selected[STRIDE_C_AT + 8 +: STRIDE_HIGH_BITS];
             4'd6: byte_data = selected[STRIDE_H_AT +: 8];
-            4'd7: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_H_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd7: byte_data = selected[STRIDE_H_AT + 8 +: STRIDE_HIGH_BITS];
             4'd8: byte_data = selected[STRIDE_W_AT +: 8];
-            4'd9: byte_data[STRIDE_HIGH_BITS-1:0] = selected[STRIDE_W_AT + 8 +: STRIDE_HIGH_BITS];
-            4'd10: byte_data[ROW_BITS-1:0] = selected[MASKS_AT +: ROW_BITS];
-            4'd11: byte_data[ROW_BITS-1:0] = selected[MASKS_AT + ROW_BITS +: ROW_BITS];
-            4'd12: byte_data[ROW_BITS-1:0] = selected[MASKS_AT + 2 * ROW_BITS +: ROW_BITS];
+            4'd9: byte_data = selected[STRIDE_W_AT + 8 +: STRIDE_HIGH_BITS];
+            4'd10: byte_data = selected[MASKS_AT +: ROW_BITS];
+            4'd11: byte_data = selected[MASKS_AT + ROW_BITS +: ROW_BITS];
+            4'd12: byte_data = selected[MASKS_AT + 2 * ROW_BITS +: ROW_BITS];
             4'd13: byte_data = selected[ENTRY_C_AT +: 8];
             4'd14: byte_data = {4'd0, selected[ENTRY_B_AT +: 4]};
-            default: begin
-            end
+            default: byte_data = 8'd0;
         endcase
     end
 
