@@ -6,12 +6,12 @@ name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
 # The ring domain's scan chain ends on scan_out[15], which is timed against clk but holds still in
-# functional mode, so the ring flop that ends the chain is no functional crossing. The stitch order
-# puts that flop on the bridge's ring side since the ring node lost its start flop, so the entry
-# names the flop and must follow the chain file when the order changes.
+# functional mode, so the ring flop that ends the chain is no functional crossing. The entry names
+# the flop that the derivative's stitch order puts last, and must follow the chain file when the
+# order changes.
 [[crossing]]
 scheme = "static"
-from = ["u_lcm.u_register_bridge.ring_rdata[6]"]
+from = ["u_lcm.u_register_bridge.u_core_running_sync.stage2"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out moves only in shift; in functional mode the chain's last ring flop drives a static test pin"
