@@ -9,7 +9,9 @@ import re
 import sys
 from collections import defaultdict
 
-MACRO = "fakeram_256x64"
+# The bank master, and the instance that holds the block in the derivative's top
+MACRO = os.environ.get("POWER_MACRO", "fakeram_256x64")
+BLOCK_PREFIX = "u_lcm."
 SCAN_PINS = {"SI", "SE"}
 DATA_PINS = {"D", "Q", "QN", "SI", "SE"}
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
@@ -184,6 +186,7 @@ def need(path):
 
 
 def unit_of(name):
+    name = name.removeprefix(BLOCK_PREFIX)
     top = name.split(".", 1)[0]
     if top in UNITS:
         return UNITS[top]
