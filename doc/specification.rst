@@ -1100,7 +1100,7 @@ L area                                                       27,959.1 um2
 utilization                                                  48.0%
 ===========================================================  ===================
 
-The derivative's sign-off configuration holds the die area between 27,959 and 27,960 um2 as a goal.
+The derivative's sign-off configuration holds the die area, the bounding box's 39,354.6 um2, between 39,354 and 39,355 um2 as a goal.
 
 The first estimate took the 16 KB block's 10,740.0 um2 at ``READ_ENTRIES`` = 12 and gave a side of 199.484 um
 (292 tracks). One track of side is about 9.2 um2 of standard cells, and the derivative's own cells are 214.4 um2

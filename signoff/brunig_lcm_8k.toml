@@ -49,8 +49,9 @@ figure = "virus_cell_power_mw"
 value = "power_mw - macro_power_mw"
 
 # Outline fixed at the derivative's RTL freeze: 198.38 by 198.38 um bounding box less the 16 KB
-# block's 106.75 by 106.75 um notch, standard cells and banks at 48% of the L
+# block's 106.75 by 106.75 um notch, standard cells and banks at 48% of the L. The figure is the
+# bounding box's area.
 [[goal]]
 figure = "die_area_um2"
-min = 27959
-max = 27960
+min = 39354
+max = 39355
