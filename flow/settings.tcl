@@ -217,6 +217,8 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock_net clk
 # Islands stand on a staggered lattice of 70 rows by 350 sites, in two rows of at most 3.3 um
 set spare_pitch 18.9
+# The lattice's rows count from the core's south edge, moved north by this much
+set spare_lattice_shift 0.0
 set spare_island_width 3.3
 set spare_shift_limit 4.7
 set spare_clearance 1.0

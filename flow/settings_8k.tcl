@@ -44,3 +44,16 @@ set spare_benes_boxes {
   {103.57 41.58 154.12 64.53}
 }
 set spare_islands 58
+# The lattice's top row stood 14.5 um under the core's north edge, and a free spare was 31.5 to
+# 33.1 um from the northwest corner, over the 30 um reach. Moved 5 um north, every type's reach is
+# within 28.2 um and the lattice still holds 58 islands.
+set spare_lattice_shift 5.0
+
+# Power grid
+# Each bank draws the 16 KB bank's power in half its height, through 29 M4 supply stripes a rail
+# instead of 56. With the 16 KB block's bank straps the sign-off read 17.4 mV of VDD drop at bank 7
+# (2.48% against 2.4%). Straps every 1.0 um instead of 2.0 um took it to 16.5 mV in the flow's drop
+# analysis at the same power, and 0.216 um wide to 16.0 mV; 0.312 um gave 15.9 mV.
+set bank_strap_width 0.216
+set bank_strap_spacing 0.284
+set bank_strap_pitch 1.0

@@ -186,8 +186,9 @@ set pitch [to_dbu $spare_pitch]
 set pitch [expr {($pitch / $site_width) * $site_width}]
 set origins {}
 set skipped 0
-for {set j 0} {[$core yMin] + ($j + 0.5) * $pitch < [$core yMax]} {incr j} {
-  set centre_y [expr {[$core yMin] + ($j + 0.5) * $pitch}]
+set shift_y [to_dbu $spare_lattice_shift]
+for {set j 0} {[$core yMin] + ($j + 0.5) * $pitch + $shift_y < [$core yMax]} {incr j} {
+  set centre_y [expr {[$core yMin] + ($j + 0.5) * $pitch + $shift_y}]
   set y [expr {[$core yMin] + round(($centre_y - $row_height - [$core yMin]) / $row_height) * $row_height}]
   set stagger [expr {$j % 2 == 0 ? 0 : $pitch / 2}]
   for {set i 0} {[$core xMin] + ($i + 0.5) * $pitch + $stagger < [$core xMax]} {incr i} {
