@@ -51,6 +51,16 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 38    GDS, SLVT write buffers   +19.3        0      +10.1     --        0         --      17,317      18_closure_1_5.rst
 39    GDS, hold margin 14       +12.2        0      +12.0     --        0         --      17,322      18_closure_1_5.rst
 40    GDS, bank clock leaves    +18.8        0      +16.1     --        0         --      17,324      18_closure_1_5.rst
+41    global route, 8 KB        +15.0        0      +14.2     0         --        --      14,278      22_derivative_8k.rst
+42    GDS, 8 KB first layout    +8.7         0      +17.0     0         0         --      14,409      22_derivative_8k.rst
+43    GDS, 8 KB RVT hold cells  +11.3        0      +14.0     0         0         --      14,420      22_derivative_8k.rst
+44    GDS, 8 KB HB2 to HB4      +8.0         0      +14.1     0         0         --      14,358      22_derivative_8k.rst
+45    GDS, 8 KB setup kept 10   +12.0        0      +17.0     0         0         --      14,392      22_derivative_8k.rst
+46    GDS, 8 KB slots bounded   +20.7        0      +17.0     0         0         --      14,367      22_derivative_8k.rst
+47    GDS, 8 KB head RTL        +16.0        0      +14.3     0         0         --      14,374      22_derivative_8k.rst
+48    GDS, 16 KB at the head    +18.7        0      +16.1     0         0         --      17,324      22_derivative_8k.rst
+49    GDS, 8 KB bank straps     +23.4        0      +16.7     0         0         --      14,369      22_derivative_8k.rst
+50    GDS, 8 KB spare lattice   +16.8        0      +17.0     0         0         --      14,355      22_derivative_8k.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
@@ -76,4 +86,10 @@ Runs 28 to 40 close the 1.2 GHz grade (``18_closure_1_5.rst``). Their slack is a
 shift mode's FF scene, the worse of the two modes on these layouts. Their overflow was read only for run 36, whose log
 was kept, and the others' global route logs were overwritten by the next run. Runs 35 to 40 ran in scratch copies of
 the repository. Power breakdown of release 1.5 ran on run 39's sign-off at 1.2 GHz and is not a layout run.
+
+Runs 41 to 47, 49 and 50 lay out the 8 KB derivative, ``brunig_lcm_8k`` (``22_derivative_8k.rst``), at 833 ps on its
+198.38 um outline, and run 48 rebuilds the 16 KB block from the head. Their hold column is the worse of the two modes' FF scenes
+and their overflow is global routing's count after its rip-up rounds. Run 41 stopped at global route, before the
+derivative's RTL freeze, runs 43 to 46 ran in scratch copies of the repository on run 42's netlist, and run 50 is the
+derivative's release layout.
 

@@ -43,6 +43,28 @@ brunig_lcm_1200mhz,synth_cells,59038
 brunig_lcm_1200mhz,timed_endpoints,86936
 brunig_lcm_1200mhz,virus_cell_power_mw,29.4895
 brunig_lcm_1200mhz,wire_length_um,712956
+brunig_lcm_8k,bench_power_window_end_ns,9046
+brunig_lcm_8k,bench_power_window_start_ns,7046
+brunig_lcm_8k,bench_read_latency_cycles,10
+brunig_lcm_8k,bench_sustained_vectors_per_kcycle,1000
+brunig_lcm_8k,bench_virus_end_ns,9046
+brunig_lcm_8k,bench_virus_start_ns,7046
+brunig_lcm_8k,bench_workload_window_end_ns,6035
+brunig_lcm_8k,bench_workload_window_start_ns,3533
+brunig_lcm_8k,cell_area_um2,11362.7
+brunig_lcm_8k,core_area_um2,37613.1
+brunig_lcm_8k,die_area_um2,39354.6
+brunig_lcm_8k,excepted_endpoints,128
+brunig_lcm_8k,exceptions,13
+brunig_lcm_8k,hold_slack_ns,0.016326
+brunig_lcm_8k,max_delays_ns,0.833
+brunig_lcm_8k,period_ns,0.833
+brunig_lcm_8k,power_mw,85.6262
+brunig_lcm_8k,setup_slack_ns,0.01783
+brunig_lcm_8k,synth_cells,57713
+brunig_lcm_8k,timed_endpoints,85780
+brunig_lcm_8k,virus_cell_power_mw,28.7537
+brunig_lcm_8k,wire_length_um,684110
 brunig_lcm_eco,bench_power_window_end_ns,9497
 brunig_lcm_eco,bench_power_window_start_ns,7099
 brunig_lcm_eco,bench_read_latency_cycles,10
