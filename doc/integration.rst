@@ -8,6 +8,9 @@ vector writes from the DMA fabric on its west edge, serves its tensor core throu
 byte-wide register ring that runs through all 32. The function at the ports is described in the Brunig-LCM interface,
 and the outline, power grid and budgets are derived in the Brunig-LCM specification.
 
+Release 1.6 adds ``brunig_lcm_8k``, an 8 KB derivative of release 1.5 for a smaller accelerator die, as a hardened
+block of its own. The rest of these notes holds for it unless section 8 KB derivative says otherwise.
+
 Views
 -----
 
@@ -300,8 +303,149 @@ from its bumps. In a hierarchy the limit is divided between the levels, since th
 budget its own drop, from the package and bumps to the block's pads, on top of the block's 3%, or give the block a
 smaller share and have it signed off again against that share.
 
+8 KB derivative
+---------------
+
+``brunig_lcm_8k`` (release 1.6) takes the 16 KB block's place beside the same tensor core and operand staging block on
+a smaller accelerator die. Its top holds ``brunig_lcm`` as ``u_lcm`` with eight ``fakeram7_128x64`` banks of 128 words
+(16.72 by 21.6 um), so its memory holds 1024 quads. The ports and their widths, the pin order and layers, the clocks,
+resets and modes, the register ring, the scan ports, and the port budgets, uncertainties and derates are those of
+release 1.5 at 1.2 GHz. A read without contention offers its data in cycle 10, and the block moves one vector a cycle.
+The derivative has one grade, ``clk`` at 833 ps.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The notch keeps the 16 KB block's 106.75 um, because the staging block in it is unchanged, and only the arms are
+narrower:
+
+================================  ======================  ======================
+quantity                          16 KB block             8 KB derivative
+================================  ======================  ======================
+bounding box                      213.5 x 213.5 um        198.38 x 198.38 um
+northeast notch                   106.75 x 106.75 um      106.75 x 106.75 um
+arms                              106.75 um               91.63 um
+notch's inner corner              (106.75, 106.75) um     (91.63, 91.63) um
+L area                            34,186.7 um2            27,959.1 um2
+box area, the sign-off's die      45,582.25 um2           39,354.6 um2
+banks                             8 of 16.72 x 42.0 um    8 of 16.72 x 21.6 um
+spare islands                     67                      58
+================================  ======================  ======================
+
+Every pin stands on the same edge, on the same layer and in the same order as on release 1.5. The 515 notch pins
+(``rd_valid``, ``rd_ready``, ``rd_error`` and ``rd_data``) keep release 1.5's offsets from the notch's inner corner,
+so the staging block abuts them unchanged. The corner moves by 15.12 um, 315 tracks of 0.048 um, in both directions,
+and the notch pins move with it. ``make DESIGN=brunig_lcm_8k pin-compare`` checks the order on every edge and the
+notch offsets to 0.0005 um against release 1.5's committed pin order, and it passes on the release layout. The
+west edge pins are spread over the shorter edge in the same order. The bank row starts at x = 22.42 um, and the ring
+pins stay west of bank 0 at the west end of the south edge, from x = 3.0 to 19.5 um. The Brunig-LCM specification,
+section 8 KB derivative, lists the spans.
+
+Place the derivative as the 16 KB block, in R0 with its southwest corner 25 um west and south of a VDD bump of the
+chip. It takes the same twelve bump sites, six a rail, on the same 50 um checkerboard (see Power), and every pad lies
+over the L. The pads of the south row straddle the bank tops at y = 23.76 um.
+
+The derivative carries 58 islands of spare cells, with the mix, names and states of section Spare cells, none of them
+used. ``make DESIGN=brunig_lcm_8k spare-reach`` on the release layout reads a reach of 28.2 um for the worst type
+(limit 30 um) and eight islands within 99.1 um of every point of the open area (limit 100 um).
+
+Views and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is built into ``build/flow_8k`` and its views into ``build/views_8k``, with the targets of section
+Views and ``DESIGN=brunig_lcm_8k``:
+
+=============================  ========================================================  ==========================
+view                           file                                                      state
+=============================  ========================================================  ==========================
+routed layout, GDS, netlist    ``build/flow_8k/11_final.def``, ``.odb``, ``.gds``,       built by ``make final``
+                               ``.v``
+scan chain order               ``build/flow_8k/7_cts.chains``                            built by ``make cts``
+LEF abstract                   ``views/brunig_lcm_8k.lef``                               in the repository,
+                                                                                         ``make views``
+pin order                      ``views/brunig_lcm_8k.pins.csv``                          in the repository,
+                                                                                         ``make views``
+routed netlist, all cells      ``build/views_8k/brunig_lcm_8k.physical.v``               built by ``make views``
+routed netlist, no fill, taps  ``build/views_8k/brunig_lcm_8k.v``                        built by ``make views``
+Liberty, SS, FF and TT         ``build/views_8k/brunig_lcm_8k_ss.lib`` (``_ff``,         built by ``make views``
+                               ``_tt``)
+SPEF, SS, FF and TT            ``build/views_8k/brunig_lcm_8k_ss.spef`` (``_ff``,        built by ``make views``
+                               ``_tt``)
+hand-off constraints, both     ``build/views_8k/1200mhz/func.sdc``, ``shift.sdc``        built by ``make views``
+modes, 1.2 GHz
+constraints of the models      ``build/views_8k/func_model.sdc``                         built by ``make views``
+=============================  ========================================================  ==========================
+
+There are no 1.0 GHz constraints for the derivative. The views are made as section Views describes, and ``make
+DESIGN=brunig_lcm_8k check-views`` passes on them. The hand-off constraints count the port budgets from registers of
+the derivative's own layout, which they name, and its clock insertion delay is in its own Liberty models, not in the
+table under Views. When you simulate its netlist, use the bank model ``sim/fakeram7_128x64.v``, because the kit ships
+none for the 128-word bank.
+
+Power
+~~~~~
+
+The sign-off counts each of the derivative's banks as it counts a bank of release 1.5 at 1.2 GHz: its Liberty power
+plus the limits' 3.6 mW. The 128-word macro's Liberty view carries the 256-word view's energy tables, so each bank
+counts about 7.1 mW, as a 16 KB bank does, in half the area. The figures come from the sign-off run on the release
+layout (run 50 of the layout runs), at 1.2 GHz:
+
+=========================================  ==========================  ==========================
+figure                                     8 KB derivative             release 1.5, 16 KB
+=========================================  ==========================  ==========================
+standard-cell power, sustained workload    @TBD@                       26.27 mW
+standard-cell power, power virus           28.75 mW                    29.49 mW
+banks with the virus, as the sign-off      56.87 mW                    56.9 mW
+counts them
+static IR drop, virus, VDD                 2.29%, 16.0 mV at bank 7    1.89%
+static IR drop, virus, VSS                 1.84%                       1.24%
+static IR drop, cells' power x 1.25        @TBD@                       1.92% VDD, 1.27% VSS
+=========================================  ==========================  ==========================
+
+With the virus the derivative draws 85.63 mW in all. Its worst drop leaves 0.8 mV of the 16.8 mV allowed at
+unscaled activity, at bank 7 at the east end of the bank row, so a smaller share of the drop (section IR drop share)
+runs out on the derivative first, and there.
+
+Software
+~~~~~~~~
+
+The register map keeps its addresses and byte layout, and a ring write takes effect after the same number of ``clk``
+cycles. Software sees these differences:
+
+=====================================  ===================================================================
+item                                   8 KB derivative
+=====================================  ===================================================================
+descriptor ``base_row`` bit 7          reads 0, and writes to it are ignored (byte 0, bit 7)
+stride bit 10                          reads 0, and writes to it are ignored (bytes 3, 5, 7 and 9, bit 2)
+mask bit 7                             reads 0, and writes to it are ignored (bytes 10, 11 and 12, bit 7)
+quad addresses                         wrap at 1024: every product, the sum and each slot's quad keep ten
+                                       bits
+bit 10 of ``n`` and ``h``              no effect, nor bit 10 of the coordinate that is not the quad
+                                       dimension
+memory BIST                            2,560 ``clk`` cycles (20 x ``BANK_ROWS``), ending within 3,440
+=====================================  ===================================================================
+
+No address depends on the dropped descriptor bits, so a tensor that fits in 1024 quads is programmed as on the 16 KB
+block. The Brunig-LCM interface, section 8 KB derivative, works through each case.
+
 Sign-off status
 ---------------
+
+Release 1.6 adds the derivative as a block of its own, and release 1.5 stays as released. For the chip every mask,
+the abstract, the pin positions, the netlists, the SPEF and the Liberty models of the derivative are its own. From a
+clean checkout at commit ``24111a6``, ``make signoff`` gave @TBD@ for the derivative's configuration
+(``signoff/brunig_lcm_8k.toml``) and @TBD@ for release 1.5 at 1.2 GHz and at 1.0 GHz, with the project's own checks
+@TBD@, and the release run of the sign-off on the derivative's configuration gave @TBD@. The figures below are those
+of the derivative's release layout, run 50, which ``make signoff`` rebuilds identically, from a partial sign-off run
+(``runs/22_derivative_8k.rst``):
+
+=========================================  ==========================
+figure                                     8 KB derivative, 1.2 GHz
+=========================================  ==========================
+setup at SS, worst of both modes           +17.8 ps
+hold at FF, worst of both modes            +16.3 ps
+standard cells                             57,713
+=========================================  ==========================
 
 Release 1.5 is the 1.2 GHz speed grade of release 1.4 and a drop-in for it: the outline, the pins, the pin order, the
 abstract, the bump sites and the function at the ports are release 1.4's, the read latency stays 10 cycles, and the
