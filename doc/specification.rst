@@ -1113,17 +1113,20 @@ Bank row and pin channels
 
 The eight banks stand in mirrored pairs along the south edge as in section Bank row, with the same 10 um pin channels
 and 1 um halos, and take 4 x 43.44 = 173.76 um of the south edge. The pairs stand from the east core edge at
-x = 198.38 - 2.16 = 196.22 um, so the row starts at x = 196.22 - 173.76 = 22.46 um. The corner west of the banks,
+x = 198.38 - 2.16 = 196.22 um, so the row starts near x = 196.22 - 173.76 = 22.46 um, at 22.42 um as the macro
+placer puts it. The corner west of the banks,
 about 20.3 by 21.6 um between the west core edge and bank 0, is kept for the ring node and the two reset
 synchronizers, beside the ring pins.
 
 A channel is now 21.6 um long, which leaves 172.8 um2 between the halos. Each bank has input registers for
 its own 64 data bits, seven address bits and chip enable, and one write enable register serves all eight banks. Read
 data is not registered at the banks. It passes the gather network's first three stages, which switch on the bank bits,
-before it reaches the network's first register. A channel therefore holds the input registers of its two banks, about
-145 scan flops (``SDFHx1``, 0.36 um2 each) or 31% of the channel, and their hold buffers. The 16 KB block's 147 fill
-16% of its 336 um2. No register is placed north of the bank tops, and none is added, because a capture stage would
-break the read latency of 10 cycles.
+before it reaches the network's first register, and no register is added there, because a capture stage would break
+the read latency of 10 cycles. The input registers of a channel's two banks, about 145 scan flops (``SDFHx1``,
+0.36 um2 each), would fill 31% of it (the 16 KB block's 147 fill 16% of its 336 um2). The placer puts most of them
+just north of the bank row instead, where the scatter network's last stages feed them: on the release layout 23 of the
+577 address, data and enable registers stand in the channels, with their median 18 um above the bank tops. The
+channels hold the banks' hold cells and the wires to the macro pins, and the fullest is 31% full.
 
 Room for standard cells
 ~~~~~~~~~~~~~~~~~~~~~~~
