@@ -313,6 +313,11 @@ resets and modes, the register ring, the scan ports, and the port budgets, uncer
 release 1.5 at 1.2 GHz. A read without contention offers its data in cycle 10, and the block moves one vector a cycle.
 The derivative has one grade, ``clk`` at 833 ps.
 
+.. image:: images/brunig_lcm_8k_routed.png
+   :width: 360
+
+The picture is the derivative's routed release layout, drawn by ``make DESIGN=brunig_lcm_8k picture-routed``.
+
 Outline and pins
 ~~~~~~~~~~~~~~~~
 

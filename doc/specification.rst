@@ -1125,7 +1125,7 @@ before it reaches the network's first register, and no register is added there, 
 the read latency of 10 cycles. The input registers of a channel's two banks, about 145 scan flops (``SDFHx1``,
 0.36 um2 each), would fill 31% of it (the 16 KB block's 147 fill 16% of its 336 um2). The placer puts most of them
 just north of the bank row instead, where the scatter network's last stages feed them: on the release layout 23 of the
-577 address, data and enable registers stand in the channels, with their median 18 um above the bank tops. The
+577 address, data and enable registers stand in the channels, with their median 17 um above the bank tops. The
 channels hold the banks' hold cells and the wires to the macro pins, and the fullest is 31% full.
 
 Room for standard cells

@@ -5,6 +5,12 @@ Runs 41 to 47 of the layout runs took ``brunig_lcm_8k``, the 8 KB derivative on 
 its first netlist to a routed layout at 833 ps, and run 48 rebuilt the 16 KB block from the same head. Slack is the
 flow's own unless a line says sign-off.
 
+.. image:: ../doc/images/brunig_lcm_8k_routed.png
+   :width: 360
+
+The picture is run 50, the derivative's release layout: the banks stand along the south edge of the smaller L, and
+the notch keeps the 16 KB block's size.
+
 Routing before the RTL freeze
 -----------------------------
 
@@ -45,21 +51,21 @@ plan. The derivative's settings take 58 islands and the Benes keep-out boxes tha
 networks' middle-stage registers.
 
 The plan put the bank input registers and their hold cells in the 10 um pin channels. The placer put most of them
-just north of the bank row instead, where the scatter network's last stages feed them: 23 of the 577 address, data
-and enable registers of ``u_bank_control`` stand in the channels, with their median 18 um above the bank tops (the
-16 KB block: 46 of 585, 28 um above). ``scripts/channel_density.py`` on run 47:
+just north of the bank row instead, where the scatter network's last stages feed them: on run 50, 23 of the 577
+address, data and enable registers of ``u_bank_control`` stand in the channels, with their median 17 um above the bank
+tops (the 16 KB block: 46 of 585, 28 um above). ``scripts/channel_density.py`` on run 50:
 
 ===================  ======  ======  ======  ======
 channel x (um)       cells   share   flops   hold
 ===================  ======  ======  ======  ======
-39.14 to 49.14       567     30.9%   43      104
-82.58 to 92.58       538     25.3%   1       146
-126.02 to 136.02     541     28.3%   0       18
-169.46 to 179.46     216     11.8%   2       6
+39.14 to 49.14       573     31.3%   46      107
+82.58 to 92.58       566     26.7%   1       175
+126.02 to 136.02     553     28.0%   0       22
+169.46 to 179.46     214     11.7%   2       4
 ===================  ======  ======  ======  ======
 
 The channels hold the banks' hold cells and the wiring to the pins, and no channel is fuller than on the 16 KB block
-(6.5% to 33.5%). Hold at FF on the bank inputs is met with 138 to 209 hold cells over the runs.
+(6.5% to 33.5%). Hold at FF on the bank inputs is met with 138 to 327 hold cells over the runs.
 
 Hold repair and the write inputs
 --------------------------------
