@@ -1211,8 +1211,9 @@ registers           x (um)               y (um)
 ==================  ===================  ===================
 
 The lattice holds 58 islands on the derivative's L, where the 16 KB block holds 67, and the spare step stops when it
-places any other number. ``make DESIGN=brunig_lcm_8k spare-reach`` measures the reach on the derivative's final
-layout.
+places any other number. Its rows count from the core's south edge, which on the 198.38 um box left the top row
+14.5 um under the north edge and the northwest corner beyond the 30 um reach, so the derivative moves the lattice 5 um
+north. ``make DESIGN=brunig_lcm_8k spare-reach`` then reads a worst reach of 28.2 um on the release layout.
 
 Bumps and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1236,12 +1237,16 @@ derivative's bank, the 3.6 mW figure alone  3.6             10.0
 ==========================================  ==============  ====================
 
 The limits of section IR drop budget stand. Release 1.5's worst points lay in the bank row on both rails, at 1.89% of
-0.7 V on VDD at 1.2 GHz. The drop of the derivative is judged by the sign-off's ir check on the derivative's layout,
-which has not been run.
+0.7 V on VDD at 1.2 GHz. With the 16 KB block's bank straps the derivative's first layout read 2.48% on VDD at the
+east end of the bank row, since each bank takes its current through 29 M4 supply stripes a rail instead of 56. The
+derivative's M5 bank straps are therefore 0.216 um wide every 1.0 um instead of 0.12 um every 2.0 um, which doubles
+the cuts to the stripes and widens the straps over the banks, where signals use few M5 tracks. Its release layout reads
+2.29% on VDD at bank 7 and 1.84% on VSS at the sign-off's power.
 
 Size
 ~~~~
 
 The planned size stays 60,000 standard cells at ``READ_ENTRIES`` = 12, and the sign-off's size check allows 90,000.
 The narrower rows, address arithmetic and hazard compare take some cells out, and the derivative's synthesized
-netlist has 57,489 cells.
+netlist has 57,489 cells at its RTL freeze and 57,713 at the release, whose descriptor selects were written again so
+that 256 rows synthesize as release 1.5 did.
