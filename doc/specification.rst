@@ -1248,5 +1248,5 @@ Size
 
 The planned size stays 60,000 standard cells at ``READ_ENTRIES`` = 12, and the sign-off's size check allows 90,000.
 The narrower rows, address arithmetic and hazard compare take some cells out, and the derivative's synthesized
-netlist has 57,489 cells at its RTL freeze and 57,713 at the release, whose descriptor selects were written again so
+netlist has 57,489 cells at its RTL freeze and 57,721 at the release, whose descriptor selects were written again so
 that 256 rows synthesize as release 1.5 did.
