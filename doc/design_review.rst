@@ -317,7 +317,9 @@ drop figures through the specification, the flow settings and scripts and the ki
      - The ring pins stay west of the first bank, spread up to 3 um short of its west edge as the flow reads it from
        the placed bank. The corner west of the banks, about 20 by 21.6 um, is kept for the ring node and the reset
        synchronizers.
-     - the floorplan check on the derivative (pin sides, no pin under a macro) and the layout picture: to be run
+     - the floorplan check on the derivative (``make DESIGN=brunig_lcm_8k check-floorplan``: pins on their edges,
+       the ring pins from 3.0 to 19.4 um, west of bank 0 at 22.42 um) and the layout picture in the layout runs'
+       record of the derivative
    * - 5.3
      - A pin channel is 21.6 um long, not 42 um. The input registers of both banks (73 each at seven address bits) and
        their read capture registers (64 each), 274 scan flops, fill 58% of the channel before any hold buffer.
@@ -325,7 +327,8 @@ drop figures through the specification, the flow settings and scripts and the ki
      - The channel keeps the input registers and their hold buffers (31% before the buffers). Row 5.8 corrected this
        fix: the RTL has no read capture registers, so no register is placed north of the bank tops.
      - placement density in the channels of the placed derivative, and hold at FF on the bank inputs by class
-       (``make hold-buffers``): to be run
+       (``make hold-buffers``): on the release layout the channels are 11.7% to 31.3% full, with 23 of the 577 input
+       registers in them and the rest just north of the bank row, and the bank inputs take 327 hold cells
    * - 5.4
      - The plan's figures for the room left to standard cells do not hold once the notch keeps its size. The band above
        the banks gains height, but the west arm is 14 um narrower, and the northwest quadrant, which holds the write
@@ -343,7 +346,8 @@ drop figures through the specification, the flow settings and scripts and the ki
        check for a fixed 5,120 cycles fails a correct 8 KB netlist.
      - moderate
      - The run takes 20 x ``BANK_ROWS`` cycles, and the testbench takes the length from the same parameter.
-     - ``+test=mbist`` on the derivative's RTL and final netlist with the run length checked: to be run
+     - ``+test=mbist`` on the derivative's RTL (the sign-off's bench) and on its final netlist (the sign-off's
+       gate-level check), with the run length taken from ``BANK_ROWS``
    * - 5.6
      - The plan's reason for each bank's power does not match the macro. The 128-word macro's Liberty view carries the
        256-word view's access energy tables (1.345 on each clock edge, 0.013 on each input), so each bank is counted
@@ -351,7 +355,8 @@ drop figures through the specification, the flow settings and scripts and the ki
      - minor
      - The plan gives that reason, and the derivative's limits must give it too. Each bank counts 3.6 mW at 1.2 GHz on
        top of its Liberty power, as in release 1.5, in half the area.
-     - the sign-off's power and ir checks on the derivative, with the bank power stated in the run record: to be run
+     - the sign-off's power and ir checks on the derivative: 56.9 mW in the eight banks on the virus, as in release
+       1.5, and the drop in the layout runs' record of the derivative
    * - 5.7
      - The derivative's settings inherit the 16 KB block's 67 spare islands and its Benes keep-out boxes. On the
        smaller L the island lattice finds room at only 58 points, and the spare step stops because the count differs
@@ -360,7 +365,8 @@ drop figures through the specification, the flow settings and scripts and the ki
      - The derivative's settings give its own island count and the boxes that its first placement gave the Benes
        networks' middle-stage registers, and the specification states the count and the reach.
      - the derivative's flow through the spare step, in the layout runs' record of the derivative: 58 islands.
-       ``make DESIGN=brunig_lcm_8k spare-reach`` on its final layout: to be run
+       ``make DESIGN=brunig_lcm_8k spare-reach`` on its final layout: worst reach 28.2 um, after the lattice moved 5 um
+       north
    * - 5.8
      - The channel figures of row 5.3 count 64 read capture registers a bank, but the RTL has none. Read data enters
        the gather network's first three stages, which switch on the bank bits, before its first register, so every bit
@@ -369,7 +375,7 @@ drop figures through the specification, the flow settings and scripts and the ki
      - minor
      - The capture registers leave the channel figures and row 5.3's fix. The channel holds the bank input registers
        and their hold buffers, and no register is added.
-     - placement density in the channels of the placed derivative: to be run
+     - placement density in the channels of the placed derivative: 11.7% to 31.3% on the release layout
    * - 5.9
      - Three of the own sign-off scripts name the 16 KB block. The scan shift finds no model for fakeram7_128x64, the
        four-state check simulates ``brunig_lcm`` from the RTL and cannot elaborate the derivative's netlist, and the
@@ -377,7 +383,7 @@ drop figures through the specification, the flow settings and scripts and the ki
      - moderate
      - The scripts take the top and the bank master and model from the flow settings, and the view check gets the top
        from make.
-     - ``make DESIGN=brunig_lcm_8k scan-shift xcheck check-views`` on the derivative's final layout: to be run
+     - ``make DESIGN=brunig_lcm_8k scan-shift xcheck check-views`` on the derivative's final layout: all pass
    * - 5.10
      - The drop figures count only the 3.6 mW that the sign-off adds to each bank. The drop analysis also takes each
        bank's Liberty power (release 1.5's run read 56.9 mW of macro power, 7.1 mW a bank), so the bank row's density
@@ -386,7 +392,8 @@ drop figures through the specification, the flow settings and scripts and the ki
      - minor
      - The specification states the power that the drop analysis applies, about 7.1 mW a bank or 19.7 uW/um2 of
        bank, and the sign-off's ir check on the derivative judges the drop, with the bank power in the run record.
-     - the sign-off's ir check and ``make DESIGN=brunig_lcm_8k ir-scaled`` on the derivative: to be run
+     - the sign-off's ir check and ``make DESIGN=brunig_lcm_8k ir-scaled`` on the derivative: 2.48% on VDD on the
+       first layout, and 2.29% (scaled 2.31%) after the bank straps were widened
    * - 5.11
      - The derivative's settings drew a 199.532 um box, the 16 KB block's frozen area's figure, while the
        specification's table and bank row positions are at 199.484 um, so the ring pins and the bank row sat 0.048 um
