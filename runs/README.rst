@@ -91,5 +91,6 @@ Runs 41 to 47, 49 and 50 lay out the 8 KB derivative, ``brunig_lcm_8k`` (``22_de
 198.38 um outline, and run 48 rebuilds the 16 KB block from the head. Their hold column is the worse of the two modes' FF scenes
 and their overflow is global routing's count after its rip-up rounds. Run 41 stopped at global route, before the
 derivative's RTL freeze, runs 43 to 46 ran in scratch copies of the repository on run 42's netlist, and run 50 is the
-derivative's release layout.
+derivative's release layout. Power breakdown of the 8 KB derivative ran on run 50's power checks in the
+development build and is not a layout run.
 
