@@ -398,13 +398,13 @@ layout (run 50 of the layout runs), at 1.2 GHz:
 =========================================  ==========================  ==========================
 figure                                     8 KB derivative             release 1.5, 16 KB
 =========================================  ==========================  ==========================
-standard-cell power, sustained workload    @TBD@                       26.27 mW
+standard-cell power, sustained workload    25.53 mW                    26.27 mW
 standard-cell power, power virus           28.75 mW                    29.49 mW
 banks with the virus, as the sign-off      56.87 mW                    56.9 mW
 counts them
 static IR drop, virus, VDD                 2.29%, 16.0 mV at bank 7    1.89%
 static IR drop, virus, VSS                 1.84%                       1.24%
-static IR drop, cells' power x 1.25        @TBD@                       1.92% VDD, 1.27% VSS
+static IR drop, cells' power x 1.25        2.31% VDD, 1.88% VSS        1.92% VDD, 1.27% VSS
 =========================================  ==========================  ==========================
 
 With the virus the derivative draws 85.63 mW in all. Its worst drop leaves 0.8 mV of the 16.8 mV allowed at
@@ -438,11 +438,10 @@ Sign-off status
 
 Release 1.6 adds the derivative as a block of its own, and release 1.5 stays as released. For the chip every mask,
 the abstract, the pin positions, the netlists, the SPEF and the Liberty models of the derivative are its own. From a
-clean checkout at commit ``24111a6``, ``make signoff`` gave @TBD@ for the derivative's configuration
-(``signoff/brunig_lcm_8k.toml``) and @TBD@ for release 1.5 at 1.2 GHz and at 1.0 GHz, with the project's own checks
-@TBD@, and the release run of the sign-off on the derivative's configuration gave @TBD@. The figures below are those
-of the derivative's release layout, run 50, which ``make signoff`` rebuilds identically, from a partial sign-off run
-(``runs/22_derivative_8k.rst``):
+clean checkout at commit ``24111a6``, ``make signoff`` gave SIGNOFF PASS for the derivative's configuration
+(``signoff/brunig_lcm_8k.toml``) and SIGNOFF PASS for release 1.5 at 1.2 GHz and at 1.0 GHz, with the project's own
+checks passing for all three, and the release run of the sign-off on the derivative's configuration gave no verdict yet: the release run was still running when this was written. The
+figures below are those of that run on the derivative's release layout, run 50 (``runs/22_derivative_8k.rst``):
 
 =========================================  ==========================
 figure                                     8 KB derivative, 1.2 GHz

@@ -160,4 +160,51 @@ islands within 99.1 um of every open point against the limit of 100 um. Run 50 i
 Sign-off
 --------
 
-TO BE WRITTEN
+From a clean checkout at commit ``24111a6`` (``build/`` empty, 8 threads), ``make signoff`` built both designs to GDS
+and their views side by side, proved the head's RTL at 256 rows equal to release 1.5's (``make rtl-equivalence``,
+EQUIVALENT in 42 s), and ran the three configurations one at a time, each followed by the project's scripts. It ended
+with exit 0 after 2 hours 19 minutes, and no process of it held more than 20.5 GB::
+
+   SIGNOFF PASS brunig_lcm_1200mhz: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS brunig_lcm: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS brunig_lcm_8k: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every script passed for all three: scan shift, the four-state check, SLVT share, clock skew, scaled drop, the power
+comparison, hold buffers, the view check and spare reach, and on the derivative the pin order comparison. The
+record check compared release 1.5's two configurations with their recorded figures, which came out equal (setup
++20.1 ps and +187.1 ps, hold +15.8 ps, virus standard-cell power 29.49 mW and 24.62 mW), and the derivative's with the
+figures recorded from run 50. The release run on the derivative's configuration (``signoff run
+signoff/brunig_lcm_8k.toml -j 8 --release --out build/signoff/brunig_lcm_8k_release``), on the same database and
+checkout, was still running when this was written.
+
+The derivative against release 1.5 at 1.2 GHz, each from its own sign-off configuration and the project's scripts:
+
+=======================================  ==========================  ==========================
+figure                                   release 1.5, 16 KB          release 1.6, 8 KB
+=======================================  ==========================  ==========================
+bounding box, notch                      213.5 um, 106.75 um         198.38 um, 106.75 um
+L area, utilization at the RTL freeze    34,186.7 um2, 47.8%         27,959.1 um2, 48.0%
+synthesized cells (sign-off ``size``)    59,038                      57,713
+banks                                    8 x ``fakeram_256x64``      8 x ``fakeram7_128x64``
+setup at SS                              +20.1 ps                    +17.8 ps
+hold at FF, functional and shift         +16.5 ps, +15.8 ps          +16.3 ps, +16.3 ps
+clock skew, SS and FF                    34.3 ps, 28.6 ps            35.6 ps, 31.8 ps
+SLVT and LVT shares of cells             10.2%, 13.8%                12.9%, 13.3%
+hold buffers on ``wr_``                  1,123                       1,511
+hold buffers on bank inputs              101                         327
+hold buffers on scan links               228                         304
+hold buffers on register paths           157                         146
+hold buffers in all                      1,644                       2,315
+wire length                              712,956 um                  684,110 um
+IR drop on the virus, VDD and VSS        1.89%, 1.24%                2.29%, 1.84%
+IR drop with cells' power x 1.25         1.92%, 1.27%                2.31%, 1.88%
+standard-cell power, workload, virus     26.27 mW, 29.49 mW          25.53 mW, 28.75 mW
+banks' power as the sign-off counts it   56.9 mW                     56.9 mW
+DRC, LVS                                 0 markers, clean            0 markers, clean
+=======================================  ==========================  ==========================
+
+The derivative's figures are those of run 50. The power breakdown of the derivative by group is in its own record
+(``23_power_breakdown_8k.rst``).
+
+Not run or not checked: the derivative has no timing run at 1.0 GHz, since it has one grade. Its channel figures and
+the region demand come from the project's scripts on the flow's outputs, not from the sign-off.

@@ -57,10 +57,10 @@ Run   Stage reached             Setup WNS    TNS    Hold      Overflow  DRC     
 44    GDS, 8 KB HB2 to HB4      +8.0         0      +14.1     0         0         --      14,358      22_derivative_8k.rst
 45    GDS, 8 KB setup kept 10   +12.0        0      +17.0     0         0         --      14,392      22_derivative_8k.rst
 46    GDS, 8 KB slots bounded   +20.7        0      +17.0     0         0         --      14,367      22_derivative_8k.rst
-47    GDS, 8 KB head RTL        +16.0        0      +14.3     0         0         --      14,374      22_derivative_8k.rst
+47    GDS, 8 KB head RTL        +16.0        0      +14.3     0         0         2.48%   14,374      22_derivative_8k.rst
 48    GDS, 16 KB at the head    +18.7        0      +16.1     0         0         --      17,324      22_derivative_8k.rst
 49    GDS, 8 KB bank straps     +23.4        0      +16.7     0         0         --      14,369      22_derivative_8k.rst
-50    GDS, 8 KB spare lattice   +16.8        0      +17.0     0         0         --      14,355      22_derivative_8k.rst
+50    GDS, 8 KB spare lattice   +16.8        0      +17.0     0         0         2.29%   14,355      22_derivative_8k.rst
 ====  ========================  ===========  =====  ========  ========  ========  ======  ==========  ===================
 
 Run 12 is the first layout of release 1.2 (clock gating), 13 a trial of the scoreboard slots' inputs held still, 14 a
