@@ -440,8 +440,9 @@ Release 1.6 adds the derivative as a block of its own, and release 1.5 stays as 
 the abstract, the pin positions, the netlists, the SPEF and the Liberty models of the derivative are its own. From a
 clean checkout at commit ``24111a6``, ``make signoff`` gave SIGNOFF PASS for the derivative's configuration
 (``signoff/brunig_lcm_8k.toml``) and SIGNOFF PASS for release 1.5 at 1.2 GHz and at 1.0 GHz, with the project's own
-checks passing for all three, and the release run of the sign-off on the derivative's configuration gave no verdict yet: the release run was still running when this was written. The
-figures below are those of that run on the derivative's release layout, run 50 (``runs/22_derivative_8k.rst``):
+checks passing for all three, and the release run of the sign-off on the derivative's configuration gave SIGNOFF
+PASS (30 passed). The figures below are those of that run on the derivative's release layout, run 50
+(``runs/22_derivative_8k.rst``):
 
 =========================================  ==========================
 figure                                     8 KB derivative, 1.2 GHz

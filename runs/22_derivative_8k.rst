@@ -175,7 +175,11 @@ record check compared release 1.5's two configurations with their recorded figur
 +20.1 ps and +187.1 ps, hold +15.8 ps, virus standard-cell power 29.49 mW and 24.62 mW), and the derivative's with the
 figures recorded from run 50. The release run on the derivative's configuration (``signoff run
 signoff/brunig_lcm_8k.toml -j 8 --release --out build/signoff/brunig_lcm_8k_release``), on the same database and
-checkout, was still running when this was written.
+checkout, gave::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS brunig_lcm_8k: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The derivative against release 1.5 at 1.2 GHz, each from its own sign-off configuration and the project's scripts:
 
