@@ -491,7 +491,8 @@ The first access after a reset may come in the first cycle in which the ready is
      - outcome
    * - ``rst_n`` alone, with traffic in flight
      - The readies fall, and no transfer is accepted while the core logic is in reset. Accepted requests are lost and
-       return no data. ``rd_valid`` and ``rd_error`` are low. Descriptors become invalid, the switch table returns to its
+       return no data, though a write issued in a cycle that ends before the logic's first reset edge is written.
+       ``rd_valid`` and ``rd_error`` are low. Descriptors become invalid, the switch table returns to its
        reset contents, the registers are cleared, BIST stops and the configuration state is left. A ring access in
        progress is refused, and the ring goes on forwarding.
    * - End of ``rst_n``

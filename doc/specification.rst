@@ -149,28 +149,37 @@ Pipeline
 
 The banks serve one vector per cycle, read or write. The cycle in which a request's handshake completes is cycle 0.
 
-=======  ==========================================================================================
-cycle    read                                                write
-=======  ==========================================================================================
-0        handshake on ``rq_``, entry allocated               handshake on ``wr_``
-1        input register                                      input register (two-entry skid)
-2-4      address unit, three stages; written into the entry  address unit, three stages, and scatter stages 0 to 5
-5        bank stage: issue register loaded                   bank stage: scatter stages 6 to 8, issue register loaded
-6        SRAM access                                         SRAM write
-7-9      gather network, three stages                        --
-10       output register, ``rd_valid`` high                  --
-=======  ==========================================================================================
+=======  ===============================================  ===============================================
+cycle    read                                             write
+=======  ===============================================  ===============================================
+0        handshake on ``rq_``, entry allocated            handshake on ``wr_``
+1        input register, address stage 1                  two-entry skid, address stage 1, scatter stages
+                                                          0 and 1
+2-3      address registers 1 and 2, address stages 2      address registers 1 and 2, address stages 2 and
+         and 3, result written into the entry             3, scatter stages 2 to 5
+4        bank stage: waits in its entry, issued or        bank stage: scatter stages 6 to 8, issued or
+         held by the bank arbiter                         held by the bank arbiter
+5        issue register, bank read at the end of the      issue register, bank written at the end of the
+         cycle                                            cycle
+6        SRAM read data, gather stages 8 to 6             --
+7-8      gather registers 1 and 2, gather stages 5 to 0   --
+9        gather register 3, output register loaded        --
+10       output register, ``rd_valid`` high               --
+=======  ===============================================  ===============================================
+
+A row gives the register that holds the request in that cycle and the logic that runs from it.
 
 Requests follow the usual valid and ready rules. Once a sender raises ``wr_valid`` or ``rq_valid`` it holds the request
 stable until the cycle in which ready is also high. ``rd_valid`` stays high, with ``rd_data`` and ``rd_error`` stable,
 until ``rd_ready`` is high.
 
-A read therefore offers its data in cycle 10 when nothing contends. A write that is not issued in its bank stage waits
-there, and the address stages behind it stall. Each stage of the write pipeline (the head of the skid, the two address
-registers and the bank stage) takes the write behind it when it is empty or its own write moves on in the same cycle, so
-bubbles close up. Reads never stall before their entry, and a read waits in its entry for the bank stage. The output
-register takes the oldest read whose data has arrived when it is empty or its data leaves in the same cycle, directly from
-the gather network or from the read's entry.
+A read therefore offers its data in cycle 10 when nothing contends. The write pipeline holds five writes: two in the
+skid, one in each address register and one in the bank stage. A write that is not issued in its bank stage waits there,
+and the stages behind it stall. The head of the skid, each address register and the bank stage take the write behind
+them when they are empty or their own write moves on in the same cycle, so bubbles close up. Reads never stall before
+their entry, and a read waits in its entry for the bank stage. The output register takes the oldest read whose data
+has arrived when it is empty or its data leaves in the same cycle, directly from the gather network or from the read's
+entry.
 
 Ordering
 --------
@@ -384,7 +393,7 @@ reset                   effect
 ``rst_n`` alone         Core logic returns to its reset state. Pipelines and scoreboard empty, descriptors invalid,
                         the switch table at its reset contents, registers cleared, BIST stopped, configuration state
                         left. Accepted requests are lost and no read data is returned for them, though a write
-                        already issued to the banks when the logic enters reset is written. ``wr_ready`` and
+                        issued in a cycle that ends before the logic's first reset edge is written. ``wr_ready`` and
                         ``rq_ready`` are low from the second stage, ``rd_valid`` and ``rd_error`` from the first
                         reset edge of the logic. A ring access in progress is answered as described under Register
                         ring.

@@ -226,7 +226,7 @@
         fail($sformatf("a read that gave way once took %0d cycles", item.first_valid - item.accepted));
       end
 
-      // The write reaches its bank stage in cycle 5 of its own, after the read has issued
+      // The write reaches its bank stage in cycle 4 of its own, the read's cycle 5, after the read has issued
       phase = "read one cycle ahead of a write";
       wait_cycles(3);
       x = model.cycle + 2;
