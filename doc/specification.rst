@@ -198,8 +198,10 @@ unissued read whose address is computed (the head read) and the oldest unissued 
 Neither port can be starved and no deadlock can occur, because the oldest pending request can always go. If it is a read,
 no older write exists. If it is a write, no older unissued read exists, so nothing holds it. The scoreboard compares the
 head write with all ``8 * READ_ENTRIES`` rows of the entries every cycle. A held write stalls the write pipeline, and
-``wr_ready`` falls in the next cycle when the skid fills. The head read waits at most two cycles for a write and the
-head write at most ``READ_ENTRIES`` cycles for reads, and the ordering models reach both bounds.
+``wr_ready`` falls in the next cycle when the skid fills. The head read waits at most six cycles: one for each of up to
+five older writes in the write pipeline, and one when it gives way. The head write waits at most ``READ_ENTRIES`` cycles
+for reads. The ordering models reach the head write's bound. At the sizes at which they run, a head read waits at most
+two cycles in them, so they do not reach its bound.
 
 Reads and writes take the same number of stages from acceptance to the bank stage, so a read accepted with a write or
 before it always has its address in its entry by the cycle that write reaches its bank stage. Otherwise the hold rule
