@@ -198,7 +198,8 @@ refused (response 1) when
 
 * it has the wrong length (not three bytes for a read or four for a write),
 * its address is not mapped,
-* it writes a descriptor, a table entry or ``bist_start`` = 1 outside the configuration state, or before ``idle`` is 1,
+* it writes any byte of a descriptor or table entry, read-only bytes included, or ``bist_start`` = 1, outside the
+  configuration state or before ``idle`` is 1,
 * the core is in reset.
 
 Registers
@@ -284,8 +285,9 @@ tensor:
 
 1. Write CONTROL = 0x01. Both readies fall from the next ``clk`` cycle. Requests accepted before then complete, and the
    tensor core must still take the data of all reads.
-2. Read STATUS until ``idle`` is 1. It rises when no write is left in the pipeline, no read entry is held and BIST is not
-   running.
+2. Read STATUS until ``idle`` is 1. ``idle`` rises in the cycle after the first cycle in which, in the configuration
+   state and with BIST neither starting nor running, no read holds an entry or waits in the input register and no write
+   is in the skid, the address unit, the bank stage or the issue register.
 3. Write the descriptor bytes and, where the tensor needs a pattern that no programmed entry holds, the table entry
    (settings, pattern and ``valid`` = 1). Set the descriptor's ``valid`` bit.
 4. Write CONTROL = 0x00. The readies rise in the next cycle.
@@ -294,8 +296,8 @@ As an example, tensor 2 is an NHWC activation of one image, 4 by 8 pixels and 32
 channels of a pixel take eight quads, so ``stride_c`` is 1, ``stride_w`` is 8 and ``stride_h`` is 64. With the masks
 0x01, 0x02 and 0x04 the bank of a quad is ``q[2:0]`` XOR the low three bits of its row. A C vector at c = 0 then fills
 one row, and a B vector at w = 0 takes one quad from each of eight consecutive rows. Both get the identity pattern, so
-the descriptor names entry 0 for view C and entry 3 for view B. A W request on this tensor is an undefined pair whatever
-``entry_w`` names.
+the descriptor names entry 0 for view C and entry 3 for view B. A W request on this tensor is an undefined pair while
+``entry_w`` names a valid entry, and unprogrammed otherwise.
 
 ==================  ==================  ===============================================
 address             data                meaning
@@ -498,10 +500,12 @@ The first access after a reset may come in the first cycle in which the ready is
    * - End of ``rst_n``
      - The readies rise. Requests are unprogrammed errors until you program the descriptors again. The core acts on a
        ring request only after it has seen the request low once since its reset, so a request refused during the reset
-       is not performed afterwards.
+       is not performed afterwards. A ring request whose last byte comes three or more ``ring_clk`` cycles after
+       ``rst_n`` rises is served. An earlier one may be refused.
    * - ``ring_rst_n`` alone, with traffic in flight
-     - The ring node and the ring side of the bridge are reset and ``ring_out_valid`` is low. A request in progress gets
-       no response. Core state and traffic on the core ports are untouched.
+     - The ring node and the ring side of the bridge are reset. ``ring_out_valid`` is low from the ring logic's first
+       reset edge (edge 4), so a packet or response that it cuts leaves short. A request in progress gets no response.
+       Core state and traffic on the core ports are untouched.
    * - End of ``ring_rst_n``
      - The node ignores bytes until ``ring_in_valid`` has been low for one cycle.
    * - Both resets together
@@ -513,7 +517,8 @@ The first access after a reset may come in the first cycle in which the ready is
 
 ``brunig_lcm_8k`` is the 16 KB block with eight banks of 128 rows. It has the same ports and port widths, pin order,
 clocks, read latency and throughput, ring protocol, register addresses and byte layout, error rules and reset contents,
-and a ring write takes effect after the same number of ``clk`` cycles. The memory holds 1024 quads. Quad address ``q``
+and a ring write takes effect after the same number of ``clk`` cycles. ``brunig_lcm_8k`` has ``READ_ENTRIES`` = 12. The
+memory holds 1024 quads. Quad address ``q``
 has ten bits and is stored in row ``q[9:3]`` of bank ``q[2:0] ^ {p2, p1, p0}``, where ``pi`` is the parity of
 ``mask_i & q[9:3]``, and every product and sum of the address wraps at ten bits. Your testbench can model the memory as
 eight banks of 128 rows.

@@ -295,14 +295,14 @@ byte          bits    response
 1             7:0     read data, 0 for a write or a refusal
 ============  ======  =============================================
 
-The ring master keeps at most one request outstanding on the whole ring and waits for its response. A node answers within
-16 ``ring_clk`` cycles of the request's last byte while the core clock runs. A request addressed
-to a node whose previous request has not been answered is dropped. A request of the wrong length (three bytes for a read,
-four for a write) is refused. A request is also refused when the core is in reset, when it writes a descriptor, a table
-entry or the BIST start outside the configuration state, or when its address is not mapped. After ``ring_rst_n`` ends, a
-node ignores bytes, and forwards none, until ``ring_in_valid`` has been low for one cycle, so a packet cut by the reset is
-never decoded. A packet that a reset cuts while it passes through reaches the next node short, and is refused there if it
-is addressed to that node.
+The ring master keeps at most one request outstanding on the whole ring and waits for its response. A node answers
+within 16 ``ring_clk`` cycles of the request's last byte while the core clock runs. A request addressed to a node whose
+previous request has not been answered is dropped. A request of the wrong length (three bytes for a read, four for a
+write) is refused. A request is also refused when the core is in reset, when it writes any byte of a descriptor or table
+entry, read-only bytes included, or the BIST start outside the configuration state or before ``idle`` is 1, or when its
+address is not mapped. After ``ring_rst_n`` ends, a node ignores bytes, and forwards none, until ``ring_in_valid`` has
+been low for one cycle, so a packet cut by the reset is never decoded. A packet that a reset cuts while it passes
+through reaches the next node short, and is refused there if it is addressed to that node.
 
 The node passes a request to the core through a four-phase handshake with two-flop synchronizers in each direction. The
 address, data and direction are held stable while the request is raised. The core side acts on a request only after it has
@@ -347,21 +347,23 @@ the masks above its address width read 0 (section 8 KB derivative, Registers).
 Table entry bytes: 0 to 17 the switch settings, byte i holding bits ``[8i+7:8i]``; 18 to 20 the pattern (bits 7:0, 15:8,
 23:16); 21 bit 0 ``valid``; 22 to 31 read 0.
 
-A byte written takes effect at once. A write to a read-only register or byte inside a mapped block is answered as done and has
-no effect. The state checks of a write are made on the state before it. A CONTROL write with ``bist_start`` = 1 outside
-the idle state is refused whole. One with both bits written while idle starts BIST and sets ``configure`` to bit 0, so
-with bit 0 clear the readies rise when BIST ends. Addresses inside the descriptor and table blocks are mapped, as are
-0x0000 to 0x0006 (0x0000 to 0x0004 before release 1.1, and 0x0000 to 0x0005 before release 1.4). Every other address is
-refused.
+A byte written takes effect at once. A write to a read-only register is answered as done and has no effect, and so is a
+write to a read-only byte of a descriptor or table entry while ``idle`` is 1. At any other time such a byte write is
+refused like the rest of the block. The state checks of a write are made on the state before it. A CONTROL write with
+``bist_start`` = 1 outside the idle state is refused whole. One with both bits written while idle starts BIST and sets
+``configure`` to bit 0, so with bit 0 clear the readies rise when BIST ends. Addresses inside the descriptor and table
+blocks are mapped, as are 0x0000 to 0x0006 (0x0000 to 0x0004 before release 1.1, and 0x0000 to 0x0005 before
+release 1.4). Every other address is refused.
 
 Configuration state
 ~~~~~~~~~~~~~~~~~~~
 
 A table entry or descriptor that changes while requests are in flight would give them half-old settings, so software
 changes them only in the configuration state. Writing ``configure`` = 1 lowers ``wr_ready`` and ``rq_ready`` from the next
-cycle. Requests already accepted complete, and reads deliver their data. ``idle`` reads 1 only in the configuration state. It rises when no write is in the pipeline,
-no read entry is allocated and BIST is not running. Descriptor and table writes and the BIST start are accepted only while ``idle`` is 1. Writing
-``configure`` = 0 raises the readies in the next cycle, unless BIST is running.
+cycle. Requests already accepted complete, and reads deliver their data. ``idle`` is a register and reads 1 only in the
+configuration state, once the pipeline and BIST are quiet. The Brunig-LCM interface, section Programming a tensor,
+gives the cycle in which it rises. Descriptor and table writes and the BIST start are accepted only while
+``idle`` is 1. Writing ``configure`` = 0 raises the readies in the next cycle, unless BIST is running.
 
 Memory BIST
 -----------
@@ -400,7 +402,9 @@ reset                   effect
                         reset edge of the logic. A ring access in progress is answered as described under Register
                         ring.
 ``ring_rst_n`` alone    The ring node and the ring side of the bridge return to their reset state. A request in
-                        progress gets no response. ``ring_out_valid`` is low. Core state and traffic are untouched.
+                        progress gets no response. ``ring_out_valid`` is low from the ring logic's first reset edge
+                        (edge 4), so a packet or response that it cuts leaves short. Core state and traffic are
+                        untouched.
 ======================  ==========================================================================================
 
 The minimum low time of ``rst_n`` is 16 ns and at least 8 ``clk`` cycles, so the ring side sees the core in reset and
