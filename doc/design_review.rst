@@ -252,9 +252,10 @@ names the testbench run (``+test=NAME``) or the flow run that covers each row.
        later with the clocks' phase. The testbench's ERROR_MASK sweep tries 20 to 27 cycles after the ring edge, and the
        landing is at 22 at 1.0 ns and at 27 at 0.833 ns, so it passes at both grades but fails at 0.840 ns.
      - moderate
-     - No change of function. The interface notes give the landing cycle at each grade and the one-cycle spread. The
-       testbench takes its window from the clk and ring periods that it measures, starts every trial at a ring edge
-       whose phase gives the landing of the first, and judges each trial against the landing that it measures.
+     - No change of function. The interface guide specifies no landing cycle, only the window of its section Errors,
+       and says that the count differs between the grades and moves by one with the phase. The testbench takes its
+       window from the clk and ring periods that it measures, starts every trial at a ring edge whose phase gives the
+       landing of the first, and judges each trial against the landing that it measures.
      - ``+test=errors,error_count,error_mask`` at 0.833 ns and 1.0 ns, ``make bench-period`` (``+test=mask_landing``
        at 0.840 ns)
    * - 4.8

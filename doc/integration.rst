@@ -414,8 +414,7 @@ runs out on the derivative first, and there.
 Software
 ~~~~~~~~
 
-The register map keeps its addresses and byte layout, and a ring write takes effect after the same number of ``clk``
-cycles. Software sees these differences:
+The register map keeps its addresses and byte layout, and the ring keeps its timing. Software sees these differences:
 
 =====================================  ===================================================================
 item                                   8 KB derivative
@@ -457,7 +456,7 @@ abstract, the bump sites and the function at the ports are release 1.4's, the re
 block moves one vector a cycle at either grade. Inside the outline it is a new layout from synthesis, so every mask of
 the block changes, base layers included, and so do the netlists, the SPEF and the Liberty models. Release 1.4's
 ERROR_MASK is part of the RTL. Software sees one change: a ring register write takes effect a few core cycles later
-than at release 1.4, which the interface notes give for each grade.
+than at release 1.4, within the window that the Brunig-LCM interface gives in section Errors.
 
 ``make signoff`` from a clean checkout at commit ``e7c88a0`` signed off the layout at 1.2 GHz
 (``signoff/brunig_lcm_1200mhz.toml``) and at 1.0 GHz (``signoff/brunig_lcm.toml``), SIGNOFF PASS for both with the

@@ -191,10 +191,10 @@ the next. For example, the node at hop count 0 enters the configuration state on
 Inside the node, a request crosses to the core through a four-phase handshake with two-flop synchronizers in each
 direction, and the core side performs it. The request is raised at the ``ring_clk`` edge that samples the gap after the
 last byte. The core takes it two ``clk`` cycles after its synchronizer's output rises and performs it in the next cycle.
-In the testbench's count, a write then takes effect for requests accepted from 22 ``clk`` cycles after the ``ring_clk``
-falling edge that precedes the request's first byte at 1.0 GHz, and from 27 cycles at 1.2 GHz. Where the ring period is
-not a whole number of core periods, the number can move by one cycle with the phase of the two clocks. A request is
-refused (response 1) when
+The ring-clocked part of that path takes a fixed time, so the number of ``clk`` cycles from a ring byte to the
+write's effect differs between the grades and can move by one with the phase of the two clocks. That number is not
+specified. Rely instead on the window that section Errors gives for a write to ERROR_MASK, which holds at every period.
+A request is refused (response 1) when
 
 * it has the wrong length (not three bytes for a read or four for a write),
 * its address is not mapped,
@@ -516,9 +516,8 @@ The first access after a reset may come in the first cycle in which the ready is
 ---------------
 
 ``brunig_lcm_8k`` is the 16 KB block with eight banks of 128 rows. It has the same ports and port widths, pin order,
-clocks, read latency and throughput, ring protocol, register addresses and byte layout, error rules and reset contents,
-and a ring write takes effect after the same number of ``clk`` cycles. ``brunig_lcm_8k`` has ``READ_ENTRIES`` = 12. The
-memory holds 1024 quads. Quad address ``q``
+clocks, read latency and throughput, ring protocol and its timing, register addresses and byte layout, error rules and
+reset contents. ``brunig_lcm_8k`` has ``READ_ENTRIES`` = 12. The memory holds 1024 quads. Quad address ``q``
 has ten bits and is stored in row ``q[9:3]`` of bank ``q[2:0] ^ {p2, p1, p0}``, where ``pi`` is the parity of
 ``mask_i & q[9:3]``, and every product and sum of the address wraps at ten bits. Your testbench can model the memory as
 eight banks of 128 rows.

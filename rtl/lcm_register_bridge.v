@@ -69,8 +69,6 @@ module lcm_register_bridge (
     );
 
     // Delay the synchronized request by two core cycles
-    // A register access then takes effect the same number of core cycles after its last ring byte at
-    // 1.0 and at 1.2 GHz, within the window that the interface specification gives.
     always @(posedge clk) begin
         request_delay <= {request_delay[0], request_seen};
     end
